@@ -1,0 +1,30 @@
+include = "signoff/abf_engine.limits.toml"
+design = "designs/abf_engine.json"
+
+[files]
+synth = "build/abf_engine/synth/1_synth.v"
+odb = "build/abf_engine/final.odb"
+gds = "build/abf_engine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abf_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abf_engine/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
