@@ -187,7 +187,7 @@ at the top) and sends words 0 to 95 in order, one a cycle, without a gap, with
 when its capture registers are free and lowers it in the cycle after it takes
 its own first word. The engine accepts every word that arrives with
 ``sample_valid``. Because a broadcast lasts 96 cycles and the round trip through
-the port registers is four cycles, the store has seen every engine's
+the port registers is at most six cycles, the store has seen every engine's
 ``sample_ready`` low before the broadcast ends, so it cannot start a second
 broadcast on a stale permission.
 
