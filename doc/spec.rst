@@ -160,13 +160,15 @@ The following rules fix the framing:
 * A beat with ``snap_first`` starts a snapshot. A snapshot is complete after 24
   beats.
 * If ``snap_first`` comes before the 24th beat, the partial snapshot is
-  discarded and ``STATUS.SNAP_ERRORS`` counts it.
-* Beats after the 24th and before the next ``snap_first`` are discarded and
-  counted in the same field.
+  discarded and ``STATUS.SNAP_ERRORS`` counts it once.
+* Each beat after the 24th and before the next ``snap_first`` is discarded and
+  counted once in the same field.
 * After a core reset, beats are discarded until one with both ``snap_first``
   and ``snap_ping_first``. A snapshot that is not part of an open ping (a
   ``snap_first`` without ``snap_ping_first`` after a ping has ended) is also
-  discarded and counted.
+  discarded and counted once. Beats discarded while the store waits after a
+  reset are not counted. A ping opens and closes only with a complete
+  snapshot.
 
 The store swaps buffers when the incoming snapshot is complete and the
 broadcast of the previous one has ended. ``snap_ready`` is low while a beat is
@@ -216,7 +218,7 @@ gives the pair ``recip(v) = (r, n)``:
 * ``n`` is the index of the most significant one of ``v``;
 * the mantissa ``m`` is ``v >> (n - 15)`` for ``n >= 15`` and ``v << (15 - n)``
   otherwise, so that ``2^15 <= m < 2^16``;
-* ``r = floor(2^31 / m)``, so that ``2^15 < r <= 2^16`` (17 bits).
+* ``r = floor(2^31 / m)``, so that ``2^15 <= r <= 2^16`` (17 bits).
 
 The unit is a restoring divider of 17 steps. ``1/v`` is then close to
 ``r * 2^-(n + 16)``.
@@ -353,7 +355,8 @@ registered read data, and reads and writes alternate on the single port.
 
 #. ``hsum_h = sat36(rnd(sum_i conj(a(b, i)) k_h(i), 15))``
 #. with ``(rD, nD)`` the denominator word of beam b as it stood at the end of the
-   previous snapshot, ``y_h = sat20(rnd(hsum_h * rD, nD - 9))``
+   previous snapshot (in a ping's first snapshot, as ping initialisation wrote
+   it), ``y_h = sat20(rnd(hsum_h * rD, nD - 9))``
 
 Beam outputs pass to the detection step in beam order.
 
@@ -536,7 +539,7 @@ address B of the 256x64 soundings SRAM:
 The choice is made as follows, with ``S0_MIN`` and ``WINDOW`` from the top's
 registers:
 
-#. If ``S0 < S0_MIN`` the word is all zero. The beam is not divided and its
+#. If ``S0 = 0`` or ``S0 < S0_MIN`` the word is all zero. The beam is not divided and its
    sounding is sent with the valid flag clear.
 #. Otherwise, if ``zc_valid`` is set and ``|n_zc S0 - S1| <= WINDOW S0``, the phase
    detection is chosen: with ``d = |phi_before - phi_after|``, the denominator is
