@@ -129,3 +129,15 @@ that covers it, and says plainly where that test has not passed yet.
      - A pointer is cleared only in its own clock and only after the other half
        has stopped. The handshake time is part of the 500 ns minimum reset.
      - Bench run ``reset_min``.
+   * - M1
+     - medium
+     - The reference model showed that a beam's denominator can be up to eight
+       snapshots old while P adapts to a new strong echo, so the beam output
+       collapses until that beam's group is refreshed: 38.3 dB below Capon
+       with fresh denominators at the peak of a three-snapshot echo, and 9.4 dB
+       below over the whole echo.
+     - None in this release. The eight-snapshot refresh is the
+       requirements'. A rank-one update of every denominator in each snapshot,
+       D' = mu (D - |hsum_A|^2 / gamma), would cost about 64 reciprocals a
+       snapshot and changes the architecture, so it needs its own review first.
+     - ``make precision``, echo-onset section; listed as open in the README.
