@@ -223,12 +223,13 @@ Top registers (ring node 0)
      - ``STATUS``
      - RO
      - 0
-     - bits 15:0 ``SNAP_ERRORS`` (saturating), bit 16 ``MERGE_BUSY``
+     - bits 15:0 ``SNAP_ERRORS`` (saturating), bit 16 ``MERGE_BUSY`` (from
+       the first detection word of a ping until its last sounding is taken)
    * - 0x18
      - ``PING_COUNT``
      - RO
      - 0
-     - pings whose last sounding has been sent
+     - pings whose last sounding has been sent, wrapping at 2^32
 
 Engine registers (ring node 1 + ``sector_id``)
 ----------------------------------------------
@@ -307,6 +308,11 @@ Where requests meet
    * - A ring register write while an engine processes a snapshot
      - ``LAMBDA``, ``MU`` and ``DELTA`` take effect at the next snapshot, and
        ``INIT_SHIFT`` at the next ping.
+   * - A ring write of ``THETA_START``, ``THETA_STEP``, ``S0_MIN`` or ``WINDOW``
+       while the merge works on a ping
+     - The angles are sampled when the quotient pass starts, and ``S0_MIN`` and
+       ``WINDOW`` as each record is filed, so you should change them only
+       between pings.
    * - A ring write to steering words during a ping
      - The write completes. Which snapshot first uses the new coefficient is
        not specified, so you should write steering vectors between pings and

@@ -114,7 +114,15 @@ has stopped. When one reset is asserted alone, the following happens in order:
 #. The stopped state returns to the reset domain through a second synchronizer.
    Only then are both pointers of the FIFO cleared, each in its own clock.
 #. After both resets are released, each half waits for the other's released
-   state through the same synchronizers before it starts again.
+   state through the same synchronizers before it starts again. The ring port
+   takes bytes again from the third ``clk_ring`` edge after ``rst_ring_n`` rises,
+   and the second after ``rst_core_n`` rises.
+
+Note that the port registers stop at once, but a FIFO half sees its own reset
+two cycles later through its synchronizer, so that no pointer is ever cleared
+by an asynchronous edge. In test mode every reset synchronizer is bypassed, so
+that the reset pins drive the flops directly and shifting cannot reset a
+chain.
 
 So the running domain never sees a pointer change while it is reading or
 writing, and no byte is taken from a cleared location.
@@ -474,23 +482,27 @@ multipliers, so the lanes form the beams while pass 2 holds the covariance
 port. The denominators wait for the last write of pass 2, and the next
 snapshot's pass 1 waits for the denominators' last read.
 
-.. list-table:: Cycle budget with two lanes
+.. list-table:: Cycles a snapshot, measured in RTL simulation
    :header-rows: 1
 
-   * - Step
-     - Cycles
-   * - ping initialisation (first snapshot only)
-     - about 260
-   * - pass 1
-     - about 150
-   * - gain and reciprocal
-     - about 50
-   * - pass 2 beside the beams
-     - about 770
-   * - denominators
-     - about 320
-   * - total
-     - about 1,300, against 2,400 allowed
+   * - Lanes
+     - Snapshot
+     - First snapshot of a ping
+   * - 2
+     - 1,560
+     - 1,640
+   * - 3
+     - 1,343
+     - 1,422
+
+Against the 2,400 allowed, pass 1 reads full rows (144 reads, one lane for each
+half), pass 2 runs beside the beams on one multiplier with one word every eight
+cycles (about 635 cycles), and the denominators take two cycles a word because a
+lane splits each product over two stages. Three lanes gain less than they could,
+because pass 2 is then longer than the beams. The scaled gain q is kept in
+words 128 to 151 of the covariance SRAM. The sequencer keeps one steering cycle
+in every eight for the ring. A snapshot starts only after the previous
+snapshot's beams have all been handed to the detection unit.
 
 Engine ports
 ~~~~~~~~~~~~
