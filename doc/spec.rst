@@ -88,8 +88,9 @@ and far more than the engines' deepest pipeline (16 cycles) needs.
        return to their reset values, so the ring master must load them again.
    * - ``rst_ring_n``
      - Clears the ring input and output registers and both ring FIFOs. The core
-       domain keeps running. Bytes in flight are lost, and the ring nodes drop
-       the rest of the partial frame. A register is written only when the last
+       domain keeps running. Bytes in flight are lost. After the release,
+       ``ring_out`` sends nothing until the next byte with ``first``, so no
+       tail of a cut frame leaves the block. A register is written only when the last
        byte of its frame arrives, so a partial frame changes nothing.
    * - ``rst_wc_n``
      - Clears both bus flop stages, so ``wc_out_valid`` is low two ``clk_wc``

@@ -14,6 +14,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
 name = "abf_engine"
 lef = "build/abf_engine/views/abf_engine.lef"
 gds = "build/abf_engine/final.gds"

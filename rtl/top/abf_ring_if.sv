@@ -27,6 +27,7 @@ module abf_ring_if (
   logic       back_valid;
   logic [8:0] outbound_data;
   logic       outbound_valid;
+  logic       out_framed;
 
   // Register the input port. Only the valid has a reset, because a byte
   // caught by the reset edge must reach the FIFO whole or not at all.
@@ -85,6 +86,16 @@ module abf_ring_if (
     .read_data(outbound_data)
   );
 
+  // Drop the tail of a frame that a ring reset cut, because the core nodes
+  // keep forwarding it into the cleared FIFO
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      out_framed <= 1'b0;
+    end else if (outbound_valid && outbound_data[8]) begin
+      out_framed <= 1'b1;
+    end
+  end
+
   // Register the output port
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -94,7 +105,7 @@ module abf_ring_if (
     end else begin
       ring_out_data <= outbound_data[7:0];
       ring_out_first <= outbound_valid && outbound_data[8];
-      ring_out_valid <= outbound_valid;
+      ring_out_valid <= outbound_valid && (out_framed || outbound_data[8]);
     end
   end
 
