@@ -2,7 +2,7 @@ include = "signoff/abf_engine.limits.toml"
 design = "designs/abf_engine.json"
 
 [files]
-synth = "build/abf_engine/synth/1_synth.v"
+synth = "build/abf_engine/synth/1_2_yosys.v"
 odb = "build/abf_engine/final.odb"
 gds = "build/abf_engine/final.gds"
 
@@ -14,6 +14,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Engine ports and the test ports have no budget among the locked limits;
+# half the period on each side of a registered port is the plan's split
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[mode]]
 name = "func"

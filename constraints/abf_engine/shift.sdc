@@ -1,0 +1,11 @@
+# Engine, scan shift
+
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Hold test mode and scan enable high so that only the shift paths are timed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]

@@ -1,0 +1,124 @@
+# Top floorplan
+
+# Outline
+# Two engines stand in each column with 39.9 um channels, all at multiples
+# of 2.1 um in y. The spine is as wide as a 2:1 outline allows, and never
+# narrower than the planned 1791.36 um. Its width is rounded so that the
+# engines' TopMetal1 straps fall on the top's own strap lattice (pitch
+# 75.6 um), mirrored or not.
+set dbu [[ord::get_db_block] getDefUnits]
+set engine_master [[[ord::get_db_block] findInst u_engine0] getMaster]
+set engine_width [expr {[$engine_master getWidth] / double($dbu)}]
+set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
+set edge_channel 39.84
+set middle_channel 39.9
+set strap_pitch 75.6
+set die_height [expr {2 * $engine_height + 3 * $middle_channel}]
+set spine_width [expr {max(1791.36, 2 * $die_height - 2 * $edge_channel - 2 * $engine_width)}]
+set spine_width [expr {$strap_pitch * ceil(($spine_width + $engine_width) / $strap_pitch) - $engine_width}]
+set die_width [expr {2 * $edge_channel + 2 * $engine_width + $spine_width}]
+set site_width 0.48
+set row_height 3.78
+set core_left [expr {10 * $site_width}]
+set core_bottom $row_height
+set rows [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $rules_platform/make_tracks.tcl
+
+# Engines two by two around the spine
+# The west pair is mirrored about the vertical axis, so every engine's pins
+# face the spine.
+set south_y $middle_channel
+set north_y [expr {$middle_channel + $engine_height + $middle_channel}]
+set west_x $edge_channel
+set east_x [expr {$edge_channel + $engine_width + $spine_width}]
+place_macro -macro_name u_engine0 -location [list $west_x $north_y] -orientation MY -exact
+place_macro -macro_name u_engine1 -location [list $west_x $south_y] -orientation MY -exact
+place_macro -macro_name u_engine2 -location [list $east_x $north_y] -orientation R0 -exact
+place_macro -macro_name u_engine3 -location [list $east_x $south_y] -orientation R0 -exact
+
+# Spine
+set spine_left [expr {$west_x + $engine_width}]
+set spine_right $east_x
+set lane_width 160.0
+set lane_left [expr {($spine_left + $spine_right - $lane_width) / 2.0}]
+set lane_right [expr {$lane_left + $lane_width}]
+set middle_y [expr {$south_y + $engine_height + $middle_channel / 2.0}]
+
+# Find SRAMs by master
+proc find_srams {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# Snapshot store: its two SRAMs stacked around their logic, west of the lane
+# at the height of the middle channels, pins facing the logic between them
+set store [find_srams RM_IHPSG13_1P_256x32_c2_bm_bist]
+if {[llength $store] != 2} {
+  error "floorplan: expected two snapshot SRAMs, found [llength $store]"
+}
+set store_width [expr {[[[lindex $store 0] getMaster] getWidth] / double($dbu)}]
+set store_height [expr {[[[lindex $store 0] getMaster] getHeight] / double($dbu)}]
+set store_x [snap [expr {($spine_left + $lane_left - $store_width) / 2.0}] $core_left $site_width]
+set store_band 150.0
+set lower_y [snap [expr {$middle_y - $store_band / 2.0 - $store_height}] $core_bottom $row_height]
+set upper_y [snap [expr {$middle_y + $store_band / 2.0}] $core_bottom $row_height]
+place_macro -macro_name [[lindex $store 0] getName] -location [list $store_x $lower_y] -orientation MX
+place_macro -macro_name [[lindex $store 1] getName] -location [list $store_x $upper_y] -orientation R0
+
+# Soundings SRAM at the south end of the merge side, pins facing north
+set soundings [find_srams RM_IHPSG13_1P_256x64_c2_bm_bist]
+if {[llength $soundings] != 1} {
+  error "floorplan: expected one soundings SRAM, found [llength $soundings]"
+}
+set soundings_width [expr {[[$soundings getMaster] getWidth] / double($dbu)}]
+set soundings_x [snap [expr {($lane_right + $spine_right - $soundings_width) / 2.0}] $core_left $site_width]
+set soundings_y [snap [expr {$south_y + 40.0}] $core_bottom $row_height]
+place_macro -macro_name [$soundings getName] -location [list $soundings_x $soundings_y] -orientation MX
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Keep the bus lane free of other logic
+# A soft blockage lets only the bus flops and their buffers in while the
+# placer spreads the rest.
+set lane [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round($lane_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($lane_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+$lane setSoft
+
+# Ports
+# Snapshots at the mouth of the west middle channel, soundings at the mouth
+# of the east one, the bus in the lane, everything else at the north end.
+set mouth_low [expr {$middle_y - 100.0}]
+set mouth_high [expr {$middle_y + 100.0}]
+set_io_pin_constraint -region left:$mouth_low-$mouth_high -pin_names [get_ports {snap_data[*] snap_valid snap_first snap_ping_first snap_ping_last snap_ready}]
+set_io_pin_constraint -region right:$mouth_low-$mouth_high -pin_names [get_ports {snd_data[*] snd_valid snd_last snd_ready}]
+set_io_pin_constraint -region bottom:$lane_left-$lane_right -pin_names [get_ports {wc_in_data[*] wc_in_valid}]
+set_io_pin_constraint -region top:$lane_left-$lane_right -pin_names [get_ports {wc_out_data[*] wc_out_valid}]
+set north_low [expr {$spine_left + 20.0}]
+set north_high [expr {$lane_left - 20.0}]
+set_io_pin_constraint -region top:$north_low-$north_high -pin_names [get_ports {ring_in_data[*] ring_in_first ring_in_valid ring_out_data[*] ring_out_first ring_out_valid rst_core_n rst_ring_n rst_wc_n test_mode scan_en scan_in[*] scan_out[*]}]
+
+# Clock pins on Metal4 at the north end of the spine, for the trunk
+set clock_x [expr {$spine_left + 40.0}]
+foreach clock {clk_core clk_ring clk_wc} {
+  place_pin -pin_name $clock -layer Metal4 -location [list [snap $clock_x 0.0 0.48] [expr {$die_height - 0.4}]] -pin_size {0.4 0.8}
+  set clock_x [expr {$clock_x + 20.0}]
+}
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,109 @@
+# Engine floorplan
+
+# Outline
+# The core is sized for 46% of standard cells and macros before repair, so
+# that repair and the clock tree bring it near the planned 50%, at 1.2:1. It
+# never falls below the planned 1232.64 x 1024.8 um. The height is a multiple
+# of 2.1 um, so that the reserved Metal5 grid repeats from one engine to the
+# next at the top.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.48
+set row_height 3.78
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set core_needed [expr {$cell_area / 0.46}]
+set die_height [expr {max(1024.8, 2.1 * ceil((sqrt($core_needed / 1.2) + 2 * $row_height) / 2.1))}]
+set die_width [expr {max(1232.64, $site_width * ceil(1.2 * $die_height / $site_width))}]
+set core_left [expr {10 * $site_width}]
+set core_bottom $row_height
+set rows [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+puts [format "floorplan: %.0f um2 of cells and macros, outline %.2f x %.2f um" $cell_area $die_width $die_height]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $rules_platform/make_tracks.tcl
+
+# Snap a coordinate down to the site or row grid
+proc snap {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# Find each SRAM by its master
+proc find_sram {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: expected one $master_name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set steering [find_sram RM_IHPSG13_1P_512x64_c2_bm_bist]
+set covariance [find_sram RM_IHPSG13_1P_256x48_c2_bm_bist]
+set tracking [find_sram RM_IHPSG13_1P_256x64_c2_bm_bist]
+
+# Stack the SRAMs at the east end
+# Every pin edge faces a logic band: the lanes between steering and
+# covariance, the CORDIC and tracker between covariance and tracking. The
+# height left over is shared 3:2 between the two bands, which gives the
+# planned 300 um and 200 um on the planned outline.
+set edge_channel 40.0
+set sram_east [expr {$die_width - $edge_channel - $site_width}]
+set sram_height 0.0
+foreach inst [list $steering $covariance $tracking] {
+  set sram_height [expr {$sram_height + [[$inst getMaster] getHeight] / double($dbu)}]
+}
+set free_height [expr {$die_height - 2 * $edge_channel - $sram_height}]
+set lane_band [expr {0.6 * $free_height}]
+set tracker_band [expr {0.4 * $free_height}]
+
+set tracking_width [expr {[[$tracking getMaster] getWidth] / double($dbu)}]
+set tracking_height [expr {[[$tracking getMaster] getHeight] / double($dbu)}]
+set tracking_x [snap [expr {$sram_east - $tracking_width}] $core_left $site_width]
+set tracking_y [expr {$core_bottom + ceil(($edge_channel - $core_bottom) / $row_height) * $row_height}]
+place_macro -macro_name [$tracking getName] -location [list $tracking_x $tracking_y] -orientation MX
+
+set covariance_width [expr {[[$covariance getMaster] getWidth] / double($dbu)}]
+set covariance_height [expr {[[$covariance getMaster] getHeight] / double($dbu)}]
+set covariance_x [snap [expr {$sram_east - $covariance_width}] $core_left $site_width]
+set covariance_y [expr {$core_bottom + ceil(($tracking_y + $tracking_height + $tracker_band - $core_bottom) / $row_height) * $row_height}]
+place_macro -macro_name [$covariance getName] -location [list $covariance_x $covariance_y] -orientation MX
+
+set steering_width [expr {[[$steering getMaster] getWidth] / double($dbu)}]
+set steering_height [expr {[[$steering getMaster] getHeight] / double($dbu)}]
+set steering_x [snap [expr {$sram_east - $steering_width}] $core_left $site_width]
+set steering_y [snap [expr {$die_height - $edge_channel - $steering_height}] $core_bottom $row_height]
+place_macro -macro_name [$steering getName] -location [list $steering_x $steering_y] -orientation R0
+
+foreach inst [list $steering $covariance $tracking] {
+  $inst setPlacementStatus LOCKED
+}
+set lanes [expr {$steering_y - $covariance_y - $covariance_height}]
+set tracker [expr {$covariance_y - $tracking_y - $tracking_height}]
+puts [format "floorplan: lane band %.1f um, tracker band %.1f um" $lanes $tracker]
+
+# Clock pin at the middle of the west edge
+# It sits on Metal5 on the middle track of a free band, where a trunk of
+# double width keeps its spacing to the reserved tracks.
+set band [expr {$rules_m5_pitch * $rules_reserved_every}]
+set clock_y [expr {$rules_m5_offset + floor($die_height / 2.0 / $band) * $band + 2 * $rules_m5_pitch}]
+place_pin -pin_name clk_core -layer Metal5 -location [list 0.4 $clock_y] -pin_size {0.8 0.4}
+
+# Signal pins on the west edge, by interface from south to north
+# Detections leave next to the tracker, the ring enters next to the ring
+# node in the north of the west strip.
+set unit [expr {$die_height / 1024.8}]
+set_io_pin_constraint -region left:[expr {40 * $unit}]-[expr {300 * $unit}] -pin_names [get_ports {det_data[*] det_valid det_last det_ready}]
+set_io_pin_constraint -region left:[expr {320 * $unit}]-[expr {480 * $unit}] -pin_names [get_ports {sample_data[*] sample_index[*] sample_valid sample_ping_first sample_ping_last sample_ready sector_id[*]}]
+set_io_pin_constraint -region left:[expr {540 * $unit}]-[expr {620 * $unit}] -pin_names [get_ports {rst_core_n test_mode scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -region left:[expr {700 * $unit}]-[expr {960 * $unit}] -pin_names [get_ports {cfg_in_data[*] cfg_in_first cfg_in_valid cfg_out_data[*] cfg_out_first cfg_out_valid}]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,136 @@
+# Physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+FLOW_THREADS ?= 6
+FLOW_CPUS ?= 0-$(shell expr $(FLOW_THREADS) - 1)
+
+# Tools pinned to the flow's cores
+RUN_OPENROAD = taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
+RUN_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: engine-synth engine-floorplan engine-pdn engine-place engine-route engine-views engine-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-route top-check flow-ci
+.PHONY: FORCE
+FORCE:
+
+# Stamp a stage's inputs
+# The stamp holds a hash of the inputs' contents and is rewritten only when
+# that hash changes, so make redoes a stage for new content, never for a new
+# date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# Run an OpenROAD stage of a level, at a corner when one is given
+define stage
+	@mkdir -p build/$(1)
+	@echo "flow: $(1) $(2) $(3)"
+	set -o pipefail; LEVEL=$(1) CORNER=$(or $(3),slow) /usr/bin/time -f "flow: $(1) $(2) $(3) took %e s" \
+	  $(RUN_OPENROAD) flow/tcl/$(2).tcl 2>&1 | tee build/$(1)/$(2)$(if $(3),_$(3)).log || { rm -f $@; exit 1; }
+endef
+
+# Run ORFS synthesis of a level into build/LEVEL/synth
+define synth
+	@echo "flow: $(1) synthesis"
+	rm -rf build/$(1)/synth
+	set -o pipefail; /usr/bin/time -f "flow: $(1) synthesis took %e s" \
+	  $(RUN_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  RESULTS_DIR=$(CURDIR)/build/$(1)/synth LOG_DIR=$(CURDIR)/build/$(1)/synth/logs \
+	  OBJECTS_DIR=$(CURDIR)/build/$(1)/synth/objects REPORTS_DIR=$(CURDIR)/build/$(1)/synth/reports \
+	  $(CURDIR)/build/$(1)/synth/1_2_yosys.v 2>&1 | tee build/$(1)/synth.log || { rm -f $@; exit 1; }
+endef
+
+STAGE_SCRIPTS = flow/tcl/setup.tcl flow/tcl/rules.tcl
+
+# Engine
+
+ENGINE_RTL = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv))
+ENGINE_SDC = $(wildcard constraints/abf_engine/*.sdc)
+
+build/abf_engine/synth.hash: FORCE
+	$(call stamp,$(ENGINE_RTL) flow/abf_engine/config.mk constraints/abf_engine/func.sdc)
+build/abf_engine/synth/1_2_yosys.v: build/abf_engine/synth.hash
+	$(call synth,abf_engine)
+engine-synth: build/abf_engine/synth/1_2_yosys.v
+
+build/abf_engine/floorplan.hash: build/abf_engine/synth/1_2_yosys.v FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/floorplan.tcl flow/abf_engine/floorplan.tcl)
+build/abf_engine/floorplan.odb: build/abf_engine/floorplan.hash
+	$(call stage,abf_engine,floorplan)
+engine-floorplan: build/abf_engine/floorplan.odb
+
+build/abf_engine/pdn.hash: build/abf_engine/floorplan.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/tcl/pdn.tcl)
+build/abf_engine/pdn.odb: build/abf_engine/pdn.hash
+	$(call stage,abf_engine,pdn)
+engine-pdn: build/abf_engine/pdn.odb
+
+build/abf_engine/place.hash: build/abf_engine/pdn.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/place.tcl flow/tcl/scan.tcl)
+build/abf_engine/place.odb: build/abf_engine/place.hash
+	$(call stage,abf_engine,place)
+engine-place: build/abf_engine/place.odb
+
+build/abf_engine/route.hash: build/abf_engine/place.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/tcl/route.tcl)
+build/abf_engine/route.odb: build/abf_engine/route.hash
+	$(call stage,abf_engine,route)
+engine-route: build/abf_engine/route.odb
+
+build/abf_engine/views.hash: build/abf_engine/place.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/abstract.tcl)
+# Write each corner's view in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
+build/abf_engine/views/abf_engine.lef: build/abf_engine/views.hash
+	$(call stage,abf_engine,abstract,fast)
+	$(call stage,abf_engine,abstract,typ)
+	$(call stage,abf_engine,abstract,slow)
+engine-views: build/abf_engine/views/abf_engine.lef
+
+engine-check: build/abf_engine/place.odb
+	LEVEL=abf_engine $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# Top
+
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/engine/*.sv))
+TOP_SDC = $(wildcard constraints/abf/*.sdc)
+ENGINE_VIEWS = build/abf_engine/views/abf_engine.lef build/abf_engine/views/abf_engine_slow.lib
+
+build/abf/synth.hash: FORCE
+	$(call stamp,$(TOP_RTL) flow/abf/config.mk constraints/abf/func.sdc)
+build/abf/synth/1_2_yosys.v: build/abf/synth.hash
+	$(call synth,abf)
+top-synth: build/abf/synth/1_2_yosys.v
+
+build/abf/floorplan.hash: build/abf/synth/1_2_yosys.v build/abf_engine/views/abf_engine.lef FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/floorplan.tcl flow/abf/floorplan.tcl)
+build/abf/floorplan.odb: build/abf/floorplan.hash
+	$(call stage,abf,floorplan)
+top-floorplan: build/abf/floorplan.odb
+
+build/abf/pdn.hash: build/abf/floorplan.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/tcl/pdn.tcl)
+build/abf/pdn.odb: build/abf/pdn.hash
+	$(call stage,abf,pdn)
+top-pdn: build/abf/pdn.odb
+
+build/abf/place.hash: build/abf/pdn.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/place.tcl flow/tcl/scan.tcl)
+build/abf/place.odb: build/abf/place.hash
+	$(call stage,abf,place)
+top-place: build/abf/place.odb
+
+build/abf/route.hash: build/abf/place.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) flow/tcl/route.tcl)
+build/abf/route.odb: build/abf/route.hash
+	$(call stage,abf,route)
+top-route: build/abf/route.odb
+
+top-check: build/abf/place.odb
+	LEVEL=abf $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# What CI runs: the engine through global placement and its floorplan check
+flow-ci: engine-place engine-check

@@ -1,0 +1,60 @@
+# Placement stage
+
+source flow/tcl/setup.tcl
+source flow/tcl/scan.tcl
+set start [clock seconds]
+read_db $build/pdn.odb
+read_constraints constraints/$level/func.sdc
+source $rules_platform/setRC.tcl
+
+# Global placement
+rules_padding
+global_placement -density 0.60
+puts "place: global placement after [expr {[clock seconds] - $start}] s"
+
+# Stitch the chains
+if {$level eq "abf_engine"} {
+  stitch_clock clk_core {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+} else {
+  stitch_clock clk_core {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]} {scan_in[19] scan_out[19]}}
+  stitch_clock clk_ring {{scan_in[20] scan_out[20]}}
+  stitch_clock clk_wc {{scan_in[21] scan_out[21]}}
+  for {set engine 0} {$engine < 4} {incr engine} {
+    set pairs {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set port [expr {4 * $engine + $chain}]
+      lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]" "scan_in\[$port\]" "scan_out\[$port\]"]
+    }
+    stitch_block u_engine$engine $pairs
+  }
+}
+
+# Repair slew, capacitance and fanout
+global_connect
+repair_design
+global_connect
+
+# Legalize
+rules_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: legal after [expr {[clock seconds] - $start}] s"
+
+# Check macros, supplies and constraints
+check_macros
+check_supplies
+check_power_grid -net VDD -error_file $build/place_vdd.rpt
+check_power_grid -net VSS -error_file $build/place_vss.rpt
+check_constraints
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format end > $build/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $build/place_timing.rpt
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+
+write_db $build/place.odb
+puts "place: done in [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,38 @@
+# Global route stage
+
+source flow/tcl/setup.tcl
+set start [clock seconds]
+read_db $build/place.odb
+read_constraints constraints/$level/func.sdc
+source $rules_platform/setRC.tcl
+source $rules_platform/fastroute.tcl
+
+file delete $build/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+puts "route: global route after [expr {[clock seconds] - $start}] s"
+
+# Report overflow by region
+# The router writes its report only where it finds overflow.
+source flow/$level/regions.tcl
+set markers ""
+if {[file exists $build/route_congestion.rpt]} {
+  set handle [open $build/route_congestion.rpt]
+  set markers [read $handle]
+  close $handle
+}
+foreach region $regions {
+  lassign $region name x1 y1 x2 y2
+  set count 0
+  foreach {all bx1 by1 bx2 by2} [regexp -all -inline {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $markers] {
+    if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
+      incr count
+    }
+  }
+  puts [format "route: %-28s %5d congested cells" $name $count]
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+write_db $build/route.odb
+puts "route: done in [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,130 @@
+# Scan chains by location
+
+# Find the net on a port, making one if the port has none
+proc scan_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_net_$name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Find the net on an output pin, making one if the pin drives nothing
+proc scan_output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] scan_net_[$inst getName]_[[$iterm getMTerm] getName]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Connect an input pin, leaving any other net
+proc scan_connect {iterm net} {
+  if {[$iterm getNet] ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Drive an output port from a chain's last net
+# The RTL ties the scan outputs low, so the tie cell is removed once the port
+# leaves it.
+proc scan_drive_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}
+
+# Order flops along a snake through columns
+# The columns run west to east, or east to west when reverse is set, and the
+# direction inside a column alternates.
+proc scan_snake {flops reverse} {
+  set width [expr {20.0 * [[ord::get_db_block] getDefUnits]}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set column [expr {int($x / $width)}]
+    set column [expr {$reverse ? -$column : $column}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
+}
+
+# Stitch the scan flops of one clock into chains
+# The flops are cut by height into as many bands as there are port pairs,
+# and each chain runs east through the lower half of its band and back west
+# through the upper half, so that it starts and ends near the west edge. A
+# chain never ends on the first stage of a synchronizer, so that stage keeps
+# a single load.
+proc stitch_clock {clock pairs} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend flops [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+
+  set scan_enable [scan_port_net scan_en]
+  set count [llength $pairs]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [lindex $pairs $chain] in_port out_port
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set middle [expr {($first + $last + 1) / 2}]
+    set members [concat [scan_snake [lrange $flops $first [expr {$middle - 1}]] 0] \
+      [scan_snake [lrange $flops $middle $last] 1]]
+    while {[llength $members] > 1 && [string match *stage1* [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+
+    set previous [scan_port_net $in_port]
+    foreach inst $members {
+      scan_connect [$inst findITerm SCE] $scan_enable
+      scan_connect [$inst findITerm SCD] $previous
+      set previous [scan_output_net [$inst findITerm Q]]
+    }
+    scan_drive_port $out_port $previous
+    puts "scan: $in_port to $out_port through [llength $members] flops of $clock"
+  }
+}
+
+# Bring a hardened block's chains to the top ports
+proc stitch_block {inst_name pairs} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach pair $pairs {
+    lassign $pair block_in block_out top_in top_out
+    scan_connect [$inst findITerm $block_in] [scan_port_net $top_in]
+    scan_drive_port $top_out [scan_output_net [$inst findITerm $block_out]]
+  }
+  puts "scan: [llength $pairs] chains of $inst_name brought to the top ports"
+}
