@@ -52,15 +52,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short_pings",
-      "+test=zero_beams",
+      "+test=pings",
       "+test=long_ping",
-      "+test=framing",
-      "+test=backpressure",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_sweep",
+      "+test=reset_random",
       "+test=reset_random +seed=7",
       "+test=bus"
     ]

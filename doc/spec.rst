@@ -117,7 +117,10 @@ has stopped. When one reset is asserted alone, the following happens in order:
 #. After both resets are released, each half waits for the other's released
    state through the same synchronizers before it starts again. The ring port
    takes bytes again from the third ``clk_ring`` edge after ``rst_ring_n`` rises,
-   and the second after ``rst_core_n`` rises.
+   and after ``rst_core_n`` rises from the first ``clk_ring`` edge that follows
+   the second ``clk_core`` edge. Until the next frame start, the core side then
+   drops every byte, so that a node holding the head of a cut frame never
+   completes it with the tail of the next one.
 
 Note that the port registers stop at once, but a FIFO half sees its own reset
 two cycles later through its synchronizer, so that no pointer is ever cleared

@@ -7,6 +7,9 @@ odb = "build/abf_engine/final.odb"
 gds = "build/abf_engine/final.gds"
 
 [[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]

@@ -10,7 +10,8 @@ module abf_async_fifo #(
   input  logic             read_clk,
   input  logic             read_rst_n,
   output logic             read_valid,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_running
 );
 
   // Clear every flop that a pointer depends on synchronously. An
@@ -182,6 +183,8 @@ module abf_async_fifo #(
       read_clean <= 1'b1;
     end
   end
+
+  assign read_running = read_run;
 
   // Read side: pointer
   assign read_empty = read_gray == read_peer_gray;

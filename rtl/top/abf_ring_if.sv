@@ -28,6 +28,10 @@ module abf_ring_if (
   logic [8:0] outbound_data;
   logic       outbound_valid;
   logic       out_framed;
+  logic       inbound_valid;
+  logic       inbound_first;
+  logic       inbound_running;
+  logic       in_framed;
 
   // Register the input port. Only the valid has a reset, because a byte
   // caught by the reset edge must reach the FIFO whole or not at all.
@@ -54,9 +58,26 @@ module abf_ring_if (
     .write_data({in_first, in_data}),
     .read_clk(clk_core),
     .read_rst_n(rst_core_n),
-    .read_valid(node_valid),
-    .read_data({node_first, node_data})
+    .read_valid(inbound_valid),
+    .read_data({inbound_first, node_data}),
+    .read_running(inbound_running)
   );
+
+  // Drop bytes after a FIFO clear until the next frame start. A node that
+  // holds the head of a frame cut by a ring reset would otherwise complete it
+  // with the tail of the next frame, whose first byte the port dropped.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_framed <= 1'b0;
+    end else if (!inbound_running) begin
+      in_framed <= 1'b0;
+    end else if (inbound_valid && inbound_first) begin
+      in_framed <= 1'b1;
+    end
+  end
+
+  assign node_valid = inbound_valid && (in_framed || inbound_first);
+  assign node_first = inbound_first;
 
   // Register the byte returning from the last engine
   always_ff @(posedge clk_core) begin
@@ -83,7 +104,8 @@ module abf_ring_if (
     .read_clk(clk_ring),
     .read_rst_n(rst_ring_n),
     .read_valid(outbound_valid),
-    .read_data(outbound_data)
+    .read_data(outbound_data),
+    .read_running()
   );
 
   // Drop the tail of a frame that a ring reset cut, because the core nodes
