@@ -69,6 +69,12 @@ Each clock has its own active-low reset input (``rst_core_n``, ``rst_ring_n``,
 two-stage reset synchronizer in its own domain. Clocks must keep running while
 a reset is asserted.
 
+The core reset has one synchronizer for each region of the top (snapshot
+port, store, ring crossing, top node, merge, soundings port, and each engine's
+port registers with its detection buffer), and each engine has its own. Regions
+can therefore leave reset one cycle apart. Each starts idle and sends nothing
+to another region within two cycles, so the spread is not seen at the ports.
+
 Every reset must be held low for at least 500 ns. This is ten ``clk_ring``
 cycles, enough for the ring FIFO clear handshake described below (two
 synchronizer crossings in each direction, at most eight ``clk_ring`` cycles)
@@ -493,11 +499,11 @@ snapshot's pass 1 waits for the denominators' last read.
      - Snapshot
      - First snapshot of a ping
    * - 2
-     - 1,560
-     - 1,640
+     - 1,568
+     - 1,644
    * - 3
-     - 1,343
-     - 1,422
+     - 1,346
+     - 1,425
 
 Against the 2,400 allowed, pass 1 reads full rows (144 reads, one lane for each
 half), pass 2 runs beside the beams on one multiplier with one word every eight
@@ -676,7 +682,8 @@ The engine's sequencer leaves the steering port free for at least one cycle in
 every eight, so a ring write waits at most eight cycles. Frames arrive at the
 ring rate, one byte every 5.76 core cycles at the most, so a node is never
 asked for a second SRAM access before the first is done. A register read
-returns the value at the moment byte 2 arrived, and a register written by the
+returns the value at the moment byte 2 arrived (an engine samples it one cycle
+earlier, while byte 2 is in its port register, which the byte spacing allows), and a register written by the
 logic in the same cycle returns its old value.
 
 Pass-through bus

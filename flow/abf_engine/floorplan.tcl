@@ -18,6 +18,12 @@ foreach inst [$block getInsts] {
 set core_needed [expr {$cell_area / 0.46}]
 set die_height [expr {max(1024.8, 2.1 * ceil((sqrt($core_needed / 1.2) + 2 * $row_height) / 2.1))}]
 set die_width [expr {max(1232.64, $site_width * ceil(1.2 * $die_height / $site_width))}]
+
+# Snap the width to 23.04 um plus a multiple of two strap pitches (151.2 um,
+# 315 sites). pdngen left VDD shapes at the east edge unconnected at widths of
+# 2001.12 and 2018.88 um, and connected every shape at 1988.64 um, which has
+# this remainder; the cause inside pdngen was not found.
+set die_width [expr {23.04 + 151.2 * round(($die_width - 23.04) / 151.2)}]
 set core_left [expr {10 * $site_width}]
 set core_bottom $row_height
 set rows [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]

@@ -103,8 +103,16 @@ proc stitch_clock {clock pairs} {
     set middle [expr {($first + $last + 1) / 2}]
     set members [concat [scan_snake [lrange $flops $first [expr {$middle - 1}]] 0] \
       [scan_snake [lrange $flops $middle $last] 1]]
-    while {[llength $members] > 1 && [string match *stage1* [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # End the chain on the last flop that is not a synchronizer's first stage.
+    # Swapping the last two would loop forever when both are first stages.
+    set tail [llength $members]
+    while {$tail > 0 && [string match *stage1* [[lindex $members [expr {$tail - 1}]] getName]]} {
+      incr tail -1
+    }
+    if {$tail > 0 && $tail < [llength $members]} {
+      set keeper [lindex $members [expr {$tail - 1}]]
+      set members [lreplace $members [expr {$tail - 1}] [expr {$tail - 1}]]
+      lappend members $keeper
     }
 
     set previous [scan_port_net $in_port]

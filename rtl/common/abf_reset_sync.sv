@@ -8,7 +8,10 @@ module abf_reset_sync (
 
   logic stage1;
 
-  // Assert at once, release after two edges of clk
+  // Assert at once, release after two edges of clk. Keep every copy, because
+  // synthesis would otherwise merge the copies that each region of the die
+  // takes from one reset pin.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage1 <= 1'b0;

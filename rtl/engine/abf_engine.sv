@@ -94,6 +94,7 @@ module abf_engine #(
   logic        status_norm_busy;
   logic        status_hold;
   logic        status_busy;
+  logic        ring_norm_busy;
   logic        ring_request;
   logic        ring_write;
   logic [8:0]  ring_address;
@@ -119,7 +120,7 @@ module abf_engine #(
     .delta(delta_register),
     .init_shift(init_shift_register),
     .norm_start(norm_start),
-    .status_norm_busy(status_norm_busy),
+    .status_norm_busy(ring_norm_busy),
     .status_hold(status_hold),
     .status_busy(status_busy),
     .steer_request(ring_request),
@@ -193,8 +194,17 @@ module abf_engine #(
   logic        sequence_busy;
   logic        detect_idle;
 
-  // Busy lasts until the detection unit has taken the last beam
-  assign status_busy = sequence_busy || !detect_idle;
+  // Register the status bits for the ring, which samples them at a frame's pace
+  // Busy lasts until the detection unit has taken the last beam.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_busy <= 1'b0;
+      ring_norm_busy <= 1'b0;
+    end else begin
+      status_busy <= sequence_busy || !detect_idle;
+      ring_norm_busy <= status_norm_busy;
+    end
+  end
 
   abf_engine_sequencer u_sequencer (
     .clk(clk),
@@ -251,7 +261,7 @@ module abf_engine #(
   logic [1:0]       walk_kind;
   logic             walk_one;
   logic [LANES-1:0] product_valid;
-  logic [3:0]       walk_tap_i;
+  logic [3:0]       walk_row;
   logic [3:0]       walk_tap_j;
   logic             walk_load_request;
   logic [8:0]       walk_load_address;
@@ -287,7 +297,7 @@ module abf_engine #(
     .operand_kind(walk_kind),
     .operand_one(walk_one),
     .product_valid(product_valid),
-    .tap_index_i(walk_tap_i),
+    .tap_row(walk_row),
     .tap_index_j(walk_tap_j),
     .sample_rotate(walk_sample_rotate),
     .load_request(walk_load_request),
@@ -302,12 +312,13 @@ module abf_engine #(
   logic             reserve;
   logic [1:0]       reserve_count;
   logic             beams_start;
-  logic             beams_active;
   logic [LANES-1:0] beam_valid_lanes;
+  logic [LANES-1:0] beam_valid_next;
+  logic             beam_second_next;
+  logic [3:0]       beam_tap_next;
   logic             beam_first;
   logic             beam_last;
   logic             beam_second;
-  logic [3:0]       beam_tap;
   logic             gain_rotate;
   logic             beam_read_request;
   logic [8:0]       beam_read_address;
@@ -330,12 +341,13 @@ module abf_engine #(
     .reserve_count(reserve_count),
     .beams_start(beams_start),
     .beams_done(beams_done),
-    .active(beams_active),
     .operand_valid(beam_valid_lanes),
+    .valid_next(beam_valid_next),
+    .second_next(beam_second_next),
+    .tap_next(beam_tap_next),
     .operand_first(beam_first),
     .operand_last(beam_last),
     .operand_second(beam_second),
-    .tap_index(beam_tap),
     .gain_rotate(gain_rotate),
     .read_request(beam_read_request),
     .read_address(beam_read_address),
@@ -410,24 +422,44 @@ module abf_engine #(
   );
 
   // Lanes
-  logic signed [31:0] operand_x_real;
-  logic signed [31:0] operand_x_imag;
-
-  always_comb begin
-    if (beams_active) begin
-      operand_x_real = beam_second ? gain_head_b[63:32] : gain_head_a[63:32];
-      operand_x_imag = beam_second ? gain_head_b[31:0] : gain_head_a[31:0];
-    end else if (walk_one) begin
-      operand_x_real = 32'sd1;
-      operand_x_imag = 32'sd0;
-    end else begin
-      operand_x_real = 32'(signed'(covariance_read_data[47:24]));
-      operand_x_imag = 32'(signed'(covariance_read_data[23:0]));
-    end
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [31:0] sample_head;
+    logic [31:0]        sample_head;
+    logic               beam_lane;
+    logic               beam_second_lane;
+    logic [3:0]         tap_lane;
+    logic signed [31:0] operand_x_real;
+    logic signed [31:0] operand_x_imag;
+
+    // The walks are idle while the beams run, so each lane switches on its own beam flop
+    assign beam_lane = beam_valid_lanes[lane];
+
+    // Give each lane its own half select and channel index, one cycle ahead
+    // The half select drives the lane's whole x operand. Keep the copies
+    // apart, because synthesis would merge the equal flops of the lanes.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beam_second_lane <= beam_second_next;
+    end
+
+    // The walk's channel index follows its row by one cycle
+    always_ff @(posedge clk) begin
+      tap_lane <= beam_valid_next[lane] ? beam_tap_next : walk_row;
+    end
+
+    // Select the x operand in the lane, so that the wide sources reach each lane
+    // straight from their flops
+    always_comb begin
+      if (beam_lane) begin
+        operand_x_real = beam_second_lane ? gain_head_b[63:32] : gain_head_a[63:32];
+        operand_x_imag = beam_second_lane ? gain_head_b[31:0] : gain_head_a[31:0];
+      end else if (walk_one) begin
+        operand_x_real = 32'sd1;
+        operand_x_imag = 32'sd0;
+      end else begin
+        operand_x_real = 32'(signed'(covariance_read_data[47:24]));
+        operand_x_imag = 32'(signed'(covariance_read_data[23:0]));
+      end
+    end
 
     // Pass 1 runs half A in lane 0 and half B in lane 1
     if (lane == 0) begin : g_half_a
@@ -442,16 +474,16 @@ module abf_engine #(
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
-      .operand_valid(beams_active ? beam_valid_lanes[lane] : walk_valid[lane]),
-      .operand_first(beams_active ? beam_first : walk_first),
-      .operand_last(beams_active ? beam_last : walk_last),
-      .operand_second(beams_active && beam_second),
-      .operand_conj_x(!beams_active && walk_conj_x),
-      .operand_conj_y(beams_active),
-      .operand_double(!beams_active && walk_double),
-      .operand_weighted(!beams_active && walk_weighted),
-      .operand_external(!beams_active && walk_external),
-      .operand_kind(beams_active ? KIND_BEAM : walk_kind),
+      .operand_valid(beam_lane || walk_valid[lane]),
+      .operand_first(beam_lane ? beam_first : walk_first),
+      .operand_last(beam_lane ? beam_last : walk_last),
+      .operand_second(beam_lane && beam_second),
+      .operand_conj_x(!beam_lane && walk_conj_x),
+      .operand_conj_y(beam_lane),
+      .operand_double(!beam_lane && walk_double),
+      .operand_weighted(!beam_lane && walk_weighted),
+      .operand_external(!beam_lane && walk_external),
+      .operand_kind(beam_lane ? KIND_BEAM : walk_kind),
       .x_real(operand_x_real),
       .x_imag(operand_x_imag),
       .y_real(sample_head[31:16]),
@@ -460,7 +492,7 @@ module abf_engine #(
       .bank_write(steer_tag[7:5] == TAG_PAIR && steer_tag[4:3] == 2'(lane)),
       .bank_pair(steer_tag[2:0]),
       .bank_data(steer_data),
-      .tap_index_i(beams_active ? beam_tap : walk_tap_i),
+      .tap_index_i(tap_lane),
       .tap_index_j(walk_tap_j),
       .result_valid(result_valid[lane]),
       .result_second(result_second[lane]),

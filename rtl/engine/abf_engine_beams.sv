@@ -15,14 +15,15 @@ module abf_engine_beams #(
   output logic [1:0]       reserve_count,
   output logic             beams_start,
   output logic             beams_done,
-  output logic             active,
 
-  // Lane operations
+  // Lane operations, and the valid lanes, half and channel of the next cycle
   output logic [LANES-1:0] operand_valid,
+  output logic [LANES-1:0] valid_next,
+  output logic             second_next,
+  output logic [3:0]       tap_next,
   output logic             operand_first,
   output logic             operand_last,
   output logic             operand_second,
-  output logic [3:0]       tap_index,
   output logic             gain_rotate,
 
   // Steering reads
@@ -56,6 +57,10 @@ module abf_engine_beams #(
   logic       round_fits;
   logic       next_fits;
   logic       last_round;
+  logic       active;
+  logic       round_start;
+  logic       round_end;
+  logic       round_next;
 
   // Beams of a round: all lanes but in the last round with three lanes
   function automatic logic [1:0] beams_of(logic [4:0] index);
@@ -73,6 +78,9 @@ module abf_engine_beams #(
   assign round_fits = credits >= 4'(beams_in_round);
   assign next_fits = credits >= 4'(beams_in_next);
   assign last_round = round == 5'(ROUNDS - 1);
+  assign round_start = state == WAIT_ROUND && words_ready && round_fits && slot == 3'd7;
+  assign round_end = active && cycle == 5'd23;
+  assign round_next = round_end && !last_round && next_fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +124,7 @@ module abf_engine_beams #(
         end
         WAIT_ROUND: begin
           // Rounds start on slot 0 so that their reads miss the ring's slot
-          if (words_ready && round_fits && slot == 3'd7) begin
+          if (round_start) begin
             state <= ROUND;
             cycle <= '0;
             started <= 1'b1;
@@ -142,22 +150,61 @@ module abf_engine_beams #(
     end
   end
 
-  assign reserve = (state == WAIT_ROUND && words_ready && round_fits && slot == 3'd7)
-                || (state == ROUND && cycle == 5'd23 && !last_round && next_fits);
-  assign reserve_count = (state == ROUND) ? beams_in_next : beams_in_round;
-  assign beams_start = state == WAIT_ROUND && words_ready && round_fits && slot == 3'd7 && !started;
-  assign active = state == ROUND;
+  assign reserve = round_start || round_next;
+  assign reserve_count = active ? beams_in_next : beams_in_round;
+  assign beams_start = round_start && !started;
 
-  // Lane operations: cycle 2i takes half A of channel i, cycle 2i + 1 half B
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign operand_valid[lane] = state == ROUND && 7'(round) * 7'(LANES) + 7'(lane) < 7'd64;
+  // Decode the round state into flops of its own
+  // The lane operands and their controls switch on these, and a state decode
+  // there would fan out to every operand bit of every lane in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (round_start || round_next) begin
+      active <= 1'b1;
+    end else if (round_end) begin
+      active <= 1'b0;
+    end
   end
 
+  // Give each lane its own copy, set where the lane has a beam in the round
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [6:0] round_index;
+    logic [6:0] following_index;
+
+    assign round_index = 7'(round) * 7'(LANES) + 7'(lane);
+    assign following_index = 7'(round + 5'd1) * 7'(LANES) + 7'(lane);
+
+    always_comb begin
+      if (round_start) begin
+        valid_next[lane] = round_index < 7'd64;
+      end else if (round_next) begin
+        valid_next[lane] = following_index < 7'd64;
+      end else if (round_end) begin
+        valid_next[lane] = 1'b0;
+      end else begin
+        valid_next[lane] = operand_valid[lane];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        operand_valid[lane] <= 1'b0;
+      end else begin
+        operand_valid[lane] <= valid_next[lane];
+      end
+    end
+  end
+
+  // A round's cycle count starts at zero, so these hold wherever a lane is valid next
+  assign second_next = !(round_start || round_end) && !cycle[0];
+  assign tap_next = (round_start || round_end) ? 4'd0 : 4'((cycle + 5'd1) >> 1);
+
+  // Lane operations: cycle 2i takes half A of channel i, cycle 2i + 1 half B
   assign operand_first = cycle[4:1] == 4'd0;
   assign operand_last = cycle[4:1] == 4'd11;
   assign operand_second = cycle[0];
-  assign tap_index = cycle[4:1];
-  assign gain_rotate = state == ROUND && cycle[0];
+  assign gain_rotate = active && cycle[0];
 
   // Slot t of a round reads pair t / 4 of lane t mod 4 for the next round,
   // and slot 8 l + 3 the denominator word of lane l for this round
@@ -189,11 +236,11 @@ module abf_engine_beams #(
       read_request = 1'b1;
       read_address = 9'(7'(preload_lane) * 7'd6) + 9'(preload_pair);
       read_tag = {TAG_PAIR, preload_lane, preload_pair};
-    end else if (state == ROUND && pair_slot) begin
+    end else if (active && pair_slot) begin
       read_request = next_valid;
       read_address = {next_beam, 3'd0} - {2'd0, next_beam, 1'b0} + 9'(slot_pair);
       read_tag = {TAG_PAIR, slot_lane, slot_pair};
-    end else if (state == ROUND && word_slot) begin
+    end else if (active && word_slot) begin
       read_request = 1'b1;
       read_address = 9'd384 + 9'(word_index);
       read_tag = {TAG_WORD, word_lane, 3'd0};

@@ -39,7 +39,12 @@ module abf_engine_capture (
   logic        gated_clk_b;
 
   // Keep words 24 k to 24 k + 23
-  assign base = 7'(24 * sector);
+  // The first word's number is held next to the compare, because the strapped
+  // sector comes from a port register at the pins.
+  always_ff @(posedge clk) begin
+    base <= 7'(24 * sector);
+  end
+
   assign local_index = sample_index - base;
   assign own = sample_valid && sample_index >= base && local_index < 7'd24;
   assign own_first = own && local_index == 7'd0;

@@ -40,7 +40,9 @@ module abf_engine_cordic (
   // Pick the units
   assign take[0] = result_take && !take_turn;
   assign take[1] = result_take && take_turn;
-  assign unit_free = ~unit_busy | (unit_done & take);
+  // A unit takes its next beam in the cycle after its result has left. Taking
+  // it in the same cycle would chain the tracker's handshake into the load.
+  assign unit_free = ~unit_busy;
   assign vector_take = vector_valid && unit_free[load_turn];
   assign load[0] = vector_take && !load_turn;
   assign load[1] = vector_take && load_turn;

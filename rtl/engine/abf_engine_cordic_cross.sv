@@ -26,6 +26,7 @@ module abf_engine_cordic_cross (
 );
 
   localparam logic signed [40:0] ROUND_HALF = 41'sd128;
+  localparam logic signed [40:0] MIRROR_BASE = 41'sd127;
 
   logic                stall;
   logic                accept;
@@ -44,6 +45,11 @@ module abf_engine_cordic_cross (
   logic signed [19:0]  half_source;
   logic signed [10:0]  multiplier;
 
+  logic                factor_valid;
+  logic [2:0]          factor_step;
+  logic signed [19:0]  factor_multiplicand;
+  logic signed [10:0]  factor_multiplier;
+
   logic                product_valid;
   logic [2:0]          product_step;
   logic signed [30:0]  product;
@@ -51,6 +57,11 @@ module abf_engine_cordic_cross (
   logic                sum_valid;
   logic [2:0]          sum_step;
   logic signed [40:0]  sum;
+  logic signed [40:0]  mirror;
+  logic signed [40:0]  mirror_base;
+  logic signed [32:0]  mirror_shifted;
+  logic                mirror_clamp;
+  logic signed [33:0]  mirror_extended;
   logic signed [40:0]  addend;
   logic signed [40:0]  base;
   logic                subtract;
@@ -60,11 +71,11 @@ module abf_engine_cordic_cross (
 
   // Freeze the whole stage while a finished beam waits for a CORDIC unit
   assign stall = vector_valid && !vector_take;
-  assign busy = issuing || product_valid || sum_valid;
+  assign busy = issuing || factor_valid || product_valid || sum_valid;
 
   // Accept a beam when the multiplier is free
-  // A freeze starts at step 0 or 1 of the next beam at the latest, so a beam
-  // accepted during one finds every product of the previous beam issued.
+  // A freeze starts by step 2 of the next beam, so a beam accepted during one
+  // finds every product of the previous beam issued.
   assign beam_ready = !hold && (!issuing || step == 3'd7);
   assign accept = beam_valid && beam_ready;
 
@@ -106,20 +117,38 @@ module abf_engine_cordic_cross (
   assign half_source = step[1] ? b_im : b_re;
   assign multiplier = step[0] ? {half_source[19], half_source[19:10]} : {1'b0, half_source[9:0]};
 
+  // Register the factors ahead of the multiplier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_valid <= 1'b0;
+      factor_step <= '0;
+    end else if (!stall) begin
+      factor_valid <= issuing;
+      factor_step <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issuing && !stall) begin
+      factor_multiplicand <= multiplicand;
+      factor_multiplier <= multiplier;
+    end
+  end
+
   // Multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_step <= '0;
     end else if (!stall) begin
-      product_valid <= issuing;
-      product_step <= step;
+      product_valid <= factor_valid;
+      product_step <= factor_step;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issuing && !stall) begin
-      product <= multiplicand * multiplier;
+    if (factor_valid && !stall) begin
+      product <= factor_multiplicand * factor_multiplier;
     end
   end
 
@@ -138,9 +167,14 @@ module abf_engine_cordic_cross (
     end
   end
 
+  // Keep 255 - sum beside the sum, so that the folded value needs no negation.
+  // For any w, -(w >>> 8) equals (255 - w) >>> 8.
+  assign mirror_base = (product_step[1:0] == 2'd0) ? MIRROR_BASE : mirror;
+
   always_ff @(posedge clk) begin
     if (product_valid && !stall) begin
       sum <= base + (addend ^ {41{subtract}}) + 41'(subtract);
+      mirror <= mirror_base + (addend ^ {41{!subtract}}) + 41'(!subtract);
     end
   end
 
@@ -151,11 +185,16 @@ module abf_engine_cordic_cross (
   assign sum_extended = {{2{sum_saturated[31]}}, sum_saturated};
   assign real_done = sum_valid && sum_step == 3'd3;
 
+  // Negate the saturated value through the mirror, whose clamp is at 1 - 2^31
+  assign mirror_shifted = mirror[40:8];
+  assign mirror_clamp = mirror_shifted[32] && (!mirror_shifted[31] || mirror_shifted[30:0] == '0);
+  assign mirror_extended = mirror_clamp ? -34'sd2147483647 : 34'(mirror_shifted);
+
   // Fold the left half-plane over, x = |Re z|
   always_ff @(posedge clk) begin
     if (real_done) begin
       vector_negative <= sum[40];
-      vector_x <= sum[40] ? -sum_extended : sum_extended;
+      vector_x <= sum[40] ? mirror_extended : sum_extended;
       vector_beam <= operand_beam;
       vector_snapshot <= operand_snapshot;
       vector_last <= operand_last;
@@ -164,6 +203,6 @@ module abf_engine_cordic_cross (
 
   // Offer the start vector once the imaginary part is summed
   assign vector_valid = sum_valid && sum_step == 3'd7;
-  assign vector_y = vector_negative ? -sum_extended : sum_extended;
+  assign vector_y = vector_negative ? mirror_extended : sum_extended;
 
 endmodule

@@ -27,6 +27,8 @@ module abf_engine_cordic_unit (
   logic signed [33:0] y;
   logic signed [15:0] angle;
   logic [3:0]         iteration;
+  logic [3:0]         shift_x;
+  logic [3:0]         shift_y;
   logic               advance;
   logic               state_clk;
 
@@ -61,16 +63,16 @@ module abf_engine_cordic_unit (
   end
 
   // Rotate toward the x axis
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  assign x_shifted = x >>> shift_x;
+  assign y_shifted = y >>> shift_y;
   assign rotate_down = !y[33];
 
   assign x_next = x + (y_shifted ^ {34{!rotate_down}}) + 34'(!rotate_down);
   assign y_next = y + (x_shifted ^ {34{rotate_down}}) + 34'(rotate_down);
   assign angle_next = rotate_down ? angle + step_angle : angle - step_angle;
 
-  // Send the last iteration straight to the output. The unit can then load
-  // the next beam in the same cycle.
+  // Send the last iteration straight to the output, so that a result leaves
+  // without a register of its own
   assign done = busy && iteration == 4'd15;
   assign amplitude = x_next[33:14];
   assign phase = angle_next;
@@ -110,6 +112,19 @@ module abf_engine_cordic_unit (
       angle <= angle_next;
       iteration <= iteration + 4'd1;
     end
+  end
+
+  // Count the shifts of x and y in flops of their own
+  // Each count selects a 34-bit shifter. Keep them apart from the iteration,
+  // which synthesis would otherwise merge them into.
+  (* keep *)
+  always_ff @(posedge state_clk) begin
+    shift_x <= load ? 4'd0 : shift_x + 4'd1;
+  end
+
+  (* keep *)
+  always_ff @(posedge state_clk) begin
+    shift_y <= load ? 4'd0 : shift_y + 4'd1;
   end
 
 endmodule

@@ -52,6 +52,7 @@ module abf_engine_detect (
   logic [15:0]        record_phi_before;
   logic [15:0]        record_phi_after;
   logic               port_busy;
+  logic               upstream_empty;
 
   abf_engine_cordic_cross u_cross (
     .clk(clk),
@@ -106,7 +107,7 @@ module abf_engine_detect (
     .test_mode(test_mode),
     .clear_start(clear_start),
     .clear_busy(clear_busy),
-    .upstream_empty(!cross_busy && !cordic_busy),
+    .upstream_empty(upstream_empty),
     .in_valid(result_valid),
     .in_ready(result_ready),
     .in_amplitude(result_amplitude),
@@ -146,6 +147,24 @@ module abf_engine_detect (
     .busy(port_busy)
   );
 
-  assign idle = !cross_busy && !cordic_busy && !tracker_busy && !port_busy && !clear_busy;
+  // Register the idle flag, which only feeds the status register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !cross_busy && !cordic_busy && !tracker_busy && !port_busy && !clear_busy;
+    end
+  end
+
+  // Register the empty flag that starts the tracker's clear
+  // A waiting beam counts as not empty, so that the flag, one cycle old,
+  // never calls the unit empty while a beam is being taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upstream_empty <= 1'b1;
+    end else begin
+      upstream_empty <= !cross_busy && !cordic_busy && !beam_valid;
+    end
+  end
 
 endmodule

@@ -19,6 +19,11 @@ module abf_engine_gain_bank (
   logic [63:0] bank_b [12];
   logic [3:0]  position;
   logic [3:0]  physical;
+  logic [3:0]  physical_next;
+  logic [11:0] pick_high;
+  logic [11:0] pick_low;
+  logic [31:0] picked_high;
+  logic [31:0] picked_low;
   logic        gated_clk;
 
   abf_clock_gate u_gate (
@@ -58,6 +63,41 @@ module abf_engine_gain_bank (
 
   assign head_a = bank_a[0];
   assign head_b = bank_b[0];
-  assign read_a = bank_a[physical];
+
+  // Read in two cycles: find the element's place, then take it
+  // A rotation at the end of the first cycle moves the element down by one
+  // place. A load leaves the loaded elements in the places that the reset
+  // position gives them.
+  assign physical_next = (rotate && !load) ? ((physical == 4'd0) ? 4'd11 : physical - 4'd1) : physical;
+
+  // Decode the place into flops, one set for each half of the word
+  // Each set selects 32 bits. Keep the sets apart, because synthesis would
+  // otherwise merge their equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 12; index++) begin
+      pick_high[index] <= physical_next == 4'(index);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 12; index++) begin
+      pick_low[index] <= physical_next == 4'(index);
+    end
+  end
+
+  always_comb begin
+    picked_high = '0;
+    picked_low = '0;
+    for (int index = 0; index < 12; index++) begin
+      picked_high = picked_high | ({32{pick_high[index]}} & bank_a[index][63:32]);
+      picked_low = picked_low | ({32{pick_low[index]}} & bank_a[index][31:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_a <= {picked_high, picked_low};
+  end
 
 endmodule

@@ -102,19 +102,54 @@ module abf_engine_ring #(
     .sram_write_data(sram_write_data)
   );
 
-  // Multiplex the register reads
-  always_comb begin
-    case (reg_address)
-      ADDRESS_ID: reg_read_data = ID_BASE | {30'b0, sector_id};
-      ADDRESS_LAMBDA: reg_read_data = {16'b0, lambda};
-      ADDRESS_MU: reg_read_data = {15'b0, mu};
-      ADDRESS_DELTA: reg_read_data = {24'b0, delta};
-      ADDRESS_INIT_SHIFT: reg_read_data = {27'b0, init_shift};
-      ADDRESS_STATUS: reg_read_data = {29'b0, status_busy, status_hold, status_norm_busy};
-      ADDRESS_SRAM_RDATA_HI: reg_read_data = sram_read_word[63:32];
-      ADDRESS_SRAM_RDATA_LO: reg_read_data = sram_read_word[31:0];
-      default: reg_read_data = '0;
+  // Multiplex the register reads one cycle ahead of the node, while byte 2
+  // is still in the port register. Bytes come at least five cycles apart, so
+  // the high address byte is in place by then.
+  logic [15:0] early_address;
+
+  assign early_address = {reg_address[15:8], cfg_in_data};
+
+  always_ff @(posedge clk) begin
+    case (early_address)
+      ADDRESS_ID: reg_read_data <= ID_BASE | {30'b0, sector_id};
+      ADDRESS_LAMBDA: reg_read_data <= {16'b0, lambda};
+      ADDRESS_MU: reg_read_data <= {15'b0, mu};
+      ADDRESS_DELTA: reg_read_data <= {24'b0, delta};
+      ADDRESS_INIT_SHIFT: reg_read_data <= {27'b0, init_shift};
+      ADDRESS_STATUS: reg_read_data <= {29'b0, status_busy, status_hold, status_norm_busy};
+      ADDRESS_SRAM_RDATA_HI: reg_read_data <= sram_read_word[63:32];
+      ADDRESS_SRAM_RDATA_LO: reg_read_data <= sram_read_word[31:0];
+      default: reg_read_data <= '0;
     endcase
+  end
+
+  // Decode register writes into flops, and apply them a cycle later
+  // The node decodes a write straight from the port registers at the pins.
+  logic        write_lambda;
+  logic        write_mu;
+  logic        write_delta;
+  logic        write_init_shift;
+  logic        write_control;
+  logic [16:0] write_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_lambda <= 1'b0;
+      write_mu <= 1'b0;
+      write_delta <= 1'b0;
+      write_init_shift <= 1'b0;
+      write_control <= 1'b0;
+    end else begin
+      write_lambda <= reg_write && reg_address == ADDRESS_LAMBDA;
+      write_mu <= reg_write && reg_address == ADDRESS_MU;
+      write_delta <= reg_write && reg_address == ADDRESS_DELTA;
+      write_init_shift <= reg_write && reg_address == ADDRESS_INIT_SHIFT;
+      write_control <= reg_write && reg_address == ADDRESS_CONTROL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_value <= reg_write_data[16:0];
   end
 
   // Write the configuration registers, with their clamps
@@ -124,14 +159,19 @@ module abf_engine_ring #(
       mu <= 17'd66198;
       delta <= 8'd1;
       init_shift <= 5'd16;
-    end else if (reg_write) begin
-      case (reg_address)
-        ADDRESS_LAMBDA: lambda <= (reg_write_data[15:0] < LAMBDA_MIN) ? LAMBDA_MIN : reg_write_data[15:0];
-        ADDRESS_MU: mu <= reg_write_data[16:0];
-        ADDRESS_DELTA: delta <= reg_write_data[7:0];
-        ADDRESS_INIT_SHIFT: init_shift <= (reg_write_data[4:0] > INIT_SHIFT_MAX) ? INIT_SHIFT_MAX : reg_write_data[4:0];
-        default: ;
-      endcase
+    end else begin
+      if (write_lambda) begin
+        lambda <= (write_value[15:0] < LAMBDA_MIN) ? LAMBDA_MIN : write_value[15:0];
+      end
+      if (write_mu) begin
+        mu <= write_value;
+      end
+      if (write_delta) begin
+        delta <= write_value[7:0];
+      end
+      if (write_init_shift) begin
+        init_shift <= (write_value[4:0] > INIT_SHIFT_MAX) ? INIT_SHIFT_MAX : write_value[4:0];
+      end
     end
   end
 
@@ -140,7 +180,7 @@ module abf_engine_ring #(
     if (!rst_n) begin
       norm_start <= 1'b0;
     end else begin
-      norm_start <= reg_write && reg_address == ADDRESS_CONTROL && reg_write_data[0];
+      norm_start <= write_control && write_value[0];
     end
   end
 
@@ -157,11 +197,18 @@ module abf_engine_ring #(
       steer_request <= 1'b1;
       steer_write <= sram_write;
       steer_address <= sram_address[8:0];
-      if (sram_write) begin
-        steer_write_data <= sram_write_data;
-      end
     end else if (steer_grant) begin
       steer_request <= 1'b0;
+    end
+  end
+
+  // Follow the node's data while no access waits, so that the write data
+  // needs no decode. A second access never comes before the first is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steer_write_data <= '0;
+    end else if (!steer_request) begin
+      steer_write_data <= sram_write_data;
     end
   end
 

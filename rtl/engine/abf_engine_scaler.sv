@@ -227,17 +227,23 @@ module abf_engine_scaler #(
   end
 
   // Stage 4: round and saturate
-  logic signed [53:0] rounded;
+  logic [19:0]        rounded;
+  logic               too_high;
+  logic               too_low;
   logic signed [19:0] saturated;
   logic [19:0]        y_a_real;
   logic [19:0]        y_a_imag;
   logic [19:0]        y_b_real;
   logic               push;
 
-  assign rounded = (shifted3 + 54'sd1) >>> 1;
-  assign saturated = (rounded > 54'sd524287) ? 20'sd524287
-                   : (rounded < -54'sd524288) ? -20'sd524288
-                   : 20'(rounded);
+  // Compare the shifted value against the limits, so that only the low bits
+  // pass through the rounding increment
+  assign rounded = shifted3[20:1] + 20'(shifted3[0]);
+  assign too_high = shifted3 >= 54'sd1048575;
+  assign too_low = shifted3 < -54'sd1048577;
+  assign saturated = too_high ? 20'sd524287
+                   : too_low ? -20'sd524288
+                   : rounded;
 
   always_ff @(posedge clk) begin
     if (valid3 && component3 == 2'd0) begin
@@ -299,7 +305,15 @@ module abf_engine_scaler #(
   end
 
   assign beam_valid = count != '0;
-  assign empty = count == '0 && full == '0 && !valid0 && !valid1 && !valid2 && !valid3;
+
+  // Register the drained flag, which only starts the next snapshot, one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= count == '0 && full == '0 && !valid0 && !valid1 && !valid2 && !valid3;
+    end
+  end
   assign {beam_index, beam_a_real, beam_a_imag, beam_b_real, beam_b_imag} = entries[read_pointer];
 
 endmodule

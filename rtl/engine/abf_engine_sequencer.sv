@@ -63,11 +63,23 @@ module abf_engine_sequencer (
   logic       beams_finished;
   logic       update_finished;
   logic       begin_snapshot;
+  logic       ready_to_begin;
   logic       norms_walked;
 
   // A snapshot starts once the last one's beams have left for the detection
-  // unit, which keeps their snapshot number and clears the tracking state
-  assign begin_snapshot = state == IDLE && !norm_pending && pending && beams_drained;
+  // unit, which keeps their snapshot number and clears the tracking state.
+  // The start waits a cycle in a flop, because its conditions come from far
+  // away and the start fans out to every unit. A pending snapshot and the
+  // drained beams both hold until the start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_to_begin <= 1'b0;
+    end else begin
+      ready_to_begin <= state == IDLE && !norm_pending && pending && beams_drained && !begin_snapshot;
+    end
+  end
+
+  assign begin_snapshot = ready_to_begin && state == IDLE && !norm_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

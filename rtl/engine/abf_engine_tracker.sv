@@ -218,11 +218,19 @@ module abf_engine_tracker (
     end
   end
 
-  // Form s A as two half products
+  // Form s A as two half products, one a cycle on one multiplier
+  logic [9:0]  weight_factor;
+  logic [23:0] weight;
+
+  assign weight_factor = step[0] ? amplitude[19:10] : amplitude[9:0];
+  assign weight = snapshot * weight_factor;
+
   always_ff @(posedge clk) begin
     if (active && step == 3'd0) begin
-      weight_low <= snapshot * amplitude[9:0];
-      weight_high <= snapshot * amplitude[19:10];
+      weight_low <= weight;
+    end
+    if (active && step == 3'd1) begin
+      weight_high <= weight;
     end
   end
 

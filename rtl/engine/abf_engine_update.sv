@@ -59,6 +59,10 @@ module abf_engine_update (
   logic [16:0] gain_reciprocal;
   logic [5:0]  gain_exponent;
 
+  // Step flags of their own select the multiplier operands
+  logic        quotienting;
+  logic        updating;
+
   logic        load;
   logic        load_first;
   logic [1:0]  load_kind;
@@ -90,6 +94,8 @@ module abf_engine_update (
       row <= '0;
       column <= '0;
       words_loaded <= '0;
+      quotienting <= 1'b0;
+      updating <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -115,17 +121,20 @@ module abf_engine_update (
         RECIP: begin
           if (recip_done) begin
             state <= QUOTIENT;
+            quotienting <= 1'b1;
             cycle <= '0;
           end
         end
         QUOTIENT: begin
           if (cycle == 10'd23) begin
             state <= QUOTIENT_DRAIN;
+            quotienting <= 1'b0;
           end
         end
         QUOTIENT_DRAIN: begin
           if (pushed == 7'd12) begin
             state <= UPDATE;
+            updating <= 1'b1;
             cycle <= '0;
             row <= '0;
             column <= '0;
@@ -144,17 +153,27 @@ module abf_engine_update (
           end
           if (last_write) begin
             state <= IDLE;
+            updating <= 1'b0;
             done <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
+          quotienting <= 1'b0;
+          updating <= 1'b0;
         end
       endcase
     end
   end
 
   assign slot_cycle = cycle[2:0];
+
+  // The gain bank answers a read two cycles later, so the element of the load
+  // after next is asked for. In a slot of pass 2 the column holds from the
+  // slot's last two cycles on, so asking for the current column is early enough.
+  logic [3:0] next_element;
+
+  assign next_element = (cycle[4:1] == 4'd11) ? 4'd11 : cycle[4:1] + 4'd1;
 
   // Operand loads. Pass 2 runs one word per eight-cycle slot: six loads for
   // the three products of t = q conj(k), then two multiplier cycles for u mu.
@@ -170,13 +189,13 @@ module abf_engine_update (
         load = 1'b1;
         load_first = cycle == 10'd0;
         load_step = {2'b00, cycle[0]};
-        gain_index = cycle[4:1];
+        gain_index = next_element;
       end
       QUOTIENT: begin
         load = 1'b1;
         load_kind = KIND_Q;
         load_step = {2'b00, cycle[0]};
-        gain_index = cycle[4:1];
+        gain_index = next_element;
       end
       UPDATE: begin
         load = slot_cycle < 3'd6 && words_loaded != 7'd78;
@@ -191,8 +210,16 @@ module abf_engine_update (
     endcase
   end
 
-  assign sample_rotate = state == GAIN && cycle[0];
   assign samples_done = state == GAIN && cycle == 10'd23;
+
+  // Rotate the samples behind each odd load, from a flop of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_rotate <= 1'b0;
+    end else begin
+      sample_rotate <= state == GAIN && cycle != 10'd23 && !cycle[0];
+    end
+  end
 
   // Stage 0: operands
   // t = q conj(k) takes three products: qr kr, qi ki and (qr + qi)(kr - ki),
@@ -206,7 +233,7 @@ module abf_engine_update (
   assign k_difference = 33'(gain_real) - 33'(gain_imag);
 
   always_comb begin
-    case (load_step[2:1])
+    case (cycle[2:1])
       2'd0: begin
         q_factor = 33'(q_real);
         k_factor = 33'(gain_real);
@@ -226,7 +253,9 @@ module abf_engine_update (
   logic               first0;
   logic [1:0]         kind0;
   logic [2:0]         step0;
-  logic signed [17:0] narrow0;
+  logic signed [17:0] narrow_next;
+  logic signed [17:0] narrow_high0;
+  logic signed [17:0] narrow_low0;
   logic signed [32:0] wide0;
   logic               u_real0;
   logic               u_imag0;
@@ -246,31 +275,49 @@ module abf_engine_update (
     end
   end
 
+  always_comb begin
+    if (load_u_real || load_u_imag) begin
+      narrow_next = {1'b0, mu};
+    end else if (updating) begin
+      narrow_next = cycle[0] ? {2'b00, q_factor[15:0]} : 18'(signed'(q_factor[32:16]));
+    end else if (quotienting) begin
+      narrow_next = {1'b0, gain_reciprocal};
+    end else begin
+      narrow_next = cycle[0] ? 18'(signed'(sample_head[15:0])) : 18'(signed'(sample_head[31:16]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     first0 <= load_first;
     kind0 <= load_kind;
     step0 <= load_step;
     if (load_u_real || load_u_imag) begin
-      narrow0 <= {1'b0, mu};
       wide0 <= load_u_real ? 33'(u_real_next) : 33'(u_imag);
-    end else if (load_kind == KIND_GAIN) begin
-      narrow0 <= load_step[0] ? 18'(signed'(sample_head[15:0])) : 18'(signed'(sample_head[31:16]));
-      wide0 <= load_step[0] ? 33'(gain_imag) : 33'(gain_real);
-    end else if (load_kind == KIND_Q) begin
-      narrow0 <= {1'b0, gain_reciprocal};
-      wide0 <= load_step[0] ? 33'(gain_imag) : 33'(gain_real);
-    end else begin
-      narrow0 <= load_step[0] ? {2'b00, q_factor[15:0]} : 18'(signed'(q_factor[32:16]));
+    end else if (updating) begin
       wide0 <= k_factor;
+    end else begin
+      wide0 <= cycle[0] ? 33'(gain_imag) : 33'(gain_real);
     end
   end
 
+  // Give each half of the multiplier its own copy of the narrow operand
+  // Keep the copies apart, because synthesis would merge the equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    narrow_high0 <= narrow_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    narrow_low0 <= narrow_next;
+  end
+
   // Stage 1: the multiplier in two halves, split at bit 16 of the wide operand,
-  // which takes mu and u in the slot's last two cycles. The 17-bit half stands
-  // second, where Yosys Booth-codes it.
+  // which takes mu and u in the slot's last two cycles. The narrow operand
+  // stands second, where Yosys Booth-codes it, so that its flops drive only
+  // the encoders of both halves.
 
   logic               valid1;
-  logic               first1;
   logic [1:0]         kind1;
   logic [2:0]         step1;
   logic               u_real1;
@@ -291,29 +338,78 @@ module abf_engine_update (
   end
 
   always_ff @(posedge clk) begin
-    first1 <= first0;
     kind1 <= kind0;
     step1 <= step0;
-    product_high <= narrow0 * signed'(wide0[32:16]);
-    product_low <= narrow0 * signed'({1'b0, wide0[15:0]});
+    product_high <= signed'(wide0[32:16]) * narrow_high0;
+    product_low <= signed'({1'b0, wide0[15:0]}) * narrow_low0;
+  end
+
+  // Decode the controls of stage 2 a stage early, one set for each sum
+  // Each set drives a 66-bit adder. Keep the sets apart, because synthesis
+  // would otherwise merge their equal flops.
+  logic high_real1;
+  logic keep_real1;
+  logic seed_real1;
+  logic write_real1;
+  logic high_imag1;
+  logic keep_imag1;
+  logic negative_high1;
+  logic negative_low1;
+  logic write_imag1;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_real1 <= 1'b0;
+    end else begin
+      write_real1 <= valid0 && (kind0 != KIND_T || step0 < 3'd4);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    high_real1 <= kind0 == KIND_T && !step0[0];
+    keep_real1 <= !first0 && kind0 != KIND_Q;
+    seed_real1 <= kind0 == KIND_T;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_imag1 <= 1'b0;
+    end else begin
+      write_imag1 <= valid0 && kind0 == KIND_T;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    high_imag1 <= kind0 == KIND_T && !step0[0];
+    keep_imag1 <= !first0;
+    negative_high1 <= step0 < 3'd2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    negative_low1 <= step0 < 3'd2;
   end
 
   // Stage 2: accumulate g or both parts of t, or join the halves of a q product
   logic signed [65:0] sum_real;
   logic signed [65:0] sum_imag;
-  logic signed [65:0] addend_high;
-  logic signed [65:0] addend_low;
+  logic signed [65:0] high_real;
+  logic signed [65:0] low_real;
+  logic signed [65:0] high_imag;
+  logic signed [65:0] low_imag;
   logic signed [65:0] base_real;
   logic signed [65:0] base_imag;
-  logic               high1;
-  logic               negative1;
 
-  assign high1 = kind1 == KIND_T && !step1[0];
-  assign negative1 = step1 < 3'd2;
-  assign addend_high = high1 ? (66'(product_high) <<< 32) : (66'(product_high) <<< 16);
-  assign addend_low = high1 ? (66'(product_low) <<< 16) : 66'(product_low);
-  assign base_real = (!first1 && kind1 != KIND_Q) ? sum_real : (kind1 == KIND_T) ? 66'sd524288 : 66'sd0;
-  assign base_imag = !first1 ? sum_imag : 66'sd524288;
+  assign high_real = high_real1 ? (66'(product_high) <<< 32) : (66'(product_high) <<< 16);
+  assign low_real = high_real1 ? (66'(product_low) <<< 16) : 66'(product_low);
+  assign high_imag = high_imag1 ? (66'(product_high) <<< 32) : (66'(product_high) <<< 16);
+  assign low_imag = high_imag1 ? (66'(product_low) <<< 16) : 66'(product_low);
+  assign base_real = keep_real1 ? sum_real : seed_real1 ? 66'sd524288 : 66'sd0;
+  assign base_imag = keep_imag1 ? sum_imag : 66'sd524288;
 
   logic               valid2;
   logic [1:0]         kind2;
@@ -330,14 +426,12 @@ module abf_engine_update (
   always_ff @(posedge clk) begin
     kind2 <= kind1;
     step2 <= step1;
-    if (valid1) begin
-      if (kind1 != KIND_T || step1 < 3'd4) begin
-        sum_real <= base_real + addend_high + addend_low;
-      end
-      if (kind1 == KIND_T) begin
-        sum_imag <= base_imag + (addend_high ^ {66{negative1}}) + (addend_low ^ {66{negative1}})
-                  + {64'd0, negative1, 1'b0};
-      end
+    if (write_real1) begin
+      sum_real <= base_real + high_real + low_real;
+    end
+    if (write_imag1) begin
+      sum_imag <= base_imag + (high_imag ^ {66{negative_high1}}) + (low_imag ^ {66{negative_low1}})
+                + {64'd0, negative_high1, 1'b0};
     end
   end
 
@@ -347,7 +441,9 @@ module abf_engine_update (
   logic signed [25:0] t_real;
   logic signed [25:0] t_imag;
   logic signed [65:0] q_shifted;
-  logic signed [65:0] q_rounded;
+  logic [31:0]        q_rounded;
+  logic               q_high;
+  logic               q_low;
   logic signed [31:0] q_saturated;
   logic signed [31:0] q_real_hold;
   logic [5:0]         q_shift;
@@ -368,10 +464,14 @@ module abf_engine_update (
   assign t_imag_shifted = sum_imag >>> 20;
   // rnd(v, s) equals ((v >> (s - 1)) + 1) >> 1, so q is shifted in stage 3 and rounded in stage 4
   assign q_shift = gain_exponent - 6'd15;
-  assign q_rounded = (q_shifted + 66'sd1) >>> 1;
-  assign q_saturated = (q_rounded > 66'sd2147483647) ? 32'sh7FFFFFFF
-                     : (q_rounded < -66'sd2147483648) ? 32'sh80000000
-                     : 32'(q_rounded);
+  // Compare the shifted value against the limits, so that only the low bits
+  // pass through the rounding increment
+  assign q_rounded = q_shifted[32:1] + 32'(q_shifted[0]);
+  assign q_high = q_shifted >= 66'sd4294967295;
+  assign q_low = q_shifted < -66'sd4294967297;
+  assign q_saturated = q_high ? 32'sh7FFFFFFF
+                     : q_low ? 32'sh80000000
+                     : q_rounded;
 
   always_ff @(posedge clk) begin
     if (valid2 && kind2 == KIND_T && step2 == 3'd3) begin

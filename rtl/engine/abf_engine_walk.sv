@@ -33,7 +33,7 @@ module abf_engine_walk #(
   output logic [1:0]       operand_kind,
   output logic             operand_one,
   output logic [LANES-1:0] product_valid,
-  output logic [3:0]       tap_index_i,
+  output logic [3:0]       tap_row,
   output logic [3:0]       tap_index_j,
   output logic             sample_rotate,
 
@@ -325,11 +325,11 @@ module abf_engine_walk #(
     delay_diagonal <= {delay_diagonal[1:0], row == column || state == NORM_WALK};
     delay_weighted <= {delay_weighted[1:0], sum_step};
     delay_one <= {delay_one[1:0], state == NORM_WALK};
-    tap_index_i <= row;
     tap_index_j <= (state == NORM_WALK) ? row : column;
   end
 
   assign operand_valid = delay_valid[2] ? delay_lanes[2] : '0;
+  assign tap_row = row;
   assign operand_first = delay_first[2];
   assign operand_last = delay_last[2];
   assign operand_conj_x = delay_conj[2];
@@ -338,7 +338,16 @@ module abf_engine_walk #(
   assign operand_external = !delay_weighted[2];
   assign operand_kind = delay_weighted[2] ? KIND_SUM : KIND_GAIN;
   assign operand_one = delay_one[2];
-  assign sample_rotate = delay_valid[2] && !delay_weighted[2];
+
+  // Rotate the samples from a flop of its own, because the rotation fans out
+  // to every word of both sample banks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_rotate <= 1'b0;
+    end else begin
+      sample_rotate <= delay_valid[1] && !delay_weighted[1];
+    end
+  end
 
   // Hold while any diagonal real part read in pass 1 is at least 2^22
   always_ff @(posedge clk or negedge rst_n) begin

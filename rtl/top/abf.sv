@@ -33,10 +33,22 @@ module abf (
   output logic [21:0]  scan_out
 );
 
-  logic             core_sync_n;
+  logic             port_sync_n;
+  logic             store_sync_n;
+  logic             crossing_sync_n;
+  logic             node_sync_n;
+  logic             merge_sync_n;
+  logic             sounding_sync_n;
+  logic [3:0]       link_sync_n;
   logic             ring_sync_n;
   logic             wc_sync_n;
-  logic             core_reset_n;
+  logic             port_reset_n;
+  logic             store_reset_n;
+  logic             crossing_reset_n;
+  logic             node_reset_n;
+  logic             merge_reset_n;
+  logic             sounding_reset_n;
+  logic [3:0]       link_reset_n;
   logic             ring_reset_n;
   logic             wc_reset_n;
 
@@ -89,13 +101,57 @@ module abf (
   logic             merge_busy;
   logic             ping_sent;
 
-  // Synchronize the resets
-  abf_reset_sync u_reset_core (
+  // Synchronize the core reset in each region
+  // Every region takes the pin through a synchronizer of its own, placed
+  // among its flops, because one synchronizer cannot release the whole die
+  // within a cycle. Copies may release one cycle apart. Every region leaves
+  // reset idle and sends nothing to another within two cycles, so the spread
+  // is never seen.
+  abf_reset_sync u_reset_port (
     .clk(clk_core),
     .rst_async_n(rst_core_n),
-    .rst_sync_n(core_sync_n)
+    .rst_sync_n(port_sync_n)
   );
 
+  abf_reset_sync u_reset_store (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(store_sync_n)
+  );
+
+  abf_reset_sync u_reset_crossing (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(crossing_sync_n)
+  );
+
+  abf_reset_sync u_reset_node (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(node_sync_n)
+  );
+
+  abf_reset_sync u_reset_merge (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(merge_sync_n)
+  );
+
+  abf_reset_sync u_reset_sounding (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(sounding_sync_n)
+  );
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_link_reset
+    abf_reset_sync u_reset (
+      .clk(clk_core),
+      .rst_async_n(rst_core_n),
+      .rst_sync_n(link_sync_n[engine])
+    );
+  end
+
+  // Synchronize the ring and bus resets
   abf_reset_sync u_reset_ring (
     .clk(clk_ring),
     .rst_async_n(rst_ring_n),
@@ -110,7 +166,13 @@ module abf (
 
   // Take the resets straight from the pins in test mode, so that shifting
   // through a synchronizer never resets the chains
-  assign core_reset_n = test_mode ? rst_core_n : core_sync_n;
+  assign port_reset_n = test_mode ? rst_core_n : port_sync_n;
+  assign store_reset_n = test_mode ? rst_core_n : store_sync_n;
+  assign crossing_reset_n = test_mode ? rst_core_n : crossing_sync_n;
+  assign node_reset_n = test_mode ? rst_core_n : node_sync_n;
+  assign merge_reset_n = test_mode ? rst_core_n : merge_sync_n;
+  assign sounding_reset_n = test_mode ? rst_core_n : sounding_sync_n;
+  assign link_reset_n = test_mode ? {4{rst_core_n}} : link_sync_n;
   assign ring_reset_n = test_mode ? rst_ring_n : ring_sync_n;
   assign wc_reset_n = test_mode ? rst_wc_n : wc_sync_n;
 
@@ -120,7 +182,7 @@ module abf (
   // Snapshots
   abf_snap_port u_snap_port (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(port_reset_n),
     .snap_data(snap_data),
     .snap_valid(snap_valid),
     .snap_first(snap_first),
@@ -138,7 +200,7 @@ module abf (
 
   abf_snap_store u_snap_store (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(store_reset_n),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_index(word_index),
@@ -160,7 +222,7 @@ module abf (
     .clk_ring(clk_ring),
     .rst_ring_n(ring_reset_n),
     .clk_core(clk_core),
-    .rst_core_n(core_reset_n),
+    .rst_core_n(crossing_reset_n),
     .ring_in_data(ring_in_data),
     .ring_in_first(ring_in_first),
     .ring_in_valid(ring_in_valid),
@@ -177,7 +239,7 @@ module abf (
 
   abf_top_regs u_top_regs (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(node_reset_n),
     .in_data(node_in_data),
     .in_first(node_in_first),
     .in_valid(node_in_valid),
@@ -196,7 +258,7 @@ module abf (
   // Registers between the top and each engine
   abf_engine_link u_link0 (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(link_reset_n[0]),
     .broadcast_valid(broadcast_valid),
     .broadcast_index(broadcast_index),
     .broadcast_data(broadcast_data),
@@ -227,7 +289,7 @@ module abf (
 
   abf_engine_link u_link1 (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(link_reset_n[1]),
     .broadcast_valid(broadcast_valid),
     .broadcast_index(broadcast_index),
     .broadcast_data(broadcast_data),
@@ -258,7 +320,7 @@ module abf (
 
   abf_engine_link u_link2 (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(link_reset_n[2]),
     .broadcast_valid(broadcast_valid),
     .broadcast_index(broadcast_index),
     .broadcast_data(broadcast_data),
@@ -289,7 +351,7 @@ module abf (
 
   abf_engine_link u_link3 (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(link_reset_n[3]),
     .broadcast_valid(broadcast_valid),
     .broadcast_index(broadcast_index),
     .broadcast_data(broadcast_data),
@@ -321,7 +383,7 @@ module abf (
   // Sector engines
   abf_engine u_engine0 (
     .clk_core(clk_core),
-    .rst_core_n(core_reset_n),
+    .rst_core_n(link_reset_n[0]),
     .sector_id(2'd0),
     .sample_data(sample_data[0]),
     .sample_index(sample_index[0]),
@@ -347,7 +409,7 @@ module abf (
 
   abf_engine u_engine1 (
     .clk_core(clk_core),
-    .rst_core_n(core_reset_n),
+    .rst_core_n(link_reset_n[1]),
     .sector_id(2'd1),
     .sample_data(sample_data[1]),
     .sample_index(sample_index[1]),
@@ -373,7 +435,7 @@ module abf (
 
   abf_engine u_engine2 (
     .clk_core(clk_core),
-    .rst_core_n(core_reset_n),
+    .rst_core_n(link_reset_n[2]),
     .sector_id(2'd2),
     .sample_data(sample_data[2]),
     .sample_index(sample_index[2]),
@@ -399,7 +461,7 @@ module abf (
 
   abf_engine u_engine3 (
     .clk_core(clk_core),
-    .rst_core_n(core_reset_n),
+    .rst_core_n(link_reset_n[3]),
     .sector_id(2'd3),
     .sample_data(sample_data[3]),
     .sample_index(sample_index[3]),
@@ -426,7 +488,9 @@ module abf (
   // Merge unit and soundings port
   abf_merge u_merge (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(merge_reset_n),
+    .buffer_rst_n(link_reset_n),
+    .output_rst_n(sounding_reset_n),
     .test_mode(test_mode),
     .det_data(det_data),
     .det_valid(det_valid),

@@ -31,10 +31,30 @@ module abf_engine_link (
   output logic        cfg_valid
 );
 
-  // Register the wide fields, which need no reset
+  // Copy the broadcast for this engine alone. The copies of all four links
+  // are equal, and without the keep synthesis merges them into one register
+  // that drives engines on both sides of the die.
+  (* keep *)
   always_ff @(posedge clk) begin
     sample_index <= broadcast_index;
     sample_data <= broadcast_data;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_ping_first <= 1'b0;
+      sample_ping_last <= 1'b0;
+    end else begin
+      sample_valid <= broadcast_valid;
+      sample_ping_first <= broadcast_ping_first;
+      sample_ping_last <= broadcast_ping_last;
+    end
+  end
+
+  // Register the wide fields, which need no reset
+  always_ff @(posedge clk) begin
     det_data <= engine_det_data;
     cfg_data <= previous_data;
   end
@@ -42,9 +62,6 @@ module abf_engine_link (
   // Register the controls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-      sample_ping_first <= 1'b0;
-      sample_ping_last <= 1'b0;
       sample_ready <= 1'b0;
       det_valid <= 1'b0;
       det_last <= 1'b0;
@@ -52,9 +69,6 @@ module abf_engine_link (
       cfg_first <= 1'b0;
       cfg_valid <= 1'b0;
     end else begin
-      sample_valid <= broadcast_valid;
-      sample_ping_first <= broadcast_ping_first;
-      sample_ping_last <= broadcast_ping_last;
       sample_ready <= engine_sample_ready;
       det_valid <= engine_det_valid;
       det_last <= engine_det_last;

@@ -3,6 +3,8 @@
 module abf_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [3:0]       buffer_rst_n,
+  input  logic             output_rst_n,
   input  logic             test_mode,
   input  logic [3:0][63:0] det_data,
   input  logic [3:0]       det_valid,
@@ -26,14 +28,16 @@ module abf_merge (
 
   logic [1:0] state;
 
-  logic [3:0][55:0] head_data;
-  logic [3:0]       head_last;
-  logic [3:0]       record_ready;
+  logic [3:0][55:0] popped_data;
+  logic [3:0]       third_last;
+  logic [3:0]       waiting_held;
+  logic [3:0]       waiting_pushed;
   logic [3:0]       pop;
+  logic             pop_final;
 
+  logic        filing;
   logic        filing_started;
-  logic        filing_all_done;
-  logic        filing_idle;
+  logic        filing_finished;
   logic        filing_write;
   logic [7:0]  filing_address;
   logic [63:0] filing_data;
@@ -71,15 +75,17 @@ module abf_merge (
   for (genvar engine = 0; engine < 4; engine++) begin : g_buffer
     abf_merge_buffer u_buffer (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(buffer_rst_n[engine]),
       .test_mode(test_mode),
       .push_data(det_data[engine][55:0]),
       .push_last(det_last[engine]),
       .push(det_valid[engine]),
       .pop(pop[engine]),
-      .head_data(head_data[engine]),
-      .head_last(head_last[engine]),
-      .record_ready(record_ready[engine]),
+      .pop_final(pop_final),
+      .popped_data(popped_data[engine]),
+      .third_last(third_last[engine]),
+      .waiting_held(waiting_held[engine]),
+      .waiting_pushed(waiting_pushed[engine]),
       .ready(det_ready[engine])
     );
   end
@@ -88,24 +94,26 @@ module abf_merge (
   abf_merge_filing u_filing (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(state == FILING),
     .clear(ping_sent),
-    .head_data(head_data),
-    .head_last(head_last),
-    .record_ready(record_ready),
+    .popped_data(popped_data),
+    .third_last(third_last),
+    .waiting_held(waiting_held),
+    .waiting_pushed(waiting_pushed),
+    .push(det_valid),
     .pop(pop),
+    .pop_final(pop_final),
     .s0_min(s0_min),
     .window(window),
     .started(filing_started),
-    .all_done(filing_all_done),
-    .idle(filing_idle),
+    .finished(filing_finished),
     .write_valid(filing_write),
     .write_address(filing_address),
     .write_data(filing_data)
   );
 
   // Sequence filing, the quotient pass and sending
-  assign pass_start = state == FILING && filing_all_done && filing_idle;
+  assign filing = state == FILING;
+  assign pass_start = filing && filing_finished;
   assign pass_read = state == PASS && !pass_gap && !pass_index[8];
   assign send_read = state == SENDING && !send_index[8] && credit;
 
@@ -135,7 +143,9 @@ module abf_merge (
         end
       endcase
 
-      if (pass_start) begin
+      // Clear the pass and send counts while filing, so that the start of the
+      // pass drives only the state
+      if (filing) begin
         pass_index <= '0;
         pass_gap <= 1'b0;
       end else if (pass_read) begin
@@ -145,7 +155,7 @@ module abf_merge (
         pass_gap <= 1'b0;
       end
 
-      if (pass_start) begin
+      if (filing) begin
         send_index <= '0;
       end else if (send_read) begin
         send_index <= send_index + 9'd1;
@@ -160,7 +170,7 @@ module abf_merge (
   end
 
   // Register every SRAM request at the macro pins. A pass read leads to its
-  // write 39 cycles later, so every write falls between two reads.
+  // write 41 cycles later, so every write falls between two reads.
   always_comb begin
     request_enable = 1'b1;
     request_write = 1'b1;
@@ -204,7 +214,7 @@ module abf_merge (
 
   always_ff @(posedge clk) begin
     sram_address <= request_address;
-    sram_write_data <= state == FILING ? filing_data : quotient_data;
+    sram_write_data <= filing ? filing_data : quotient_data;
   end
 
   abf_sram_256x64 u_sram (
@@ -225,7 +235,7 @@ module abf_merge (
   abf_merge_quotient u_quotient (
     .clk(clk),
     .rst_n(rst_n),
-    .start(pass_start),
+    .filing(filing),
     .theta_start(theta_start),
     .theta_step(theta_step),
     .read_valid(read_pass),
@@ -238,7 +248,7 @@ module abf_merge (
   // Send the soundings in beam order
   abf_merge_output u_output (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(output_rst_n),
     .test_mode(test_mode),
     .request(send_read),
     .credit(credit),

@@ -20,19 +20,21 @@ module abf_merge_divider_stage (
 );
 
   logic        second;
-  logic [23:0] den;
+  logic [1:0]  second_select;
   logic [23:0] rem;
   logic [17:0] bits;
   logic [24:0] shifted;
   logic [25:0] trial;
 
-  // Take a new record, or run the second step on the held one
-  assign den = second ? out_den : in_den;
-  assign rem = second ? out_rem : in_rem;
-  assign bits = second ? out_bits : in_bits;
+  // Take a new record, or run the second step on the held one. Records
+  // come two cycles apart and every stage passes its divisor on only after
+  // its second step, so in_den holds through both steps and needs no
+  // multiplexer.
+  assign rem = second_select[0] ? out_rem : in_rem;
+  assign bits = second_select[1] ? out_bits : in_bits;
 
   assign shifted = {rem, bits[17]};
-  assign trial = {1'b0, shifted} - {2'b00, den};
+  assign trial = {1'b0, shifted} - {2'b00, in_den};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,13 +46,26 @@ module abf_merge_divider_stage (
     end
   end
 
+  // Copy the step flag for the remainder and the quotient bits, so that no
+  // copy drives more than a few dozen multiplexers. The copies are equal,
+  // and synthesis would otherwise merge them.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_select <= '0;
+    end else begin
+      second_select <= {2{in_valid}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!second) begin
       out_detected <= in_detected;
       out_phase <= in_phase;
       out_overflow <= in_overflow;
+    end else begin
+      out_den <= in_den;
     end
-    out_den <= den;
     out_rem <= trial[25] ? shifted[23:0] : trial[23:0];
     out_bits <= {bits[16:0], !trial[25]};
   end

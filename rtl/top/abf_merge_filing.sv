@@ -3,17 +3,18 @@
 module abf_merge_filing (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             enable,
   input  logic             clear,
-  input  logic [3:0][55:0] head_data,
-  input  logic [3:0]       head_last,
-  input  logic [3:0]       record_ready,
+  input  logic [3:0][55:0] popped_data,
+  input  logic [3:0]       third_last,
+  input  logic [3:0]       waiting_held,
+  input  logic [3:0]       waiting_pushed,
+  input  logic [3:0]       push,
   output logic [3:0]       pop,
+  output logic             pop_final,
   input  logic [31:0]      s0_min,
   input  logic [13:0]      window,
   output logic             started,
-  output logic             all_done,
-  output logic             idle,
+  output logic             finished,
   output logic             write_valid,
   output logic [7:0]       write_address,
   output logic [63:0]      write_data
@@ -22,16 +23,22 @@ module abf_merge_filing (
   logic [1:0] rotation;
   logic [1:0] engine;
   logic [3:0] done;
+  logic [3:0] done_next;
   logic [3:0] eligible;
+  logic       eligible_valid;
+  logic [1:0] eligible_first;
   logic       grant_valid;
   logic [1:0] grant;
   logic [1:0] pop_engine;
   logic       choosing;
   logic       popping;
-  logic [6:0] token;
+  logic [7:0] token;
+  logic [1:0] step;
+  logic       step_final;
+  logic       record_last;
+  logic [3:0] popped;
 
   logic [55:0] word;
-  logic [1:0]  word_engine;
 
   logic [49:0] s1;
   logic [7:0]  beam;
@@ -68,23 +75,33 @@ module abf_merge_filing (
   logic        upper_fits;
   logic        lower_fits;
 
-  // Pick the next engine with a whole record, starting at the rotation
-  assign eligible = record_ready & ~done & {4{enable}};
+  // Choose the next record one cycle ahead. A record starts only in a cycle
+  // that follows the last pop of a record or an idle cycle, so each buffer's
+  // waiting flags are exact wherever the choice is used.
+  assign choosing = !step[0] && !step[1];
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant = rotation;
+    for (int index = 0; index < 4; index++) begin
+      done_next[index] = !clear && (done[index] || (step[1] && engine == 2'(index) && record_last));
+      eligible[index] = (push[index] ? waiting_pushed[index] : waiting_held[index]) && !done_next[index];
+    end
+  end
+
+  always_comb begin
+    eligible_valid = 1'b0;
+    eligible_first = rotation;
     for (int offset = 3; offset >= 0; offset--) begin
       if (eligible[rotation+2'(offset)]) begin
-        grant_valid = 1'b1;
-        grant = rotation + 2'(offset);
+        eligible_valid = 1'b1;
+        eligible_first = rotation + 2'(offset);
       end
     end
   end
 
   // Pop the three words of one record on consecutive cycles
-  assign choosing = !token[0] && !token[1];
-  assign popping = !choosing || grant_valid;
+  assign started = choosing && grant_valid;
+  assign popping = started || !choosing;
+  assign pop_final = step_final;
   assign pop_engine = choosing ? grant : engine;
 
   always_comb begin
@@ -92,33 +109,69 @@ module abf_merge_filing (
     pop[pop_engine] = popping;
   end
 
-  assign started = choosing && grant_valid;
-  assign all_done = &done;
-  assign idle = token == '0;
+  // Count the pops of a record on a copy of the token's first two places,
+  // with one more copy of the second place for the far buffers. Synthesis
+  // would merge equal registers, so each is kept.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[0], started};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_final <= 1'b0;
+    end else begin
+      step_final <= step[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token <= '0;
+    end else begin
+      token <= {token[6:0], started};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotation <= '0;
       engine <= '0;
       done <= '0;
-      token <= '0;
+      grant_valid <= 1'b0;
+      grant <= '0;
+      finished <= 1'b0;
+      popped <= '0;
     end else begin
-      token <= {token[5:0], started};
       if (started) begin
         engine <= grant;
         rotation <= grant + 2'd1;
       end
-      if (clear) begin
-        done <= '0;
-      end else if (token[1] && head_last[engine]) begin
-        done[engine] <= 1'b1;
-      end
+      done <= done_next;
+      grant_valid <= eligible_valid;
+      grant <= eligible_first;
+      finished <= &done_next && token[6:0] == '0 && !started;
+      popped <= pop;
     end
   end
 
+  // Register the word that the last pop removed from its buffer, one cycle
+  // after it left the buffer, so that each word crosses between registers
   always_ff @(posedge clk) begin
-    word <= head_data[pop_engine];
-    word_engine <= pop_engine;
+    word <= (popped_data[0] & {56{popped[0]}}) | (popped_data[1] & {56{popped[1]}}) | (popped_data[2] & {56{popped[2]}}) | (popped_data[3] & {56{popped[3]}});
+  end
+
+  // Take the last flag of the third word while the second is popped
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      record_last <= third_last[engine];
+    end
   end
 
   // Split the phase word
@@ -141,30 +194,30 @@ module abf_merge_filing (
   // |n_zc S0 - S1| <= WINDOW S0 is run as two signs, (n_zc + WINDOW) S0 - S1 and
   // (WINDOW - n_zc) S0 + S1, and the phase numerator reuses the multiplier.
   always_ff @(posedge clk) begin
-    if (token[0]) begin
+    if (token[1]) begin
       s1 <= word[49:0];
-      beam <= {word_engine, word[55:50]};
+      beam <= {engine, word[55:50]};
     end
 
-    if (token[1]) begin
+    if (token[2]) begin
       n_zc <= word[49:36];
       zc_valid <= word[50];
       factor <= 16'(word[49:36]) + 16'(window);
       multiplicand <= word[35:0];
       addend <= s1;
       negate <= 1'b1;
-    end else if (token[2]) begin
+    end else if (token[3]) begin
       factor <= 16'(window) - 16'(n_zc);
       addend <= s1;
       negate <= 1'b0;
-    end else if (token[3]) begin
+    end else if (token[4]) begin
       factor <= 16'(n_zc) - 16'd1;
       multiplicand <= 36'(phi_difference);
       addend <= 50'(phi_before_magnitude);
       negate <= 1'b0;
     end
 
-    if (token[2]) begin
+    if (token[3]) begin
       below_min <= multiplicand == '0 || {4'd0, s0_min} > multiplicand;
       amplitude_den <= 24'(multiplicand >> shift);
       amplitude_num <= 38'(s1 >> shift);
@@ -174,11 +227,11 @@ module abf_merge_filing (
       beam_late <= beam;
     end
 
-    if (token[3]) begin
+    if (token[4]) begin
       upper_fits <= !total[52];
     end
 
-    if (token[4]) begin
+    if (token[5]) begin
       lower_fits <= !total[52];
     end
   end
@@ -232,10 +285,10 @@ module abf_merge_filing (
   assign total = sum_row + carry_row;
 
   // Choose the phase or the amplitude detection
-  assign write_valid = token[6];
+  assign write_valid = token[7];
 
   always_ff @(posedge clk) begin
-    if (token[5]) begin
+    if (token[6]) begin
       write_address <= beam_late;
       if (below_min) begin
         write_data <= '0;

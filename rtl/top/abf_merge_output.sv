@@ -21,7 +21,7 @@ module abf_merge_output (
   localparam int CREDITS = DEPTH + 1;
 
   logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [2:0]  count;
   logic [2:0]  outstanding;
   logic        ready_sampled;
@@ -71,7 +71,14 @@ module abf_merge_output (
     assign entry[index] = stored;
   end
 
-  assign head = entry[read_pointer];
+  // Select the head with a one-hot pointer, which needs no decoder between
+  // its register and the spread entries
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entry[index] & {58{read_select[index]}});
+    end
+  end
 
   // Load the port when it is empty or its record is taken. Only this load and
   // the pop use snd_ready directly, so the port keeps exact valid/ready while
@@ -82,14 +89,14 @@ module abf_merge_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + 3'(push) - 3'(pop);
     end

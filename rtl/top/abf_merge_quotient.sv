@@ -3,7 +3,7 @@
 module abf_merge_quotient (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        start,
+  input  logic        filing,
   input  logic [15:0] theta_start,
   input  logic [15:0] theta_step,
   input  logic        read_valid,
@@ -53,22 +53,43 @@ module abf_merge_quotient (
   logic [17:0] start_x;
   logic [15:0] start_angle;
 
+  logic        entry_valid;
+  logic [63:0] entry_data;
+
   logic [7:0]  beam;
+  logic        last_valid;
   logic        last_detected;
   logic        last_phase;
   logic [23:0] depth;
   logic [23:0] across;
 
+  // Register the filed word beside the divider, because the read registers
+  // stand at the SRAM's pins. The word holds until the next read, two cycles
+  // later, which the first divider stage relies on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      entry_data <= read_data;
+    end
+  end
+
   // Enter the divider, with overflow tested beside the first step. The range
   // 16 num / den reaches 2^18 exactly when num[37:14] >= den, and a zero den
   // also lands there.
-  assign divider_valid[0] = read_valid;
-  assign divider_detected[0] = read_data[63];
-  assign divider_phase[0] = read_data[62];
-  assign divider_overflow[0] = read_data[37:14] >= read_data[61:38];
-  assign divider_den[0] = read_data[61:38];
-  assign divider_rem[0] = read_data[37:14];
-  assign divider_bits[0] = {read_data[13:0], 4'd0};
+  assign divider_valid[0] = entry_valid;
+  assign divider_detected[0] = entry_data[63];
+  assign divider_phase[0] = entry_data[62];
+  assign divider_overflow[0] = entry_data[37:14] >= entry_data[61:38];
+  assign divider_den[0] = entry_data[61:38];
+  assign divider_rem[0] = entry_data[37:14];
+  assign divider_bits[0] = {entry_data[13:0], 4'd0};
 
   for (genvar index = 0; index < DIVIDER_STAGES; index++) begin : g_divider
     abf_merge_divider_stage u_stage (
@@ -117,7 +138,8 @@ module abf_merge_quotient (
   );
 
   // Step the beam angle and clamp it to plus or minus pi/2. THETA_START and
-  // THETA_STEP are taken once, when the pass starts.
+  // THETA_STEP follow the registers while the merge files, so the pass
+  // keeps the values of its first cycle.
   always_comb begin
     if (!theta[15] && theta > 16'd16384) begin
       theta_clamped = 16'd16384;
@@ -129,7 +151,7 @@ module abf_merge_quotient (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (filing) begin
       theta <= theta_start;
       step <= theta_step;
     end else if (divider_valid[DIVIDER_STAGES]) begin
@@ -200,18 +222,30 @@ module abf_merge_quotient (
   assign depth = {{4{rotation_x[ROTATION_STAGES][19]}}, rotation_x[ROTATION_STAGES]};
   assign across = {{4{rotation_y[ROTATION_STAGES][19]}}, rotation_y[ROTATION_STAGES]};
 
-  assign write_valid = rotation_valid[ROTATION_STAGES];
-  assign write_address = beam;
-  assign write_data = last_detected ? {1'b1, last_phase, beam, 6'd0, depth, across} : {2'b00, beam, 54'd0};
+  assign last_valid = rotation_valid[ROTATION_STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam <= '0;
-    end else if (start) begin
+    end else if (filing) begin
       beam <= '0;
-    end else if (write_valid) begin
+    end else if (last_valid) begin
       beam <= beam + 8'd1;
     end
+  end
+
+  // Register the write, which travels back to the SRAM's pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= last_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= beam;
+    write_data <= last_detected ? {1'b1, last_phase, beam, 6'd0, depth, across} : {2'b00, beam, 54'd0};
   end
 
 endmodule

@@ -45,6 +45,7 @@ module abf_merge_rotation_stage #(
   localparam logic [15:0] SECOND_ANGLE = arctangent(ITERATION + 1);
 
   logic               second;
+  logic [2:0]         second_select;
   logic signed [19:0] x;
   logic signed [19:0] y;
   logic [15:0]        angle;
@@ -53,13 +54,13 @@ module abf_merge_rotation_stage #(
   logic [15:0]        step_angle;
 
   // Take a new record, or run the second step on the held one
-  assign x = second ? out_x : in_x;
-  assign y = second ? out_y : in_y;
-  assign angle = second ? out_angle : in_angle;
+  assign x = second_select[0] ? out_x : in_x;
+  assign y = second_select[1] ? out_y : in_y;
+  assign angle = second_select[2] ? out_angle : in_angle;
 
-  assign x_shifted = second ? x >>> (ITERATION + 1) : x >>> ITERATION;
-  assign y_shifted = second ? y >>> (ITERATION + 1) : y >>> ITERATION;
-  assign step_angle = second ? SECOND_ANGLE : FIRST_ANGLE;
+  assign x_shifted = second_select[0] ? signed'(out_x) >>> (ITERATION + 1) : signed'(in_x) >>> ITERATION;
+  assign y_shifted = second_select[1] ? signed'(out_y) >>> (ITERATION + 1) : signed'(in_y) >>> ITERATION;
+  assign step_angle = second_select[2] ? SECOND_ANGLE : FIRST_ANGLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,6 +69,18 @@ module abf_merge_rotation_stage #(
     end else begin
       second <= in_valid;
       out_valid <= second;
+    end
+  end
+
+  // Copy the step flag for x, y and the angle, so that no copy drives more
+  // than a few dozen multiplexers. The copies are equal, and synthesis would
+  // otherwise merge them.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_select <= '0;
+    end else begin
+      second_select <= {3{in_valid}};
     end
   end
 

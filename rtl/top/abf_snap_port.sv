@@ -30,6 +30,8 @@ module abf_snap_port (
   logic         beat_closing;
   logic         beat_full;
   logic [1:0]   word_count;
+  logic [3:0][3:0] word_select;
+  logic [31:0]  word_next;
   logic [1:0]   settle;
   logic [4:0]   snapshot_beats;
 
@@ -40,7 +42,6 @@ module abf_snap_port (
   logic         full_next;
   logic [1:0]   count_next;
   logic [4:0]   beats_next;
-  logic [31:0]  word_next;
 
   // Start a beat only when the store can take it. Its four words then leave
   // on consecutive cycles, which lets snap_ready be registered with no skid
@@ -106,37 +107,49 @@ module abf_snap_port (
     end
   end
 
-  // Send one word a cycle across the channel
+  // Keep four one-hot copies of the word count, each selecting eight bits
+  // of the word, so that the select needs no buffer tree. Synthesis would
+  // merge the equal copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_select <= {4{4'b0001}};
+    end else begin
+      word_select <= {4{4'b0001 << count_next}};
+    end
+  end
+
   always_comb begin
-    case (word_count)
-      2'd0: word_next = beat_data[31:0];
-      2'd1: word_next = beat_data[63:32];
-      2'd2: word_next = beat_data[95:64];
-      default: word_next = beat_data[127:96];
-    endcase
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      word_next[bit_index] = 1'b0;
+      for (int word = 0; word < 4; word++) begin
+        word_next[bit_index] = word_next[bit_index] | (beat_data[32*word+bit_index] & word_select[bit_index/8][word]);
+      end
+    end
+  end
+
+  // Send one word a cycle across the channel. The store reads the word only
+  // with word_valid, so the register needs no enable.
+  always_ff @(posedge clk) begin
+    word_data <= word_next;
+  end
+
+  // Reset only the valid among the registers that cross the channel, because
+  // the store reads the rest with it alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= emit;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      word_data <= word_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-      word_index <= '0;
-      word_first <= 1'b0;
-      word_ping_first <= 1'b0;
-      word_ping_last <= 1'b0;
-    end else begin
-      word_valid <= emit;
-      if (emit) begin
-        word_index <= word_count;
-        word_first <= beat_first;
-        word_ping_first <= beat_ping_first;
-        word_ping_last <= beat_ping_last;
-      end
+      word_index <= word_count;
+      word_first <= beat_first;
+      word_ping_first <= beat_ping_first;
+      word_ping_last <= beat_ping_last;
     end
   end
 

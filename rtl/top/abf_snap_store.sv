@@ -70,8 +70,7 @@ module abf_snap_store (
   logic [7:0]  sram_address [2];
   logic [31:0] sram_write_data;
   logic [31:0] sram_read_data [2];
-  logic [31:0] read_word0;
-  logic [31:0] read_word1;
+  logic [31:0] read_word;
 
   logic        stage1_valid;
   logic [6:0]  stage1_index;
@@ -83,7 +82,6 @@ module abf_snap_store (
   logic        stage2_select;
   logic        stage2_ping_first;
   logic        stage2_ping_last;
-  logic        stage3_select;
 
   // Register the words from the west edge
   always_ff @(posedge clk) begin
@@ -268,7 +266,6 @@ module abf_snap_store (
       stage2_ping_last <= 1'b0;
       sample_valid <= 1'b0;
       sample_index <= '0;
-      stage3_select <= 1'b0;
       sample_ping_first <= 1'b0;
       sample_ping_last <= 1'b0;
     end else begin
@@ -284,17 +281,17 @@ module abf_snap_store (
       stage2_ping_last <= stage1_ping_last;
       sample_valid <= stage2_valid;
       sample_index <= stage2_index;
-      stage3_select <= stage2_select;
       sample_ping_first <= stage2_ping_first;
       sample_ping_last <= stage2_ping_last;
     end
   end
 
+  // Choose the read SRAM ahead of the register between the two macros, so
+  // that the broadcast leaves the store from a register
   always_ff @(posedge clk) begin
-    read_word0 <= sram_read_data[0];
-    read_word1 <= sram_read_data[1];
+    read_word <= stage2_select ? sram_read_data[1] : sram_read_data[0];
   end
 
-  assign sample_data = stage3_select ? read_word1 : read_word0;
+  assign sample_data = read_word;
 
 endmodule
