@@ -60,8 +60,31 @@ and on the SRAMs' own Liberty, so they are estimates.
      -
      - 6906.7 x 3433.5 um
 
+   * - engine-place-2
+     - 642696f
+     - ``abf_engine``
+     - global placement
+     - -2.55
+     - -196.1
+     - not timed
+     -
+     -
+     - 1988.6 x 1682.1 um, 85,193 cells
+   * - top-place-2
+     - 642696f
+     - ``abf``
+     - global placement
+     - -1.28
+     - -13.6
+     - not timed
+     - not run
+     -
+     - 36,942 cells with buffers
+
 Records:
 
 * :doc:`synthesis_sizing`
 * :doc:`placement_first`
+* :doc:`timing_rtl`
+* :doc:`function_checks`
 * :doc:`model_precision`
