@@ -101,8 +101,9 @@ ENGINE_VIEWS = build/abf_engine/views/abf_engine.lef build/abf_engine/views/abf_
 
 build/abf/synth.hash: FORCE
 	$(call stamp,$(TOP_RTL) flow/abf/config.mk constraints/abf/func.sdc)
-build/abf/synth/1_2_yosys.v: build/abf/synth.hash
+build/abf/synth/1_2_yosys.v: build/abf/synth.hash flow/tcl/strip_parameters.tcl
 	$(call synth,abf)
+	tclsh flow/tcl/strip_parameters.tcl $@
 top-synth: build/abf/synth/1_2_yosys.v
 
 build/abf/floorplan.hash: build/abf/synth/1_2_yosys.v build/abf_engine/views/abf_engine.lef FORCE
