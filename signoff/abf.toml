@@ -48,6 +48,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "rst_core_n is asserted asynchronously and released through a two-stage synchronizer in clk_core for each reset branch of the top and each engine link."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_reset_ring.rst_sync_n", "u_reset_ring.stage1"]
+reason = "rst_ring_n is asserted asynchronously and released through the two-stage synchronizer in clk_ring."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_wc_n"]
+to = ["u_reset_wc.rst_sync_n", "u_reset_wc.stage1"]
+reason = "rst_wc_n is asserted asynchronously and released through the two-stage synchronizer in clk_wc."
+
+# Ring FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.u_inbound.read_clean", "u_ring_if.u_inbound.read_gray", "u_ring_if.u_inbound.read_running", "u_ring_if.u_inbound.write_binary[3]", "u_ring_if.u_inbound.write_clean", "u_ring_if.u_inbound.write_gray", "u_ring_if.u_inbound.write_run", "u_ring_if.u_outbound.read_binary[3]", "u_ring_if.u_outbound.read_clean", "u_ring_if.u_outbound.read_gray", "u_ring_if.u_outbound.read_running", "u_ring_if.u_outbound.write_binary[3]", "u_ring_if.u_outbound.write_clean", "u_ring_if.u_outbound.write_gray", "u_ring_if.u_outbound.write_run", "u_reset_crossing.rst_sync_n", "u_reset_ring.rst_sync_n"]
+reason = "The ring FIFOs pass their Gray pointers, with the binary wrap bit, and their run and clean flags through two-stage synchronizers. Each side's synchronized reset reaches the other side the same way."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.u_inbound.storage", "u_ring_if.u_outbound.storage"]
+reason = "A FIFO word is read only after the synchronized write pointer shows it written, and it is not written again until the synchronized read pointer has passed it."
+
+# Engine scan inputs
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_engine*.scan_in*"]
+reason = "The scan inputs have no input delay in function. scan_en is held low there, so the engines' scan multiplexers never pass them to a register."
+
+# Unused bits of the sounding record
+[[allow]]
+what = "constant_output"
+names = ["snd_data[48]", "snd_data[49]", "snd_data[50]", "snd_data[51]", "snd_data[52]", "snd_data[53]"]
+reason = "Bits 53 to 48 of every sounding record are zero."
+
 # Code that no functional input reaches
 
 [[coverage.exclude]]

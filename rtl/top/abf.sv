@@ -177,6 +177,9 @@ module abf (
   assign wc_reset_n = test_mode ? rst_wc_n : wc_sync_n;
 
   // Scan chains are stitched by the flow
+  // Each engine's chains enter from four of the scan inputs here, so that
+  // synthesis keeps the connection. The flow brings their outputs out and
+  // stitches the top's own chains.
   assign scan_out = '0;
 
   // Snapshots
@@ -403,7 +406,7 @@ module abf (
     .cfg_out_valid(hop_valid[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0),
+    .scan_in(scan_in[3:0]),
     .scan_out()
   );
 
@@ -429,7 +432,7 @@ module abf (
     .cfg_out_valid(hop_valid[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0),
+    .scan_in(scan_in[7:4]),
     .scan_out()
   );
 
@@ -455,7 +458,7 @@ module abf (
     .cfg_out_valid(hop_valid[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0),
+    .scan_in(scan_in[11:8]),
     .scan_out()
   );
 
@@ -481,7 +484,7 @@ module abf (
     .cfg_out_valid(hop_valid[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0),
+    .scan_in(scan_in[15:12]),
     .scan_out()
   );
 
