@@ -13,8 +13,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # The three resets are asserted asynchronously and released through the
 # reset synchronizers, or straight from the pins in test mode. Bound them to
-# the period of the fastest clock they reach.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_wc_n]
+# the period of the fastest clock they reach in the mode, which in shift is
+# the scan clock.
+set_max_delay [get_property [get_clocks clk_core] period] -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay [get_property [get_clocks clk_wc] period] -ignore_clock_latency -from [get_ports rst_wc_n]
 # Removal is met by the synchronizers, not by the arrival time.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n rst_wc_n}]

@@ -10,9 +10,11 @@ set_clock_uncertainty -setup 0.3 [get_clocks clk_wc]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_ring clk_wc}]
 
 # Hold test mode and scan enable low so that the functional paths are timed.
-# The flow's repairs leave scan enable free (flow.sdc), so that hold repair
-# also sees the shift paths.
-set_case_analysis 0 [get_ports test_mode]
+# The flow's repairs leave both free (flow.sdc), so that hold repair also
+# sees the shift paths and repair_design buffers test mode's net.
+if {![info exists ::test_mode_free]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {![info exists ::scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }

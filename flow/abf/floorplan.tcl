@@ -102,12 +102,93 @@ set lane [odb::dbBlockage_create [ord::get_db_block] \
   [expr {round($lane_right * $dbu)}] [expr {round($core_top * $dbu)}]]
 $lane setSoft
 
+# Hold the snapshot port at the west edge
+# Left to the placer, the word registers drift toward the store and the
+# 128 beat bits cross the west middle channel, which overflows. The port's
+# registers are fixed one to a row in the die-edge channel, each word bit
+# between the four beat bits that feed it and each copy of the word select
+# among its eight bits, so that only the four-word
+# stream (about 40 nets) crosses. A fence would serve as well, but the
+# global placer counts the bus lane's blockage into every region and
+# diverges. Each slot is as wide as the scan flop that replaces the
+# register, and the rest of the row takes the select logic.
+set snap_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_snap_port.* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+    dict set snap_registers $name $inst
+  }
+}
+set snap_control {}
+dict for {name inst} $snap_registers {
+  if {![regexp {\.(beat_data|word_data|word_select)\[} $name]} {
+    lappend snap_control $inst
+  }
+}
+set snap_order {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  foreach name [list "beat_data\[$bit\]" "beat_data\[[expr {32 + $bit}]\]" "word_data\[$bit\]" \
+      "beat_data\[[expr {64 + $bit}]\]" "beat_data\[[expr {96 + $bit}]\]"] {
+    set name u_snap_port.$name
+    if {![dict exists $snap_registers $name]} {
+      error "floorplan: no snapshot port register $name"
+    }
+    lappend snap_order [dict get $snap_registers $name]
+  }
+  if {$bit % 8 == 3} {
+    for {set word 0} {$word < 4} {incr word} {
+      set name "u_snap_port.word_select\[[expr {4 * ($bit / 8) + $word}]\]"
+      lappend snap_order [dict get $snap_registers $name]
+    }
+  }
+  if {$bit == 15} {
+    lappend snap_order {*}$snap_control
+  }
+}
+set snap_rows [llength $snap_order]
+set snap_bottom [snap [expr {$middle_y - $snap_rows * $row_height / 2.0}] $core_bottom $row_height]
+set snap_top [expr {$snap_bottom + $snap_rows * $row_height}]
+# Cut the rows at the macros first, because cut_rows leaves any row that
+# holds a placed cell whole, under the engines too
+cut_rows -halo_width_x 4.8 -halo_width_y 3.78
+set row_orients {}
+foreach core_row [[ord::get_db_block] getRows] {
+  dict set row_orients [lindex [$core_row getOrigin] 1] [$core_row getOrient]
+}
+set row 0
+foreach inst $snap_order {
+  set y [expr {round(($snap_bottom + $row * $row_height) * $dbu)}]
+  $inst setOrient [dict get $row_orients $y]
+  $inst setLocation [expr {round($core_left * $dbu)}] $y
+  $inst setPlacementStatus FIRM
+  incr row
+}
+
+# Put each snapshot bit's pin beside its register
+# The pin placer would gather the pins at the middle, where the select
+# logic is still unplaced, and the bits would run along the channel.
+for {set bit 0} {$bit < 128} {incr bit} {
+  set register [dict get $snap_registers "u_snap_port.beat_data\[$bit\]"]
+  set pin_y [snap [expr {[lindex [$register getLocation] 1] / double($dbu) + $row_height / 2.0}] 0.0 0.42]
+  place_pin -pin_name "snap_data\[$bit\]" -layer Metal3 -location [list 0.4 $pin_y] -pin_size {0.8 0.4}
+}
+puts "floorplan: $snap_rows snapshot port registers fixed from y $snap_bottom to $snap_top"
+
+# Keep the middle channels for routing
+# Soft blockages keep the global placer out while repeaters may still go in.
+foreach {channel_left channel_right} [list $core_left $spine_left $spine_right $core_right] {
+  set channel [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($channel_left * $dbu)}] [expr {round(($south_y + $engine_height) * $dbu)}] \
+    [expr {round($channel_right * $dbu)}] [expr {round($north_y * $dbu)}]]
+  $channel setSoft
+}
+
 # Ports
-# Snapshots at the mouth of the west middle channel, soundings at the mouth
-# of the east one, the bus in the lane, everything else at the north end.
+# Snapshots beside their registers, soundings at the mouth of the east
+# middle channel, the bus in the lane, everything else at the north end.
 set mouth_low [expr {$middle_y - 100.0}]
 set mouth_high [expr {$middle_y + 100.0}]
-set_io_pin_constraint -region left:$mouth_low-$mouth_high -pin_names [get_ports {snap_data[*] snap_valid snap_first snap_ping_first snap_ping_last snap_ready}]
+set_io_pin_constraint -region left:$snap_bottom-$snap_top -pin_names [get_ports {snap_valid snap_first snap_ping_first snap_ping_last snap_ready}]
 set_io_pin_constraint -region right:$mouth_low-$mouth_high -pin_names [get_ports {snd_data[*] snd_valid snd_last snd_ready}]
 set_io_pin_constraint -region bottom:$lane_left-$lane_right -pin_names [get_ports {wc_in_data[*] wc_in_valid}]
 set_io_pin_constraint -region top:$lane_left-$lane_right -pin_names [get_ports {wc_out_data[*] wc_out_valid}]

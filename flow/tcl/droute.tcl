@@ -15,13 +15,8 @@ global_connect
 check_placement
 
 # Route
-# Bound the top's passes
-# The top's global route still overflows in the west channels, so its
-# detailed route stops after a few passes and leaves the rest for sign-off to
-# count, instead of running for hours.
-set end_iteration [expr {$level eq "abf" ? 10 : 64}]
 source $rules_platform/fastroute.tcl
-detailed_route -output_drc $build/droute_drc.rpt -droute_end_iter $end_iteration -verbose 1
+detailed_route -output_drc $build/droute_drc.rpt -droute_end_iter 64 -verbose 1
 puts "droute: routed after [expr {[clock seconds] - $start}] s"
 
 # Report antennas and shorts

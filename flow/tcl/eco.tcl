@@ -9,8 +9,13 @@ read_constraints constraints/$level/flow.sdc
 source $rules_platform/setRC.tcl
 source $rules_platform/fastroute.tcl
 
+# Read the routed extraction
+# It comes from a session of its own, because the extractor rebuilds the
+# wires, and the router then stops on them (DRT-1010) and loses their
+# minimum-area patches.
 source flow/tcl/extract.tcl
-extract_routed $build/eco_routed.spef
+set_via_resistance
+read_routed $build/route.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -94,14 +99,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Report the extracted timing
-extract_routed $build/eco.spef
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/eco_timing.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/eco_timing.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+# Count what the router left, and save the database before extraction
 set drc_count 0
 if {[file exists $build/eco_drc.rpt]} {
   set handle [open $build/eco_drc.rpt]
@@ -110,4 +108,14 @@ if {[file exists $build/eco_drc.rpt]} {
 }
 puts "eco: $drc_count routing violations left"
 write_db $build/eco.odb
+
+# Report the extracted timing
+extract_routed $build/eco.spef
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/eco_timing.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+file delete $level.totCap
 puts "eco: done in [expr {[clock seconds] - $start}] s"

@@ -6,6 +6,14 @@ read_db $build/route.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 
+# Write the hand-off files
+# They are written ahead of extraction, because the extractor rebuilds every
+# net's wire without the router's minimum-area patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
 # Extract parasitics
 # The kit's rules hold one corner, so every corner's SPEF is that extraction
 # and the timing below is an estimate of sign-off's, which scales it.
@@ -22,9 +30,4 @@ report_worst_slack -max
 report_tns -max
 report_clock_skew
 
-# Write the hand-off files
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
 puts "final: done in [expr {[clock seconds] - $start}] s"

@@ -8,15 +8,8 @@ read_constraints constraints/$level/flow.sdc
 source $rules_platform/setRC.tcl
 source $rules_platform/fastroute.tcl
 
-# Bound the top's passes
-# The top overflows in its west channels whatever the router tries, so it
-# takes fewer passes there and no antenna diodes until the floorplan is
-# mended, and leaves the rest for sign-off to count.
-set congestion_passes [expr {$level eq "abf" ? 10 : 50}]
-set antenna_passes [expr {$level eq "abf" ? 0 : 5}]
-
 file delete $build/route_congestion.rpt
-global_route -allow_congestion -congestion_iterations $congestion_passes \
+global_route -allow_congestion -congestion_iterations 50 \
   -congestion_report_file $build/route_congestion.rpt -verbose
 puts "route: global route after [expr {[clock seconds] - $start}] s"
 
@@ -42,11 +35,9 @@ foreach region $regions {
 
 # Repair antennas
 # The margin leaves room for the detailed router's own wires.
-if {$antenna_passes} {
-  repair_antennas sg13g2_antennanp -iterations $antenna_passes -ratio_margin 30
-  global_connect
-  check_placement
-}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement
 puts "route: antennas repaired after [expr {[clock seconds] - $start}] s"
 
 # Report timing on the global routes
