@@ -90,6 +90,32 @@ foreach net_name [dict keys $touched] {
   }
 }
 puts "eco: took up the wires of $destroyed nets"
+
+# Take up wires with extended points
+# The router reads a few wires that turn at an extended point (an SRAM pin's
+# tie-off, a port) back as a slanted segment, and stops on it (DRT-1010), so
+# every such wire is drawn again from its guide.
+proc extended {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+}
+set extended_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [extended [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr extended_nets
+  }
+}
+puts "eco: took up $extended_nets wires with extended points"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/eco_antenna.rpt
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
