@@ -200,6 +200,56 @@ with placement parasitics, so they are estimates.
      -
      - 550 shorts (routing check)
      - seven checks stopped on a name clash
+   * - signoff-top-2
+     - 5403708
+     - ``abf``
+     - ``signoff --only`` the stopped checks, scratch rebuild
+     -
+     -
+     -
+     -
+     -
+     - 210 unlisted crossings, 16 stitched engine scan inputs
+   * - min-area-1
+     - 744b718
+     - ``abf_engine``
+     - routed database without extraction, GDS, routing check
+     -
+     -
+     -
+     -
+     - 0 minimum-area faults (92,254 before)
+     -
+   * - engine-eco-2
+     - 46aaa1a
+     - ``abf_engine``
+     - ECO stage, scratch, stopped in the first router pass
+     - -1.68 (extracted, before repair)
+     -
+     - -0.13
+     -
+     - 654,676 (router, first pass)
+     -
+   * - top-groute-3
+     - ff21181 (working copy)
+     - ``abf``
+     - global route, ten passes, scratch
+     -
+     -
+     -
+     - 2,458
+     -
+     - snapshot pins left to the pin placer
+   * - top-groute-4
+     - ff21181 (working copy)
+     - ``abf``
+     - global route, ten passes, scratch
+     - -1.83
+     - -85.9
+     -
+     - 179
+     -
+     - each snapshot pin beside its register
 
 Records:
 
@@ -212,3 +262,5 @@ Records:
 * :doc:`physical_first_pass`
 * :doc:`sim_scripts`
 * :doc:`check_scripts`
+* :doc:`min_area_patch`
+* :doc:`top_snapshot_port`

@@ -56,7 +56,7 @@ Minimum area was measured with the kit's M1.d to M5.d expressions
 (``ext_with_area`` below the LEF's area on the merged layer) and spacing with
 the kit's ``metal1`` and ``metaln`` tables (``run_drc.py --table``, widths,
 spaces and notches of Metal1 to Metal5). The routing figures are
-``signoff run --only routing``.
+``signoff run --only routing`` (run min-area-1).
 
 .. list-table::
    :header-rows: 1

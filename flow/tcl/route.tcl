@@ -8,8 +8,12 @@ read_constraints constraints/$level/flow.sdc
 source $rules_platform/setRC.tcl
 source $rules_platform/fastroute.tcl
 
+# Bound the top's passes
+# Fifty congestion passes took the top 15 minutes and left more overflow
+# than ten (340 against 179, runs top-groute-5 and top-groute-4).
+set congestion_passes [expr {$level eq "abf" ? 10 : 50}]
 file delete $build/route_congestion.rpt
-global_route -allow_congestion -congestion_iterations 50 \
+global_route -allow_congestion -congestion_iterations $congestion_passes \
   -congestion_report_file $build/route_congestion.rpt -verbose
 puts "route: global route after [expr {[clock seconds] - $start}] s"
 
@@ -35,7 +39,10 @@ foreach region $regions {
 
 # Repair antennas
 # The margin leaves room for the detailed router's own wires.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Each of the top's rounds reroutes its overflowed nets again at length
+# (over 20 minutes for the second round in run top-groute-5), so it takes one.
+set antenna_passes [expr {$level eq "abf" ? 1 : 5}]
+repair_antennas sg13g2_antennanp -iterations $antenna_passes -ratio_margin 30
 global_connect
 check_placement
 puts "route: antennas repaired after [expr {[clock seconds] - $start}] s"
