@@ -250,6 +250,36 @@ with placement parasitics, so they are estimates.
      - 179
      -
      - each snapshot pin beside its register
+   * - top-groute-5
+     - ff21181
+     - ``abf``
+     - global route, fifty passes, antenna repair (stopped)
+     - -1.83 (before antennas)
+     -
+     -
+     - 340
+     -
+     - second antenna round over 20 minutes
+   * - top-groute-6
+     - f2ae4b6
+     - ``abf``
+     - global route, ten passes, one antenna round (stopped)
+     -
+     -
+     -
+     - 207
+     -
+     - 667 antenna nets, 348 after jumpers; diode step over 15 minutes
+   * - top-groute-7
+     - f2ae4b6 (route.tcl without the top's antenna repair)
+     - ``abf``
+     - global route, ten passes
+     - -0.83
+     - -23.0
+     -
+     - 207
+     -
+     - no antenna repair
 
 Records:
 

@@ -58,6 +58,11 @@ Results
      - 340
      - 0
      - 62
+   * - top-groute-6
+     - ten passes again, one antenna round
+     - 207
+     - 0
+     - 105
 
 Runs top-groute-3 and top-groute-4 were scratch builds from the working copy
 before commit ff21181, with the synthesized netlist of commit 744b718. In
@@ -66,3 +71,8 @@ y = 1,740 um, because the select logic was still unplaced, and the bits ran
 along the edge channel over the engine's edge. In top-groute-4 the
 multiplexers that load the beat registers still lie up to 170 um from their
 pins, which is most of what is left in the edge channel.
+
+The top's antenna repair did not end in either run with it (top-groute-5 and
+top-groute-6): after the jumpers (667 nets, then 348) the diode step ran on
+one thread for over 15 minutes each time and was stopped. The top's global
+route now has no antenna repair, and sign-off counts its antenna nets.

@@ -39,12 +39,13 @@ foreach region $regions {
 
 # Repair antennas
 # The margin leaves room for the detailed router's own wires.
-# Each of the top's rounds reroutes its overflowed nets again at length
-# (over 20 minutes for the second round in run top-groute-5), so it takes one.
-set antenna_passes [expr {$level eq "abf" ? 1 : 5}]
-repair_antennas sg13g2_antennanp -iterations $antenna_passes -ratio_margin 30
-global_connect
-check_placement
+# The top's diode step ran over 20 minutes on one thread without an end in
+# runs top-groute-5 and top-groute-6, so the top is left to sign-off's count.
+if {$level ne "abf"} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  check_placement
+}
 puts "route: antennas repaired after [expr {[clock seconds] - $start}] s"
 
 # Report timing on the global routes
