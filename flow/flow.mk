@@ -93,15 +93,20 @@ build/abf_engine/route.odb: build/abf_engine/route.hash
 engine-route: build/abf_engine/route.odb
 
 # Repairs on the routed engine
-# The stage stops in the detailed router on wires that its repairs leave
-# behind, so the final stage still reads the routed database.
-build/abf_engine/eco.hash: build/abf_engine/route.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/eco.tcl flow/tcl/extract.tcl)
+# The extraction runs in a session of its own, because the extractor
+# rebuilds the wires that the repairs' router then reads.
+build/abf_engine/route_extract.hash: build/abf_engine/route.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/route_extract.tcl flow/tcl/extract.tcl)
+build/abf_engine/route.spef: build/abf_engine/route_extract.hash
+	$(call stage,abf_engine,route_extract)
+
+build/abf_engine/eco.hash: build/abf_engine/route.odb build/abf_engine/route.spef FORCE
+	$(call stamp,$< build/abf_engine/route.spef $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/eco.tcl flow/tcl/extract.tcl)
 build/abf_engine/eco.odb: build/abf_engine/eco.hash
 	$(call stage,abf_engine,eco)
 engine-eco: build/abf_engine/eco.odb
 
-build/abf_engine/final.hash: build/abf_engine/route.odb FORCE
+build/abf_engine/final.hash: build/abf_engine/eco.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/final.tcl flow/tcl/extract.tcl)
 build/abf_engine/final.odb: build/abf_engine/final.hash
 	$(call stage,abf_engine,final)

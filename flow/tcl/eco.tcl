@@ -8,6 +8,29 @@ set ::clock_tree_built 1
 read_constraints constraints/$level/flow.sdc
 source $rules_platform/setRC.tcl
 source $rules_platform/fastroute.tcl
+set block [ord::get_db_block]
+
+# Refuse a database that has been through the extractor
+# The extractor rewrites every wire without the router's patches, and the
+# router reads such wires back with hundreds of thousands of false faults, so
+# a routed database without a single patch is refused.
+set patches 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_RECT} {
+      incr patches
+    }
+  }
+}
+puts "eco: $patches router patches in $build/route.odb"
+if {$patches == 0} {
+  error "eco: $build/route.odb has no router patches, so it was written after an extraction"
+}
 
 # Read the routed extraction
 # It comes from a session of its own, because the extractor rebuilds the
@@ -27,7 +50,6 @@ proc instance_state {inst} {
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 remove_fillers
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   set nets {}
@@ -39,15 +61,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [instance_state $inst] $nets]
 }
 
+# Legalize new and resized cells
+# Every other cell is locked for the first pass, because a cell that moves
+# takes the wires of all its nets with it. The placer does not keep a locked
+# cell's padding free, and the global-route stage's diodes already sit in
+# some cells' padding, so a second pass with every cell free moves the cells
+# that still break it.
+proc legalize_changed {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [instance_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  rules_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_connect
+  puts "eco: legalized with [llength $locked] cells locked in the first pass"
+}
+
 # Repair on the extracted wires
-# New and moved nets are estimated from their global routes.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
-rules_padding
-detailed_placement
-global_connect
+legalize_changed
 global_route -end_incremental
 puts "eco: timing repaired after [expr {[clock seconds] - $start}] s"
 
@@ -55,9 +100,7 @@ puts "eco: timing repaired after [expr {[clock seconds] - $start}] s"
 # Diodes go beside the gates they protect, and the router then takes up
 # every changed net.
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-rules_padding
-detailed_placement
-global_connect
+legalize_changed
 
 # Take up the wires of every net whose pins changed or moved
 # A wire left on such a net no longer meets its pins, and the router stops on
@@ -92,9 +135,9 @@ foreach net_name [dict keys $touched] {
 puts "eco: took up the wires of $destroyed nets"
 
 # Take up wires with extended points
-# The router reads a few wires that turn at an extended point (an SRAM pin's
-# tie-off, a port) back as a slanted segment, and stops on it (DRT-1010), so
-# every such wire is drawn again from its guide.
+# The router writes such a wire back without the segment that joins it to a
+# port (clk_core lost its stub), and the extractor then finds no pin on the
+# net, so every such wire is drawn again from its guide.
 proc extended {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -116,6 +159,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: took up $extended_nets wires with extended points"
+
+# Route the nets without wires
+# Nets that keep their wires are left alone in the router's first three
+# passes, and later passes reroute only nets beside a fault.
+file delete $build/eco_drc.rpt
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/eco_antenna.rpt
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
@@ -126,12 +174,12 @@ global_connect
 check_placement
 
 # Count what the router left, and save the database before extraction
-set drc_count 0
-if {[file exists $build/eco_drc.rpt]} {
-  set handle [open $build/eco_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
+if {![file exists $build/eco_drc.rpt]} {
+  error "eco: the router wrote no $build/eco_drc.rpt"
 }
+set handle [open $build/eco_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $handle]]
+close $handle
 puts "eco: $drc_count routing violations left"
 write_db $build/eco.odb
 

@@ -2,7 +2,9 @@
 
 source flow/tcl/setup.tcl
 set start [clock seconds]
-read_db $build/route.odb
+# Take the engine after its repairs on the routed layout
+set routed [expr {$level eq "abf_engine" ? "eco" : "route"}]
+read_db $build/$routed.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 
