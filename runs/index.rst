@@ -229,7 +229,17 @@ with placement parasitics, so they are estimates.
      - -0.13
      -
      - 654,676 (router, first pass)
+     - input written after an extraction
+   * - engine-eco-3
+     - 1c273e9 (working copy)
+     - ``abf_engine``
+     - ECO stage, scratch
+     - -0.74 (extracted)
+     - -12.6
+     - +0.01
      -
+     - 0 (router, five passes), 5 antenna nets
+     - 18 minutes
    * - top-groute-3
      - ff21181 (working copy)
      - ``abf``

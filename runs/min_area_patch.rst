@@ -18,8 +18,9 @@ left the count at 0. ``final.tcl`` writes ``final.odb`` and ``final.def``
 after its extraction, so the hand-off DEF, the GDS and the database that
 ``signoff`` reads have lost the patches. ``eco.tcl`` also extracts right
 after reading ``route.odb`` and before its own detailed route, so the same
-loss is expected in ``eco.odb``. The rebuilt wires are also the likely cause
-of the ECO stage's router stops on non-orthogonal wires (DRT-1010).
+loss is expected in ``eco.odb``. The rebuilt wires also caused the ECO
+stage's router stops on non-orthogonal wires (DRT-1010), which did not occur
+on the router's own database (run engine-eco-3).
 
 Fix
 ---

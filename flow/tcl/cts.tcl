@@ -163,14 +163,26 @@ if {$level eq "abf"} {
   set top_arrival [mean_arrival $top_pins]
   puts [format "cts: engine registers at %.2f ns, top registers at %.2f ns over %d pins" $engine_arrival $top_arrival [llength $top_pins]]
   set block [ord::get_db_block]
+  # The tree builder clones the top's root for far sinks (198 snapshot port
+  # registers at the west edge in run signoff-top-3), and every clone must
+  # follow the root behind the delay cells.
+  set top_inputs {}
+  foreach iterm [[[$top_root findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
+      lappend top_inputs $iterm
+    }
+  }
+  puts "cts: [llength $top_inputs] top roots behind the delay cells"
   set delay_count 0
   while {$top_arrival < $engine_arrival - 0.1 && $delay_count < 20} {
     set input_net [[$top_root findITerm A] getNet]
     # A net named as its instance would clash in SPEF, where a node is NET:N and
     # a pin is INSTANCE:PIN.
     set delay_net [odb::dbNet_create $block clock_top_delayed$delay_count]
-    [$top_root findITerm A] disconnect
-    [$top_root findITerm A] connect $delay_net
+    foreach iterm $top_inputs {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
     lassign [$top_root getLocation] x y
     add_clock_buffer clock_top_delay$delay_count sg13g2_dlygate4sd1_1 $input_net $delay_net \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0 * ($delay_count + 1)}]
