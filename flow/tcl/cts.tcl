@@ -163,34 +163,81 @@ if {$level eq "abf"} {
   set top_arrival [mean_arrival $top_pins]
   puts [format "cts: engine registers at %.2f ns, top registers at %.2f ns over %d pins" $engine_arrival $top_arrival [llength $top_pins]]
   set block [ord::get_db_block]
-  # The tree builder clones the top's root for far sinks (198 snapshot port
-  # registers at the west edge in run signoff-top-3), and every clone must
-  # follow the root behind the delay cells.
-  set top_inputs {}
+
+  # Find the register clock pins below a root
+  # The walk passes buffers, delay cells and clock gates.
+  # The timer and the database escape brackets differently, so names are
+  # compared without escapes.
+  set pins_by_name {}
+  foreach pin $top_pins {
+    dict set pins_by_name [string map {\\ {}} [get_full_name $pin]] $pin
+  }
+  proc root_sinks {root} {
+    global pins_by_name
+    set sinks {}
+    set nets [list [[$root findITerm X] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin_name [[$iterm getMTerm] getName]
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master] && $pin_name eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        } else {
+          set name [string map {\\ {}} [$inst getName]]/$pin_name
+          if {[dict exists $pins_by_name $name]} {
+            lappend sinks [dict get $pins_by_name $name]
+          }
+        }
+      }
+    }
+    return $sinks
+  }
+
+  # Delay each of the top's roots to the engines' registers
+  # The tree builder clones the top's root for far sinks (the 198 snapshot
+  # port registers at the west edge, which saw the clock 2.1 ns before the
+  # mean in run signoff-top-3), so every root gets its own delay cells, beside
+  # it, until its registers' mean arrival reaches the engines'.
+  set roots {}
   foreach iterm [[[$top_root findITerm A] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
-      lappend top_inputs $iterm
+      lappend roots [$iterm getInst]
     }
   }
-  puts "cts: [llength $top_inputs] top roots behind the delay cells"
-  set delay_count 0
-  while {$top_arrival < $engine_arrival - 0.1 && $delay_count < 20} {
-    set input_net [[$top_root findITerm A] getNet]
-    # A net named as its instance would clash in SPEF, where a node is NET:N and
-    # a pin is INSTANCE:PIN.
-    set delay_net [odb::dbNet_create $block clock_top_delayed$delay_count]
-    foreach iterm $top_inputs {
-      $iterm disconnect
-      $iterm connect $delay_net
+  foreach root $roots {
+    set root_name [$root getName]
+    set sinks [root_sinks $root]
+    set arrival [mean_arrival $sinks]
+    puts [format "cts: %s drives %d registers at %.2f ns" $root_name [llength $sinks] $arrival]
+    set delay_count 0
+    while {$arrival < $engine_arrival - 0.1 && $delay_count < 20} {
+      set input_net [[$root findITerm A] getNet]
+      # A net named as its instance would clash in SPEF, where a node is NET:N
+      # and a pin is INSTANCE:PIN.
+      set delay_net [odb::dbNet_create $block ${root_name}_delayed$delay_count]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $delay_net
+      lassign [$root getLocation] x y
+      add_clock_buffer ${root_name}_delay$delay_count sg13g2_dlygate4sd1_1 $input_net $delay_net \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0 * ($delay_count + 1)}]
+      incr delay_count
+      estimate_parasitics -placement
+      set arrival [mean_arrival $sinks]
+      puts [format "cts: %d delay cells ahead of %s, its registers at %.2f ns" $delay_count $root_name $arrival]
     }
-    lassign [$top_root getLocation] x y
-    add_clock_buffer clock_top_delay$delay_count sg13g2_dlygate4sd1_1 $input_net $delay_net \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0 * ($delay_count + 1)}]
-    incr delay_count
-    estimate_parasitics -placement
-    set top_arrival [mean_arrival $top_pins]
-    puts [format "cts: %d delay cells, top registers at %.2f ns" $delay_count $top_arrival]
   }
+  puts [format "cts: top registers at %.2f ns" [mean_arrival $top_pins]]
 }
 
 # Give the trunk its rule
