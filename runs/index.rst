@@ -290,6 +290,76 @@ with placement parasitics, so they are estimates.
      - 207
      -
      - no antenna repair
+   * - engine-route-2
+     - f2ae4b6
+     - ``abf_engine``
+     - detailed route, final with the router's patches kept, GDS
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 1988.6 x 1682.1 um
+   * - signoff-engine-2
+     - f2ae4b6
+     - ``abf_engine``
+     - whole ``signoff`` run, stopped at equivalence for the ECO
+     -
+     -
+     -
+     -
+     -
+     - superseded by signoff-engine-3
+   * - engine-eco-4
+     - 1c273e9
+     - ``abf_engine``
+     - ECO stage and final in the build
+     - -0.74 (own extraction)
+     - -12.6
+     - +0.01
+     -
+     - 0 (router, five passes)
+     - 12 minutes
+   * - signoff-top-3
+     - 4abdab2
+     - ``abf``
+     - ``signoff --only`` all but drc and lvs
+     - -0.46
+     -
+     - -0.50
+     -
+     - routing passes, 646 antenna nets
+     - snapshot registers 2.1 ns early on a cloned root
+   * - top-cts-2
+     - 4d9e191
+     - ``abf``
+     - clock tree, clones behind one delay chain (stopped)
+     - -6.57
+     - -629.7
+     -
+     -
+     -
+     - the chain drove the clone 2 mm away
+   * - top-cts-3
+     - a6ed556
+     - ``abf``
+     - clock tree, delay cells for each root
+     - -0.42
+     - -1.80
+     -
+     -
+     -
+     - eleven delay cells for the clone, five for the root
+   * - top-route-2
+     - a6ed556
+     - ``abf``
+     - global and detailed route (64 passes), GDS
+     - -0.31 (own extraction)
+     - -0.31
+     -
+     - 207
+     - 0 (router)
+     - 6982.3 x 3483.9 um
 
 Records:
 
@@ -304,3 +374,5 @@ Records:
 * :doc:`check_scripts`
 * :doc:`min_area_patch`
 * :doc:`top_snapshot_port`
+* :doc:`engine_eco`
+* :doc:`top_clock_roots`
