@@ -84,12 +84,21 @@ dict for {net_name net} $nets {
     }
   }
 }
+# An output that drives no net (a tree builder's dummy load) has nothing to
+# check and is counted apart.
 set missing {}
+set open_outputs 0
 dict for {name pin} $tree {
-  if {![dict exists $checked $name] && ![get_property $pin is_port]} {
-    lappend missing $name
+  if {[dict exists $checked $name] || [get_property $pin is_port]} {
+    continue
   }
+  if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+    incr open_outputs
+    continue
+  }
+  lappend missing $name
 }
+puts "clock slew: $open_outputs clock-tree outputs drive no net"
 if {[dict size $checked] == 0} {
   error "clock slew: no clock-tree pin has a slew check"
 }
