@@ -360,6 +360,46 @@ with placement parasitics, so they are estimates.
      - 207
      - 0 (router)
      - 6982.3 x 3483.9 um
+   * - signoff-engine-3
+     - 1c273e9
+     - ``abf_engine``
+     - whole ``signoff`` run, both modes, ``--record``
+     - -1.15
+     -
+     - met (output hold -0.015)
+     -
+     - DRC_ENGINE_ROW
+     - routing, LVS, clocks, IR pass; 5 antenna nets
+   * - signoff-top-4
+     - a6ed556
+     - ``abf``
+     - ``signoff --only`` all but drc and lvs, ``--record``
+     - -1.00
+     -
+     - -0.44
+     -
+     - routing passes, 644 antenna nets
+     - port skew passes
+   * - signoff-top-5
+     - a6ed556
+     - ``abf``
+     - ``signoff --only drc,lvs``
+     -
+     -
+     -
+     -
+     - DRC_TOP_ROW
+     - LVS waits on the engine's sign-off
+   * - flat-timing-1
+     - a6ed556
+     - both
+     - project checks on the final layouts
+     - -0.653
+     - -13.5
+     - -0.037
+     -
+     -
+     - skew 1.70 ns, insertion 4.51 ns
 
 Records:
 
@@ -376,3 +416,4 @@ Records:
 * :doc:`top_snapshot_port`
 * :doc:`engine_eco`
 * :doc:`top_clock_roots`
+* :doc:`final_checks`

@@ -84,7 +84,7 @@ dict for {net_name net} $nets {
     }
   }
 }
-# An output that drives no net (a tree builder's dummy load) has nothing to
+# An output that drives nothing (a tree builder's dummy load) has nothing to
 # check and is counted apart.
 set missing {}
 set open_outputs 0
@@ -92,13 +92,14 @@ dict for {name pin} $tree {
   if {[dict exists $checked $name] || [get_property $pin is_port]} {
     continue
   }
-  if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+  set pin_net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin_net] == 0 || [llength [get_pins -quiet -of_objects $pin_net]] < 2} {
     incr open_outputs
     continue
   }
   lappend missing $name
 }
-puts "clock slew: $open_outputs clock-tree outputs drive no net"
+puts "clock slew: $open_outputs clock-tree outputs drive nothing"
 if {[dict size $checked] == 0} {
   error "clock slew: no clock-tree pin has a slew check"
 }

@@ -1,0 +1,16 @@
+name,figure,value
+abf,bench_lanes,2
+abf,bench_snapshot_cycles,1647
+abf,cell_area_um2,951196
+abf,core_area_um2,2.42211e+07
+abf,die_area_um2,2.43257e+07
+abf,excepted_endpoints,2872
+abf,exceptions,13
+abf,hold_slack_ns,-0.437323
+abf,max_delays_ns,58.68
+abf,period_ns,8.68
+abf,power_mw,52.9856
+abf,setup_slack_ns,-1.00325
+abf,synth_cells,36935
+abf,timed_endpoints,37525
+abf,wire_length_um,4.61121e+06

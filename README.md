@@ -10,20 +10,21 @@ IHP SG13G2 at 115.2 MHz.
 
 ![Routed engine](runs/engine_route.png)
 
-The routed engine (run engine-route-1): steering SRAM north, covariance SRAM
+The routed engine (run engine-eco-4): steering SRAM north, covariance SRAM
 in the middle with its pins north, tracking SRAM south, all signal pins on the
 west edge. Colours mark the largest units; grey is logic whose name synthesis
 did not keep.
 
 ## Status
 
-This is the first physical pass. The RTL is frozen at commit 642696f, and a
+This is the second physical pass. The RTL is frozen at commit 642696f, and a
 later RTL change needs a reason from a report, a review or a failing test,
-given in its commit message. Both levels are routed and streamed to GDS by
-`make`, and each has had a whole `signoff` run, though the top's had not
-finished its DRC and LVS when this was written. The design is not signed
-off. Every figure names its run in [runs/index.rst](runs/index.rst), where
-each run gives its commit.
+given in its commit message. One such change followed: each engine's scan
+inputs are joined to the top's scan inputs in the RTL (commit 4f1b869), for
+the top's equivalence checks. Both levels are routed with no router
+violation and streamed to GDS by `make`, and each has had whole `signoff`
+coverage at commit a6ed556. The design is not signed off. Every figure names
+its run in [runs/index.rst](runs/index.rst), where each run gives its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,17 +32,15 @@ each run gives its commit.
 | Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | coverage-1 |
 | Engine cells | about 17,000 (size check: 51,000) | 85,193 | signoff-engine-1 |
 | Engine outline and utilization | about 1.2:1 at 50% | 1988.6 x 1682.1 um, 1.18:1, 56.8% | signoff-engine-1 |
-| Top outline | about 2:1, 4,340 x 2,170 um | 6982.3 x 3483.9 um, 2:1 | top-place-4 |
-| Engine WNS at placement, slow corner | no worse than -0.43 ns | -0.16 ns | engine-place-3 |
-| Top WNS at placement, slow corner | no worse than -0.43 ns | +0.21 ns (estimate) | top-place-4 |
-| Engine setup and hold, routed | no negative slack | setup -2.27 ns (slow), hold -0.10 ns (fast) | signoff-engine-1 |
-| Engine clock insertion and skew | one figure within 0.15 ns; skew at most 0.8 ns | 2.34 ns mean, 0.86 ns skew | signoff-engine-1 |
-| Engine IR drop | as the limits | 1.69 mV (0.14%) | signoff-engine-1 |
-| Engine DRC | none | 92,254, nearly all minimum-area | signoff-engine-1 |
-| Engine LVS | clean | clean | signoff-engine-1 |
-| Top routes | no violation | 636 after ten router passes, 3,826 global overflows | top-route-1, top-groute-2 |
-| Top setup and hold, routed | no negative slack | setup -2.96 ns (slow), hold -0.32 ns (fast) | signoff-top-1 |
-| Core clock insertion, top and engines | at most 5.1 ns, window 2.4 to 3.2 ns | about 5.3 ns (estimate, placement parasitics) | top-cts-1 |
+| Top outline | about 2:1, 4,340 x 2,170 um | 6982.3 x 3483.9 um, 2:1 | top-route-2 |
+| Engine setup and hold, routed | no negative slack | setup -1.15 ns (slow), register hold met, output hold -0.015 ns (fast) | signoff-engine-3 |
+| Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs | signoff-top-4 |
+| Engine IR drop and power | as the limits | 1.69 mV (0.14%, VSS), POWER_ENGINE | signoff-engine-3 |
+| Top IR drop and power | as the limits | 3.30 mV (0.27%), 53.0 mW (estimate: engines from Liberty) | signoff-top-4 |
+| Engine routing, DRC, LVS | clean | routing and LVS pass, DRC DRC_ENGINE | signoff-engine-3 |
+| Top routing, DRC, LVS | clean | routing passes, 207 global overflows, DRC DRC_TOP, LVS LVS_TOP | signoff-top-4, signoff-top-5 |
+| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns | 4.51 ns and 1.70 ns (slow) | flat-timing-1 |
+| Flat timing over both levels | no negative slack | setup -0.65 ns (slow), hold -0.04 ns (fast) | flat-timing-1 |
 
 ## Closed and open
 
@@ -55,36 +54,33 @@ Closed:
   coverage runs in CI.
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
-- Placed timing within 5% of the period at both levels.
-- Clock trees, routes, GDS and a first whole `signoff` run at both levels.
-  At the engine LVS, equivalence, gate-level simulation, IR drop and power
-  pass.
+- Clock trees, routes, an ECO stage on the routed engine, GDS and `signoff`
+  runs at both levels. Both levels pass LVS, routing, equivalence with
+  synthesis and the RTL, crossings, structure, gate-level simulation and IR
+  drop.
+- The snapshot port sits at the west edge, so the west middle channel no
+  longer overflows (`runs/top_snapshot_port.rst`).
+- The engine's minimum-area faults: the final stage wrote its database after
+  an extraction that drops the router's patches (`runs/min_area_patch.rst`).
 - The project's own scripts: scan shift simulation, four-state reset
   simulation, flat timing, clock insertion and skew, clock slew, outline and
-  the rules report (`runs/sim_scripts.rst`, `runs/check_scripts.rst`). The
-  engine's scan shift, the four-state run and both outlines pass on the final
-  layouts.
+  the rules report (`runs/sim_scripts.rst`, `runs/check_scripts.rst`).
 
 Open:
 
 - The engine is 4.9 times its planned size and fails the size check, so both
   outlines are larger than planned.
-- The detailed router leaves about 92,000 minimum-area faults on via stacks in
-  the engine, which neither it nor its own check reports.
-- Routed engine timing misses by 2.27 ns (setup, slow) and 0.10 ns (hold,
-  fast) at sign-off. The ECO stage that repairs on the extracted layout stops
-  in the detailed router and is not yet part of `make`.
-- The engine's clock insertion spreads over about 0.55 ns, not 0.15 ns, and
-  its skew is 0.86 ns at sign-off against 0.8 ns.
-- The top's own tree and the engines' trunk reach the registers at about
-  5.3 ns with placement parasitics, above the plan's window of 2.4 to 3.2 ns.
-- The top's global route overflows in the west channels, where the snapshot
-  port's buses pass between the engines through a 40 um channel, and its
-  detailed route leaves 550 shorts there. The cure is in the floorplan.
-- The top's first `signoff` run stopped in seven checks on a name clash
-  between the top's delay cells and their nets. The flow now names them
-  apart, but the top has not been rebuilt since. Flat timing over both levels
-  stopped on the same clash.
+- Setup misses by 1.15 ns in the engine (the update's wide product) and by
+  1.00 ns at the top (a merge buffer's read select). The top misses hold by
+  0.44 ns on the engines' scan inputs.
+- Design rules: slew, load and fanout misses at both levels, the worst a
+  cloned clock root at the top that drives the 197 snapshot port registers
+  with no tree below it. Clock-pin slew at the top is 528 ps at typical
+  against 150 ps.
+- Antennas: 5 nets in the engine and 644 at the top, whose global route has
+  no antenna repair because its diode step did not end.
+- The plan's clock window of 2.4 to 3.2 ns and the engine's spread of
+  0.15 ns are not met.
 - No metal fill: the engine is under the density minimum on Metal1 to
   TopMetal1.
 - Seven bench survivors at the engine level and two at the top are listed in
