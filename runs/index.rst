@@ -368,7 +368,7 @@ with placement parasitics, so they are estimates.
      -
      - met (output hold -0.015)
      -
-     - DRC_ENGINE_ROW
+     - DRC stopped, out of memory
      - routing, LVS, clocks, IR pass; 5 antenna nets
    * - signoff-top-4
      - a6ed556
@@ -388,7 +388,7 @@ with placement parasitics, so they are estimates.
      -
      -
      -
-     - DRC_TOP_ROW
+     - DRC stopped, out of memory
      - LVS waits on the engine's sign-off
    * - flat-timing-1
      - a6ed556
