@@ -22,8 +22,9 @@ later RTL change needs a reason from a report, a review or a failing test,
 given in its commit message. One such change followed: each engine's scan
 inputs are joined to the top's scan inputs in the RTL (commit 4f1b869), for
 the top's equivalence checks. Both levels are routed with no router
-violation and streamed to GDS by `make`, and each has had whole `signoff`
-coverage at commit a6ed556. The design is not signed off. Every figure names
+violation and streamed to GDS by `make`. Every `signoff` check has run on
+each level's final layout of commit a6ed556, in parts, except DRC, whose runs
+ran out of memory. The design is not signed off. Every figure names
 its run in [runs/index.rst](runs/index.rst), where each run gives its commit.
 
 | Target | Specification | Measured | Run |
@@ -31,7 +32,7 @@ its run in [runs/index.rst](runs/index.rst), where each run gives its commit.
 | Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | bench at 642696f |
 | Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | coverage-1 |
 | Engine cells | about 17,000 (size check: 51,000) | 85,193 | signoff-engine-1 |
-| Engine outline and utilization | about 1.2:1 at 50% | 1988.6 x 1682.1 um, 1.18:1, 56.8% | signoff-engine-1 |
+| Engine outline and utilization | about 1.2:1 at 50% | 1988.6 x 1682.1 um, 1.18:1, 56.9% | flat-timing-1 |
 | Top outline | about 2:1, 4,340 x 2,170 um | 6982.3 x 3483.9 um, 2:1 | top-route-2 |
 | Engine setup and hold, routed | no negative slack | setup -1.15 ns (slow), register hold met, output hold -0.015 ns (fast) | signoff-engine-3 |
 | Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs | signoff-top-4 |
@@ -55,16 +56,18 @@ Closed:
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
 - Clock trees, routes, an ECO stage on the routed engine, GDS and `signoff`
-  runs at both levels. Both levels pass LVS, routing, equivalence with
-  synthesis and the RTL, crossings, structure, gate-level simulation and IR
-  drop.
+  runs at both levels. Both levels pass routing, equivalence with synthesis
+  and the RTL, crossings, structure, gate-level simulation and IR drop, and
+  the engine passes LVS.
 - The snapshot port sits at the west edge, so the west middle channel no
   longer overflows (`runs/top_snapshot_port.rst`).
 - The engine's minimum-area faults: the final stage wrote its database after
   an extraction that drops the router's patches (`runs/min_area_patch.rst`).
 - The project's own scripts: scan shift simulation, four-state reset
   simulation, flat timing, clock insertion and skew, clock slew, outline and
-  the rules report (`runs/sim_scripts.rst`, `runs/check_scripts.rst`).
+  the rules report (`runs/sim_scripts.rst`, `runs/check_scripts.rst`). Both
+  scan flushes, the four-state run and clock slew pass on the final layouts
+  (`runs/final_checks.rst`).
 
 Open:
 
@@ -79,8 +82,18 @@ Open:
   against 150 ps.
 - Antennas: 5 nets in the engine and 644 at the top, whose global route has
   no antenna repair because its diode step did not end.
-- The plan's clock window of 2.4 to 3.2 ns and the engine's spread of
-  0.15 ns are not met.
+- Clock skew flat over both levels is 1.70 ns against 0.8 ns, and the plan's
+  window of 2.4 to 3.2 ns and the engine's spread of 0.15 ns are not met.
+- DRC: the top's DRC has not been measured, and the engine's whole DRC run
+  was stopped when KLayout ran out of memory. The top's LVS waits on the
+  engine's sign-off.
+- Rules report: the trunks have short Metal2 and Metal3 wires at both levels
+  (6.3 um and 1.6 um in the engine, 20.8 um and 97.5 um at the top).
+- The top's global route leaves 207 overflows, 105 congested cells of them
+  beside the snapshot port registers in the west edge channel.
+- CI's early check of the top holds one exception open, on a `tool:` row:
+  the early run judges exceptions on the synthesized top, whose own scan
+  chains are not yet stitched.
 - No metal fill: the engine is under the density minimum on Metal1 to
   TopMetal1.
 - Seven bench survivors at the engine level and two at the top are listed in
@@ -114,7 +127,8 @@ A stage is redone only when the content of its inputs changes. `FLOW_THREADS`
 (6 unless given) pins each flow stage to that many cores. Long runs are best
 started in the background, for example
 `nohup make signoff FLOW_THREADS=8 > build/signoff.log 2>&1 &`, which takes
-several hours.
+several hours. Run no other DRC beside it: each of the kit deck's KLayout
+processes takes up to 15 GB.
 
 ## Documents
 
