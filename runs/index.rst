@@ -363,7 +363,7 @@ with placement parasitics, so they are estimates.
    * - signoff-engine-3
      - 1c273e9
      - ``abf_engine``
-     - whole ``signoff`` run, both modes, ``--record``
+     - whole ``signoff`` run, both modes (stopped in DRC)
      - -1.15
      -
      - met (output hold -0.015)
@@ -390,6 +390,26 @@ with placement parasitics, so they are estimates.
      -
      - DRC stopped, out of memory
      - LVS waits on the engine's sign-off
+   * - signoff-engine-4
+     - a6ed556
+     - ``abf_engine``
+     - ``signoff --only`` all but drc, ``--record``
+     - -1.15
+     -
+     - +0.12 (slow), output hold -0.015 (fast)
+     -
+     - routing passes, 5 antenna nets
+     - clocks pass (skew 0.86 ns), LVS passes
+   * - signoff-engine-5
+     - a6ed556
+     - ``abf_engine``
+     - ``signoff --only drc``, alone with two processes
+     -
+     -
+     -
+     -
+     - not finished at landing
+     -
    * - flat-timing-1
      - a6ed556
      - both

@@ -34,11 +34,11 @@ its run in [runs/index.rst](runs/index.rst), where each run gives its commit.
 | Engine cells | about 17,000 (size check: 51,000) | 85,193 | signoff-engine-1 |
 | Engine outline and utilization | about 1.2:1 at 50% | 1988.6 x 1682.1 um, 1.18:1, 56.9% | flat-timing-1 |
 | Top outline | about 2:1, 4,340 x 2,170 um | 6982.3 x 3483.9 um, 2:1 | top-route-2 |
-| Engine setup and hold, routed | no negative slack | setup -1.15 ns (slow), register hold met, output hold -0.015 ns (fast) | signoff-engine-3 |
+| Engine setup and hold, routed | no negative slack | setup -1.15 ns (slow), register hold met, output hold -0.015 ns (fast) | signoff-engine-4 |
 | Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs | signoff-top-4 |
-| Engine IR drop and power | as the limits | 1.69 mV (0.14%, VSS), 79.6 mW (sum of the power check's instance report) | signoff-engine-3 |
+| Engine IR drop and power | as the limits | 1.69 mV (0.14%, VSS), 79.6 mW | signoff-engine-4 |
 | Top IR drop and power | as the limits | 3.30 mV (0.27%), 53.0 mW (estimate: engines from Liberty) | signoff-top-4 |
-| Engine routing, DRC, LVS | clean | routing and LVS pass; minimum-area and metal spacing rules clean in the kit's deck (min-area-1); the whole DRC run was stopped | signoff-engine-3, min-area-1 |
+| Engine routing, DRC, LVS | clean | routing and LVS pass; minimum-area and metal spacing rules clean in the kit's deck (min-area-1); the whole DRC run was stopped | signoff-engine-3, signoff-engine-4, min-area-1 |
 | Top routing, DRC, LVS | clean | routing passes, 0 router violations; LVS passes but for the engine's own sign-off; DRC not measured | signoff-top-4, signoff-top-5 |
 | Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns | 4.51 ns and 1.70 ns (slow) | flat-timing-1 |
 | Flat timing over both levels | no negative slack | setup -0.65 ns (slow), hold -0.04 ns (fast) | flat-timing-1 |
