@@ -403,13 +403,13 @@ with placement parasitics, so they are estimates.
    * - signoff-engine-5
      - a6ed556
      - ``abf_engine``
-     - ``signoff --only drc``, alone with two processes
+     - ``signoff --only drc``, alone with two processes (stopped at landing)
      -
      -
      -
      -
-     - not finished at landing
-     -
+     - front-end, back-end and well decks: 0 markers
+     - the maximal deck, with the minimum-area rules, unfinished
    * - flat-timing-1
      - a6ed556
      - both

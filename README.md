@@ -38,7 +38,7 @@ its run in [runs/index.rst](runs/index.rst), where each run gives its commit.
 | Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs | signoff-top-4 |
 | Engine IR drop and power | as the limits | 1.69 mV (0.14%, VSS), 79.6 mW | signoff-engine-4 |
 | Top IR drop and power | as the limits | 3.30 mV (0.27%), 53.0 mW (estimate: engines from Liberty) | signoff-top-4 |
-| Engine routing, DRC, LVS | clean | routing and LVS pass; minimum-area and metal spacing rules clean in the kit's deck (min-area-1); the whole DRC run was stopped | signoff-engine-3, signoff-engine-4, min-area-1 |
+| Engine routing, DRC, LVS | clean | routing and LVS pass; the kit's front-end, back-end and well decks report no marker, and its minimum-area rules found none on the routed engine (min-area-1); the maximal deck has not finished | signoff-engine-4, signoff-engine-5, min-area-1 |
 | Top routing, DRC, LVS | clean | routing passes, 0 router violations; LVS passes but for the engine's own sign-off; DRC not measured | signoff-top-4, signoff-top-5 |
 | Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns | 4.51 ns and 1.70 ns (slow) | flat-timing-1 |
 | Flat timing over both levels | no negative slack | setup -0.65 ns (slow), hold -0.04 ns (fast) | flat-timing-1 |
