@@ -722,8 +722,12 @@ No chain ends on the first stage of a synchronizer.
 Floorplan
 ---------
 
-The top is about 4,340 x 2,170 um. The engines stand two by two around a
-north-south spine about 1,800 um wide. Engines 0 and 1 are west (north and
+An engine holds about 85,000 placed cells and its three SRAMs, and the top's
+own logic about 37,000 cells, with two lanes. An engine is about 2,140 x 1,780
+um (1.2:1, within 1.15 to 1.25), so that its routed cells and SRAMs fill 47% to
+53% of it, a die area of 3.59 to 4.05 mm2. The top is about 7,360 x 3,680 um
+(2:1), a die area of 25.0 to 29.5 mm2. The engines stand two by two around a
+north-south spine about 3,000 um wide. Engines 0 and 1 are west (north and
 south) and mirrored about the vertical axis, engines 2 and 3 east in R0, so
 every engine's pins face the spine. The channels between the north and south
 engines and along the die edges are at most 40 um wide, and partitions sit at
@@ -738,8 +742,8 @@ SRAM. The ring node, the clock roots and the test ports sit at the north end.
 
 An engine in R0 has every signal pin on its west edge, with the clock pin at
 its middle. At its east end, from north to south: the steering SRAM with its
-pins facing south, a band of about 300 um for the lanes, the inverse covariance
-SRAM with its pins facing north, a band of about 200 um for the CORDIC and the
+pins facing south, a band of about 750 um for the lanes, the inverse covariance
+SRAM with its pins facing north, a band of about 500 um for the CORDIC and the
 tracker, and the tracking SRAM with its pins facing north. The sequencer,
 sample buffer, reciprocal unit and ring node sit in a west strip about 400 um
 wide.
@@ -748,9 +752,12 @@ Clocking
 --------
 
 Every core register and SRAM clock pin of both levels is clocked within one
-window, about 2.4 to 3.2 ns after the ``clk_core`` pin at the slow corner, so that
-insertion stays within 5.1 ns and skew within 0.8 ns. The engine's own insertion
-is held to one figure within 0.15 ns, the top's trunk is balanced to the four
-partition pins on Metal4 and Metal5, and the top's own registers are delayed to
-the same window. Each read of a macro is registered by flops at its pins,
+window, about 3.6 to 4.4 ns after the ``clk_core`` pin at the slow corner, so that
+insertion stays within 5.1 ns and skew within 0.8 ns. The top's trunk takes about
+1.5 to 2.0 ns to the four partition pins, which it reaches within 0.1 ns of each
+other on Metal4 and Metal5 only. Inside an engine, the upper clock levels are
+built by script and balanced from the clock pin to the clock gates and the SRAM
+clock pins, for an insertion of about 2.0 to 2.5 ns and at most 0.4 ns of skew
+at the slow and fast corners. The top's own registers and SRAMs are delayed
+into the engines' arrival window. Each read of a macro is registered by flops at its pins,
 because the macros' clock-to-output is 5.1 to 6.4 ns at the slow corner.

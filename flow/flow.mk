@@ -44,6 +44,7 @@ define synth
 endef
 
 STAGE_SCRIPTS = flow/tcl/setup.tcl flow/tcl/rules.tcl
+SYNTH_SCRIPTS = flow/synth/synth.tcl flow/synth/abc_map.script
 
 # Engine
 
@@ -51,7 +52,7 @@ ENGINE_RTL = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv))
 ENGINE_SDC = $(wildcard constraints/abf_engine/*.sdc)
 
 build/abf_engine/synth.hash: FORCE
-	$(call stamp,$(ENGINE_RTL) flow/abf_engine/config.mk constraints/abf_engine/func.sdc)
+	$(call stamp,$(ENGINE_RTL) flow/abf_engine/config.mk $(SYNTH_SCRIPTS) constraints/abf_engine/func.sdc)
 build/abf_engine/synth/1_2_yosys.v: build/abf_engine/synth.hash
 	$(call synth,abf_engine)
 engine-synth: build/abf_engine/synth/1_2_yosys.v
@@ -138,7 +139,7 @@ TOP_SDC = $(wildcard constraints/abf/*.sdc)
 ENGINE_VIEWS = build/abf_engine/views/abf_engine.lef build/abf_engine/views/abf_engine_slow.lib
 
 build/abf/synth.hash: FORCE
-	$(call stamp,$(TOP_RTL) flow/abf/config.mk constraints/abf/func.sdc)
+	$(call stamp,$(TOP_RTL) flow/abf/config.mk $(SYNTH_SCRIPTS) constraints/abf/func.sdc)
 build/abf/synth/1_2_yosys.v: build/abf/synth.hash flow/tcl/strip_parameters.tcl
 	$(call synth,abf)
 	tclsh flow/tcl/strip_parameters.tcl $@

@@ -54,7 +54,7 @@ set aspect [expr {$die_width / $die_height}]
 
 if {$level eq "abf_engine"} {
   # Outline
-  result outline [expr {abs($aspect - 1.2) <= 0.1}] [format "%.1f x %.1f um, %.2f:1 (1.2:1 wanted)" $die_width $die_height $aspect]
+  result outline [expr {$aspect >= 1.15 && $aspect <= 1.25}] [format "%.1f x %.1f um, %.2f:1 (1.15 to 1.25)" $die_width $die_height $aspect]
   result utilization [expr {$utilization >= 45.0 && $utilization <= 55.0}] [format "%.1f%% (45 to 55%%)" $utilization]
 
   # SRAM stack at the east end

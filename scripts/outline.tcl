@@ -61,8 +61,8 @@ puts [format "outline: die %.2f x %.2f um, core %.0f um2, cells %.0f um2, macros
 
 if {$level eq "abf_engine"} {
   # Check the partition's outline
-  result aspect [expr {abs($aspect - 1.2) <= 0.1}] [format "%.2f:1 (1.2:1 wanted, within 0.1)" $aspect]
-  result utilization [expr {$utilization >= 45.0 && $utilization <= 55.0}] [format "%.1f%% (45 to 55%%)" $utilization]
+  result aspect [expr {$aspect >= 1.15 && $aspect <= 1.25}] [format "%.2f:1 (1.15 to 1.25)" $aspect]
+  result utilization [expr {$utilization >= 47.0 && $utilization <= 53.0}] [format "%.1f%% (47 to 53%%)" $utilization]
   result height_grid [on_grid $die_height 2.1] [format "height %.2f um (a multiple of 2.1 um)" $die_height]
 } elseif {$level eq "abf"} {
   # Check the top's outline

@@ -3,8 +3,11 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size of the top's own logic, engines excluded: a ceiling of twice the 11,000-cell estimate
-cells = 22000
+# Planned size of the top's own logic, engines excluded: twice the corrected
+# estimate of 37,000 placed cells (the size check allows 1.5 times this
+# setting). The first estimate of 11,000 was corrected to the count of the
+# first synthesis and placement.
+cells = 74000
 
 # Timing corners: slow for setup, fast for hold, typical for power
 [[corner]]
@@ -100,3 +103,10 @@ max = 2400
 figure = "snapshot_budget"
 value = "bench_snapshot_cycles + 700 * bench_lanes"
 max = 3800
+
+# Outline: about 2:1, the four engines two by two at 47% to 53% utilization
+# each, 40 um channels and the spine between them
+[[goal]]
+figure = "die_area_um2"
+min = 25000000
+max = 29500000

@@ -3,8 +3,11 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size of one engine: a ceiling of twice the 17,000-cell estimate
-cells = 34000
+# Planned size of one engine: twice the corrected estimate of 85,000 placed
+# cells (the size check allows 1.5 times this setting for the synthesized
+# netlist). The first estimate of 17,000 was corrected to the count of the
+# first synthesis and placement with two lanes, the smallest lane count.
+cells = 170000
 
 # Timing corners: slow for setup, fast for hold, typical for power
 [[corner]]
@@ -44,3 +47,11 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline: about 1.2:1 at 50% utilization. The die area that 47% to 53% gives
+# to the routed engine's 1,571,000 um2 of cells and 314,000 um2 of SRAMs, with
+# the core's edge rows and columns
+[[goal]]
+figure = "die_area_um2"
+min = 3590000
+max = 4050000

@@ -25,4 +25,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 
 # The area script maps for delay here and gives faster logic than the speed script.
 export ABC_AREA = 1
+
+# Map with the project's script, which leaves fanout to the placement repair
+export SYNTH_SCRIPT = $(ROOT)/flow/synth/synth.tcl
+export PROJECT_ABC_SCRIPT = $(ROOT)/flow/synth/abc_map.script
 export SYNTH_HIERARCHICAL = 0

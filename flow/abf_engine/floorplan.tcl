@@ -1,10 +1,11 @@
 # Engine floorplan
 
 # Outline
-# The core is sized for 46% of standard cells and macros before repair, so
-# that repair and the clock tree bring it near the planned 50%, at 1.2:1. It
-# never falls below the planned 1232.64 x 1024.8 um. The height is a multiple
-# of 2.1 um, so that the reserved Metal5 grid repeats from one engine to the
+# The core is sized for 41% of standard cells and macros before repair.
+# Repair, the clock tree and hold buffers added 22% to that area on the
+# routed engine of the second pass (1,545,103 to 1,885,600 um2), so the final
+# layout lands near the planned 50%, at 1.2:1. The height is a multiple of
+# 2.1 um, so that the reserved Metal5 grid repeats from one engine to the
 # next at the top.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -15,7 +16,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-set core_needed [expr {$cell_area / 0.46}]
+set core_needed [expr {$cell_area / 0.41}]
 set die_height [expr {max(1024.8, 2.1 * ceil((sqrt($core_needed / 1.2) + 2 * $row_height) / 2.1))}]
 set die_width [expr {max(1232.64, $site_width * ceil(1.2 * $die_height / $site_width))}]
 

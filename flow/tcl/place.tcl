@@ -30,9 +30,12 @@ if {$level eq "abf_engine"} {
 }
 
 # Repair slew, capacitance and fanout
+# Gain-based buffering builds trees of sized buffers on the reset and the
+# wide selects. Without it, the engine's reset reached its 9,500 flops through
+# ten levels of sg13g2_buf_1 and missed recovery by 0.51 ns.
 global_connect
 estimate_parasitics -placement
-repair_design
+repair_design -buffer_gain 4.0
 global_connect
 
 # Repair setup
