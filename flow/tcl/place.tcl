@@ -30,13 +30,60 @@ if {$level eq "abf_engine"} {
 }
 
 # Repair slew, capacitance and fanout
-# Gain-based buffering builds trees of sized buffers on the reset and the
-# wide selects. Without it, the engine's reset reached its 9,500 flops through
-# ten levels of sg13g2_buf_1 and missed recovery by 0.51 ns.
 global_connect
 estimate_parasitics -placement
-repair_design -buffer_gain 4.0
+repair_design
 global_connect
+
+# Size up the reset trees
+# repair_design buffers each synchronized reset with sg13g2_buf_1 only. The
+# engine's reset reached its 9,500 flops through ten such levels, with slews
+# over 1 ns, and missed recovery by 0.51 ns. Every buffer and bypass mux
+# between a synchronizer and the reset pins is given a strong drive.
+set reset_cells 0
+set reset_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *rst_sync_n* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend reset_nets [$iterm getNet]
+      }
+    }
+  }
+}
+set seen {}
+while {[llength $reset_nets] > 0} {
+  set net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_\d+$} $master_name]} {
+      set stronger sg13g2_buf_8
+    } elseif {[regexp {^sg13g2_mux2_\d+$} $master_name]} {
+      set stronger sg13g2_mux2_2
+    } else {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {$master_name ne $stronger} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr reset_cells
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend reset_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "place: $reset_cells cells of the reset trees sized up"
 
 # Repair setup
 # Synthesis leaves wide selects on chains of the smallest buffers, so the
