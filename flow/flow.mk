@@ -115,12 +115,9 @@ build/abf_engine/final.gds: build/abf_engine/final.odb flow/gds.sh
 	flow/gds.sh abf_engine
 engine-final: build/abf_engine/final.gds
 
-# Views from the built tree
-# The top starts from the engine's tree and placement, before the engine is
-# routed, so the views' delays are estimates until they are written again
-# from the routed engine.
-build/abf_engine/views.hash: build/abf_engine/cts.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/abstract.tcl)
+# Views from the routed, extracted engine
+build/abf_engine/views.hash: build/abf_engine/final.gds FORCE
+	$(call stamp,build/abf_engine/final.odb build/abf_engine/final_slow.spef $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/abstract.tcl)
 # Write each corner's view in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
 build/abf_engine/views/abf_engine.lef: build/abf_engine/views.hash

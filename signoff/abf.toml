@@ -130,3 +130,9 @@ reason = "No input leads to an unused state code."
 module = "abf"
 text = ["test_mode ?"]
 reason = "test_mode is held low in function. The reset bypasses serve only scan shift."
+
+# The kit's extra rules are left out, as a release leaves them out for a
+# design of over 10,000 cells. With them, the engine's maximal deck had not
+# finished when its run was stopped (signoff-engine-5).
+[decks]
+extra_rules = false

@@ -86,3 +86,9 @@ reason = "No input leads to an unused state code."
 module = "abf_engine_sequencer"
 text = ["default: begin"]
 reason = "No input leads to an unused state code."
+
+# The kit's extra rules are left out, as a release leaves them out for a
+# design of over 10,000 cells. With them, the engine's maximal deck had not
+# finished when its run was stopped (signoff-engine-5).
+[decks]
+extra_rules = false

@@ -2,7 +2,7 @@
 
 source flow/tcl/setup.tcl
 set start [clock seconds]
-read_db $build/cts.odb
+read_db $build/final.odb
 
 # Leave the port drivers out of the view
 # write_timing_model counts an input's driving cell into every arc, which
@@ -10,8 +10,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 set_drive 0 [all_inputs]
-source $rules_platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/final_slow.spef
 report_clock_latency -clock clk_core
 
 file mkdir $build/views
