@@ -60,6 +60,15 @@ proc scan_drive_port {name net} {
   $bterm connect $net
 }
 
+# Tell whether a flop may not end a chain
+proc scan_poor_end {inst} {
+  if {[string match *stage1* [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
 # Order flops along a snake through columns
 # The columns run west to east, or east to west when reverse is set, and the
 # direction inside a column alternates.
@@ -103,10 +112,12 @@ proc stitch_clock {clock pairs} {
     set middle [expr {($first + $last + 1) / 2}]
     set members [concat [scan_snake [lrange $flops $first [expr {$middle - 1}]] 0] \
       [scan_snake [lrange $flops $middle $last] 1]]
-    # End the chain on the last flop that is not a synchronizer's first stage.
+    # End the chain on the last flop that is neither a synchronizer's first
+    # stage nor a port's register. A port register's net would be shared by
+    # two ports, which the timing views annotate only in part.
     # Swapping the last two would loop forever when both are first stages.
     set tail [llength $members]
-    while {$tail > 0 && [string match *stage1* [[lindex $members [expr {$tail - 1}]] getName]]} {
+    while {$tail > 0 && [scan_poor_end [lindex $members [expr {$tail - 1}]]]} {
       incr tail -1
     }
     if {$tail > 0 && $tail < [llength $members]} {
