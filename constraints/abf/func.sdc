@@ -53,11 +53,12 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_first r
 # Each chain port gets half of its clock's period.
 source [file join [file dirname [info script]] scan.sdc]
 # scan_en holds every scan flop on its functional input here, so no value
-# from scan_in is ever captured. Setup is dropped and hold kept, because
-# shift.sdc times these paths at the scan clock.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-# scan_out carries the last flop of each chain, which the tester reads only
-# while shifting. Setup is dropped and hold kept for the same reason.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# from scan_in is ever captured, and scan_out carries the last flop of each
+# chain, which the tester reads only while shifting. Setup through the scan
+# ports is dropped and hold kept, because shift.sdc times these paths at the
+# scan clock. Both ends stay in one exception because the synthesized netlist
+# ties scan_out low until the flow stitches the chains after placement, so an
+# exception to scan_out alone would match no path there.
+set_false_path -setup -through [get_ports {scan_in[*] scan_out[*]}]
 
 source [file join [file dirname [info script]] crossings.sdc]

@@ -91,9 +91,6 @@ Open:
   (6.3 um and 1.6 um in the engine, 20.8 um and 97.5 um at the top).
 - The top's global route leaves 207 overflows, 105 congested cells of them
   beside the snapshot port registers in the west edge channel.
-- CI's early check of the top holds one exception open, on a `tool:` row:
-  the early run judges exceptions on the synthesized top, whose own scan
-  chains are not yet stitched.
 - No metal fill: the engine is under the density minimum on Metal1 to
   TopMetal1.
 - Seven bench survivors at the engine level and two at the top are listed in
