@@ -682,8 +682,7 @@ The engine's sequencer leaves the steering port free for at least one cycle in
 every eight, so a ring write waits at most eight cycles. Frames arrive at the
 ring rate, one byte every 5.76 core cycles at the most, so a node is never
 asked for a second SRAM access before the first is done. A register read
-returns the value at the moment byte 2 arrived (an engine samples it one cycle
-earlier, while byte 2 is in its port register, which the byte spacing allows), and a register written by the
+returns the value at the moment byte 2 arrived, and a register written by the
 logic in the same cycle returns its old value.
 
 Pass-through bus

@@ -102,24 +102,24 @@ module abf_engine_ring #(
     .sram_write_data(sram_write_data)
   );
 
-  // Multiplex the register reads one cycle ahead of the node, while byte 2
-  // is still in the port register. Bytes come at least five cycles apart, so
-  // the high address byte is in place by then.
-  logic [15:0] early_address;
+  // Multiplex the register reads from the port register while byte 2 is in it
+  // Decode the registered byte, never the input pins, because the input delay
+  // leaves too little of the cycle for the decode.
+  logic [15:0] read_address;
 
-  assign early_address = {reg_address[15:8], cfg_in_data};
+  assign read_address = {reg_address[15:8], port_data};
 
-  always_ff @(posedge clk) begin
-    case (early_address)
-      ADDRESS_ID: reg_read_data <= ID_BASE | {30'b0, sector_id};
-      ADDRESS_LAMBDA: reg_read_data <= {16'b0, lambda};
-      ADDRESS_MU: reg_read_data <= {15'b0, mu};
-      ADDRESS_DELTA: reg_read_data <= {24'b0, delta};
-      ADDRESS_INIT_SHIFT: reg_read_data <= {27'b0, init_shift};
-      ADDRESS_STATUS: reg_read_data <= {29'b0, status_busy, status_hold, status_norm_busy};
-      ADDRESS_SRAM_RDATA_HI: reg_read_data <= sram_read_word[63:32];
-      ADDRESS_SRAM_RDATA_LO: reg_read_data <= sram_read_word[31:0];
-      default: reg_read_data <= '0;
+  always_comb begin
+    case (read_address)
+      ADDRESS_ID: reg_read_data = ID_BASE | {30'b0, sector_id};
+      ADDRESS_LAMBDA: reg_read_data = {16'b0, lambda};
+      ADDRESS_MU: reg_read_data = {15'b0, mu};
+      ADDRESS_DELTA: reg_read_data = {24'b0, delta};
+      ADDRESS_INIT_SHIFT: reg_read_data = {27'b0, init_shift};
+      ADDRESS_STATUS: reg_read_data = {29'b0, status_busy, status_hold, status_norm_busy};
+      ADDRESS_SRAM_RDATA_HI: reg_read_data = sram_read_word[63:32];
+      ADDRESS_SRAM_RDATA_LO: reg_read_data = sram_read_word[31:0];
+      default: reg_read_data = '0;
     endcase
   end
 

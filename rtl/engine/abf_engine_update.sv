@@ -316,32 +316,65 @@ module abf_engine_update (
   // which takes mu and u in the slot's last two cycles. The narrow operand
   // stands second, where Yosys Booth-codes it, so that its flops drive only
   // the encoders of both halves.
+  //
+  // Each half takes two cycles. The first forms two partial products, split at
+  // bit 9 of the narrow operand, and the second adds them, because a whole
+  // 17 x 18 product does not fit in one cycle at the slow corner. The rounding
+  // of u mu adds the partial products itself, so that the covariance word is
+  // still written back seven cycles after its read.
+
+  logic               valid_partial;
+  logic               first_partial;
+  logic [1:0]         kind_partial;
+  logic [2:0]         step_partial;
+  logic               u_real_partial;
+  logic               u_imag_partial;
+  logic signed [25:0] partial_high_upper;
+  logic signed [25:0] partial_high_lower;
+  logic signed [25:0] partial_low_upper;
+  logic signed [25:0] partial_low_lower;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_partial <= 1'b0;
+      u_real_partial <= 1'b0;
+      u_imag_partial <= 1'b0;
+    end else begin
+      valid_partial <= valid0;
+      u_real_partial <= u_real0;
+      u_imag_partial <= u_imag0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_partial <= first0;
+    kind_partial <= kind0;
+    step_partial <= step0;
+    partial_high_upper <= signed'(wide0[32:16]) * signed'(narrow_high0[17:9]);
+    partial_high_lower <= signed'(wide0[32:16]) * signed'({1'b0, narrow_high0[8:0]});
+    partial_low_upper <= signed'({1'b0, wide0[15:0]}) * signed'(narrow_low0[17:9]);
+    partial_low_lower <= signed'({1'b0, wide0[15:0]}) * signed'({1'b0, narrow_low0[8:0]});
+  end
 
   logic               valid1;
   logic [1:0]         kind1;
   logic [2:0]         step1;
-  logic               u_real1;
-  logic               u_imag1;
   logic signed [34:0] product_high;
   logic signed [34:0] product_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
-      u_real1 <= 1'b0;
-      u_imag1 <= 1'b0;
     end else begin
-      valid1 <= valid0;
-      u_real1 <= u_real0;
-      u_imag1 <= u_imag0;
+      valid1 <= valid_partial;
     end
   end
 
   always_ff @(posedge clk) begin
-    kind1 <= kind0;
-    step1 <= step0;
-    product_high <= signed'(wide0[32:16]) * narrow_high0;
-    product_low <= signed'({1'b0, wide0[15:0]}) * narrow_low0;
+    kind1 <= kind_partial;
+    step1 <= step_partial;
+    product_high <= (35'(partial_high_upper) <<< 9) + 35'(partial_high_lower);
+    product_low <= (35'(partial_low_upper) <<< 9) + 35'(partial_low_lower);
   end
 
   // Decode the controls of stage 2 a stage early, one set for each sum
@@ -362,15 +395,15 @@ module abf_engine_update (
     if (!rst_n) begin
       write_real1 <= 1'b0;
     end else begin
-      write_real1 <= valid0 && (kind0 != KIND_T || step0 < 3'd4);
+      write_real1 <= valid_partial && (kind_partial != KIND_T || step_partial < 3'd4);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    high_real1 <= kind0 == KIND_T && !step0[0];
-    keep_real1 <= !first0 && kind0 != KIND_Q;
-    seed_real1 <= kind0 == KIND_T;
+    high_real1 <= kind_partial == KIND_T && !step_partial[0];
+    keep_real1 <= !first_partial && kind_partial != KIND_Q;
+    seed_real1 <= kind_partial == KIND_T;
   end
 
   (* keep *)
@@ -378,20 +411,20 @@ module abf_engine_update (
     if (!rst_n) begin
       write_imag1 <= 1'b0;
     end else begin
-      write_imag1 <= valid0 && kind0 == KIND_T;
+      write_imag1 <= valid_partial && kind_partial == KIND_T;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    high_imag1 <= kind0 == KIND_T && !step0[0];
-    keep_imag1 <= !first0;
-    negative_high1 <= step0 < 3'd2;
+    high_imag1 <= kind_partial == KIND_T && !step_partial[0];
+    keep_imag1 <= !first_partial;
+    negative_high1 <= step_partial < 3'd2;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    negative_low1 <= step0 < 3'd2;
+    negative_low1 <= step_partial < 3'd2;
   end
 
   // Stage 2: accumulate g or both parts of t, or join the halves of a q product
@@ -672,24 +705,25 @@ module abf_engine_update (
   logic signed [27:0] v_real;
   logic signed [27:0] v_imag;
 
-  assign rounded = 28'(((51'(product_high) <<< 16) + 51'(product_low) + 51'sd32768) >>> 16);
+  assign rounded = 28'(((51'(partial_high_upper) <<< 25) + (51'(partial_high_lower) <<< 16)
+                       + (51'(partial_low_upper) <<< 9) + 51'(partial_low_lower) + 51'sd32768) >>> 16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_real <= 1'b0;
       valid_imag <= 1'b0;
     end else begin
-      valid_real <= u_real1;
+      valid_real <= u_real_partial;
       valid_imag <= valid_real;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u_real1) begin
+    if (u_real_partial) begin
       diagonal_v <= diagonal_u;
       v_real <= hold ? 28'(u_real) : rounded;
     end
-    if (u_imag1) begin
+    if (u_imag_partial) begin
       v_imag <= hold ? 28'(u_imag) : rounded;
     end
   end
