@@ -58,7 +58,7 @@ build/abf_engine/synth/1_2_yosys.v: build/abf_engine/synth.hash
 engine-synth: build/abf_engine/synth/1_2_yosys.v
 
 build/abf_engine/floorplan.hash: build/abf_engine/synth/1_2_yosys.v FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/floorplan.tcl flow/abf_engine/floorplan.tcl)
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/floorplan.tcl flow/tcl/slots.tcl flow/abf_engine/floorplan.tcl)
 build/abf_engine/floorplan.odb: build/abf_engine/floorplan.hash
 	$(call stage,abf_engine,floorplan)
 engine-floorplan: build/abf_engine/floorplan.odb
@@ -143,7 +143,7 @@ build/abf/synth/1_2_yosys.v: build/abf/synth.hash flow/tcl/strip_parameters.tcl
 top-synth: build/abf/synth/1_2_yosys.v
 
 build/abf/floorplan.hash: build/abf/synth/1_2_yosys.v build/abf_engine/views/abf_engine.lef FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/floorplan.tcl flow/abf/floorplan.tcl)
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/floorplan.tcl flow/tcl/slots.tcl flow/abf/floorplan.tcl)
 build/abf/floorplan.odb: build/abf/floorplan.hash
 	$(call stage,abf,floorplan)
 top-floorplan: build/abf/floorplan.odb

@@ -208,87 +208,9 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_d
 # Left to the placer, the sounding and bus output registers drifted toward
 # their logic and drove up to 721 fF across the die. Each register that
 # drives an output port, whatever else it drives, or that an input port
-# drives alone, is fixed in the free slot nearest its pin. A slot is two sites wider than the widest scan
-# flop, for the padding of one site on each side.
-set slot_width [expr {17.28 + 2 * $site_width}]
-set occupied {}
-foreach core_row [[ord::get_db_block] getRows] {
-  dict set occupied $core_row {}
-}
-
-# Find the free slot nearest a point, and take it
-proc take_slot {x y} {
-  global occupied slot_width site_width dbu row_height
-  set best {}
-  dict for {core_row taken} $occupied {
-    set box [$core_row getBBox]
-    set row_y [expr {[$box yMin] / $dbu}]
-    if {abs($row_y - $y) > 40 * $row_height} {
-      continue
-    }
-    set row_left [expr {[$box xMin] / $dbu}]
-    set row_right [expr {[$box xMax] / $dbu - $slot_width}]
-    if {$row_right < $row_left} {
-      continue
-    }
-    set candidates [list [expr {min(max($x, $row_left), $row_right)}]]
-    foreach interval $taken {
-      lappend candidates [expr {[lindex $interval 0] - $slot_width}] [lindex $interval 1]
-    }
-    foreach candidate $candidates {
-      set candidate [expr {$row_left + round(($candidate - $row_left) / $site_width) * $site_width}]
-      if {$candidate < $row_left || $candidate > $row_right} {
-        continue
-      }
-      set free 1
-      foreach interval $taken {
-        if {$candidate < [lindex $interval 1] && $candidate + $slot_width > [lindex $interval 0]} {
-          set free 0
-          break
-        }
-      }
-      if {!$free} {
-        continue
-      }
-      set cost [expr {abs($candidate + $slot_width / 2.0 - $x) + abs($row_y + $row_height / 2.0 - $y)}]
-      if {$best eq {} || $cost < [lindex $best 0]} {
-        set best [list $cost $core_row $candidate $row_y]
-      }
-    }
-  }
-  if {$best eq {}} {
-    error "floorplan: no free slot near $x $y"
-  }
-  lassign $best cost core_row slot_x slot_y
-  dict lappend occupied $core_row [list $slot_x [expr {$slot_x + $slot_width}]]
-  return [list $core_row [expr {$slot_x + $site_width}] $slot_y]
-}
-
-# Find the register on a port's net
-proc port_register {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  set flops {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {$output && ![$iterm isOutputSignal]} {
-      continue
-    }
-    if {[string match sg13g2_*df* [$master getName]]} {
-      lappend flops [$iterm getInst]
-    } else {
-      incr others
-    }
-  }
-  if {[llength $flops] != 1 || $others != 0} {
-    return {}
-  }
-  return [lindex $flops 0]
-}
+# drives alone, is fixed in the free slot nearest its pin.
+source flow/tcl/slots.tcl
+slots_start
 
 set port_count 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -302,10 +224,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  lassign [take_slot $pin_x $pin_y] core_row slot_x slot_y
-  $register setOrient [$core_row getOrient]
-  $register setLocation [expr {round($slot_x * $dbu)}] [expr {round($slot_y * $dbu)}]
-  $register setPlacementStatus FIRM
+  slots_fix $register $pin_x $pin_y
   incr port_count
 }
 puts "floorplan: $port_count port registers fixed beside their pins"

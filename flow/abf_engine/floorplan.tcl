@@ -94,6 +94,33 @@ place_macro -macro_name [$steering getName] -location [list $steering_x $steerin
 foreach inst [list $steering $covariance $tracking] {
   $inst setPlacementStatus LOCKED
 }
+# Register the steering reads beside the data pins
+# Left to the placer, the read registers stood up to 292 um from the pins,
+# and the outputs drove 86.6 fF against the macro's 64 fF. Each register is
+# fixed in the free slot nearest its pin. The rows are cut at the macros
+# first, so that no slot lies under one.
+cut_rows -halo_width_x 4.8 -halo_width_y 3.78
+source flow/tcl/slots.tcl
+slots_start
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_steer.read_data* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+    dict set read_registers $name $inst
+  }
+}
+set data_width [llength [lsearch -all -inline [lmap mterm [[$steering getMaster] getMTerms] {$mterm getName}] {A_DOUT*}]]
+for {set bit 0} {$bit < $data_width} {incr bit} {
+  set name "u_steer.read_data\[$bit\]"
+  if {![dict exists $read_registers $name]} {
+    error "floorplan: no steering read register $name"
+  }
+  set pin_box [[$steering findITerm "A_DOUT\[$bit\]"] getBBox]
+  slots_fix [dict get $read_registers $name] \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu)}]
+}
+puts "floorplan: $data_width steering read registers fixed beside their pins"
+
 set lanes [expr {$steering_y - $covariance_y - $covariance_height}]
 set tracker [expr {$covariance_y - $tracking_y - $tracking_height}]
 puts [format "floorplan: lane band %.1f um, tracker band %.1f um" $lanes $tracker]
