@@ -47,3 +47,4 @@ clean:
 -include flow/flow.mk
 -include scripts/sim.mk
 -include scripts/sta.mk
+-include scripts/handoff.mk
