@@ -58,6 +58,7 @@ module abf_engine_update (
   logic [7:0]  read_address;
   logic [16:0] gain_reciprocal;
   logic [5:0]  gain_exponent;
+  logic [63:0] q_round;
 
   // Step flags of their own select the multiplier operands
   logic        quotienting;
@@ -383,6 +384,7 @@ module abf_engine_update (
   logic high_real1;
   logic keep_real1;
   logic seed_real1;
+  logic round_real1;
   logic write_real1;
   logic high_imag1;
   logic keep_imag1;
@@ -404,6 +406,7 @@ module abf_engine_update (
     high_real1 <= kind_partial == KIND_T && !step_partial[0];
     keep_real1 <= !first_partial && kind_partial != KIND_Q;
     seed_real1 <= kind_partial == KIND_T;
+    round_real1 <= kind_partial == KIND_Q;
   end
 
   (* keep *)
@@ -441,7 +444,10 @@ module abf_engine_update (
   assign low_real = high_real1 ? (66'(product_low) <<< 16) : 66'(product_low);
   assign high_imag = high_imag1 ? (66'(product_high) <<< 32) : (66'(product_high) <<< 16);
   assign low_imag = high_imag1 ? (66'(product_low) <<< 16) : 66'(product_low);
-  assign base_real = keep_real1 ? sum_real : seed_real1 ? 66'sd524288 : 66'sd0;
+  // Add the rounding half of a q product beside the selection, not behind it,
+  // because a q product never keeps or seeds the sum
+  assign base_real = (keep_real1 ? sum_real : seed_real1 ? 66'sd524288 : 66'sd0)
+                   | (round_real1 ? 66'(q_round) : 66'sd0);
   assign base_imag = keep_imag1 ? sum_imag : 66'sd524288;
 
   logic               valid2;
@@ -474,7 +480,6 @@ module abf_engine_update (
   logic signed [25:0] t_real;
   logic signed [25:0] t_imag;
   logic signed [65:0] q_shifted;
-  logic [31:0]        q_rounded;
   logic               q_high;
   logic               q_low;
   logic signed [31:0] q_saturated;
@@ -495,16 +500,15 @@ module abf_engine_update (
 
   assign t_real_shifted = sum_real >>> 20;
   assign t_imag_shifted = sum_imag >>> 20;
-  // rnd(v, s) equals ((v >> (s - 1)) + 1) >> 1, so q is shifted in stage 3 and rounded in stage 4
+  // rnd(v, s) equals ((v + 2^(s - 1)) >> (s - 1)) >> 1. Stage 2 seeds a q
+  // product with 2^(s - 1), so stage 4 only drops bit 0 and has no increment
+  // ahead of the covariance port.
   assign q_shift = gain_exponent - 6'd15;
-  // Compare the shifted value against the limits, so that only the low bits
-  // pass through the rounding increment
-  assign q_rounded = q_shifted[32:1] + 32'(q_shifted[0]);
-  assign q_high = q_shifted >= 66'sd4294967295;
-  assign q_low = q_shifted < -66'sd4294967297;
+  assign q_high = q_shifted >= 66'sd4294967296;
+  assign q_low = q_shifted < -66'sd4294967296;
   assign q_saturated = q_high ? 32'sh7FFFFFFF
                      : q_low ? 32'sh80000000
-                     : q_rounded;
+                     : q_shifted[32:1];
 
   always_ff @(posedge clk) begin
     if (valid2 && kind2 == KIND_T && step2 == 3'd3) begin
@@ -556,6 +560,7 @@ module abf_engine_update (
     if (state == RECIP && recip_done) begin
       gain_reciprocal <= recip_reciprocal;
       gain_exponent <= recip_exponent;
+      q_round <= 64'd1 << (recip_exponent - 6'd15);
     end
   end
 
