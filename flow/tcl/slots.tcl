@@ -15,15 +15,16 @@ proc slots_start {} {
 # Find the free slot nearest a point, and take it
 proc take_slot {x y} {
   global occupied slot_width site_width dbu row_height
+  set units [expr {double($dbu)}]
   set best {}
   dict for {core_row taken} $occupied {
     set box [$core_row getBBox]
-    set row_y [expr {[$box yMin] / $dbu}]
+    set row_y [expr {[$box yMin] / $units}]
     if {abs($row_y - $y) > 40 * $row_height} {
       continue
     }
-    set row_left [expr {[$box xMin] / $dbu}]
-    set row_right [expr {[$box xMax] / $dbu - $slot_width}]
+    set row_left [expr {[$box xMin] / $units}]
+    set row_right [expr {[$box xMax] / $units - $slot_width}]
     if {$row_right < $row_left} {
       continue
     }
