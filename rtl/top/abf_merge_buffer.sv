@@ -18,7 +18,7 @@ module abf_merge_buffer (
 
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
-  logic [15:0] read_select;
+  logic [111:0] read_select;
   logic [4:0]  count;
   logic [4:0]  count_kept;
   logic [4:0]  count_popped;
@@ -56,12 +56,28 @@ module abf_merge_buffer (
     assign entry[index] = stored;
   end
 
-  // Select the head with a one-hot copy of the read pointer, which drives
-  // the spread entries without a decoder
+  // Rotate the select copies on each pop. Synthesis would merge the equal
+  // copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= {7{16'd1}};
+    end else if (pop) begin
+      for (int group = 0; group < 7; group++) begin
+        read_select[16*group +: 16] <= {read_select[16*group +: 15], read_select[16*group+15]};
+      end
+    end
+  end
+
+  // Select the head byte by byte. Each byte has its own one-hot copy of the
+  // read pointer, so a select bit drives eight gates and needs no buffer
+  // tree across the spread entries.
   always_comb begin
     head_data = '0;
     for (int index = 0; index < 16; index++) begin
-      head_data = head_data | (entry[index] & {56{read_select[index]}});
+      for (int bit_index = 0; bit_index < 56; bit_index++) begin
+        head_data[bit_index] = head_data[bit_index] | (entry[index][bit_index] & read_select[16*(bit_index/8)+index]);
+      end
     end
   end
 
@@ -119,7 +135,6 @@ module abf_merge_buffer (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      read_select <= 16'd1;
       count <= '0;
       holds_two <= 1'b0;
       holds_three <= 1'b0;
@@ -132,7 +147,6 @@ module abf_merge_buffer (
       end
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
-        read_select <= {read_select[14:0], read_select[15]};
       end
       count <= count_next;
       holds_two <= pop ? count_popped == 5'd2 : count_kept == 5'd2;
