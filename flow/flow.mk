@@ -43,7 +43,7 @@ define synth
 	  $(CURDIR)/build/$(1)/synth/1_2_yosys.v 2>&1 | tee build/$(1)/synth.log || { rm -f $@; exit 1; }
 endef
 
-STAGE_SCRIPTS = flow/tcl/setup.tcl flow/tcl/rules.tcl
+STAGE_SCRIPTS = flow/tcl/setup.tcl flow/tcl/rules.tcl flow/tcl/repair.tcl
 SYNTH_SCRIPTS = flow/synth/synth.tcl flow/synth/abc_map.script
 
 # Engine

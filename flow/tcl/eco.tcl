@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source flow/tcl/setup.tcl
+source flow/tcl/repair.tcl
 set start [clock seconds]
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -91,6 +92,7 @@ proc legalize_changed {} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_pin_swap -skip_gate_cloning
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 legalize_changed
 global_route -end_incremental

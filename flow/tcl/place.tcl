@@ -1,6 +1,7 @@
 # Placement stage
 
 source flow/tcl/setup.tcl
+source flow/tcl/repair.tcl
 source flow/tcl/scan.tcl
 set start [clock seconds]
 read_db $build/pdn.odb
@@ -28,6 +29,11 @@ if {$level eq "abf_engine"} {
     stitch_block u_engine$engine $pairs
   }
 }
+
+# Buffer the ports
+# Sign-off wants a buffer at each port that switches, and at the engine 44
+# ports met their flops or logic directly.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Repair slew, capacitance and fanout
 global_connect
@@ -90,6 +96,7 @@ puts "place: $reset_cells cells of the reset trees sized up"
 # placed netlist is resized and buffered against the slow corner here.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 50
+remove_rebuffer_chains
 global_connect
 puts "place: timing repaired after [expr {[clock seconds] - $start}] s"
 
