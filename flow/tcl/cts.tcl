@@ -2,10 +2,13 @@
 
 set corners {slow fast}
 source flow/tcl/setup.tcl
+source flow/tcl/repair.tcl
 set start [clock seconds]
 read_db $build/place.odb
 read_constraints constraints/$level/flow.sdc
 source $rules_platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Add a clock buffer of our own
 proc add_clock_buffer {name master input_net output_net x y} {
@@ -22,10 +25,11 @@ proc add_clock_buffer {name master input_net output_net x y} {
 
 # Run a line of clock buffers from one point to another
 # The line goes along y first, then along x, with a buffer at its far end and
-# one at every 1000 um or less on the way.
+# one at every 500 um or less on the way. Buffers 750 um apart left 0.20 ns
+# of slew at the typical corner, over the limit of 0.15 ns.
 proc clock_line {name input_net x0 y0 x1 y1} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / 1000.0)))}]
+  set stages [expr {max(1, int(ceil($length / 500.0)))}]
   set net $input_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set walked [expr {$length * $stage / double($stages)}]
@@ -35,222 +39,416 @@ proc clock_line {name input_net x0 y0 x1 y1} {
     set y [expr {$y0 + ($y1 >= $y0 ? $along_y : -$along_y)}]
     set next [odb::dbNet_create [ord::get_db_block] ${name}_$stage]
     add_clock_buffer ${name}_buffer$stage sg13g2_buf_16 $net $next $x $y
+    lappend ::trunk_nets [$next getName]
     set net $next
   }
   return $net
 }
 
-# Split the core clock at the top
-# The engines' own trees take about 2.3 to 2.8 ns at the slow corner, which
-# the tree builder can't balance against a register. The partition pins get a
-# tree of their own, and the top's sinks a second one whose root is delayed
-# below to meet the engines' registers.
-set clock_nets {}
-if {$level eq "abf"} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set core_net [$block findNet clk_core]
-  set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-  set root_x [expr {[$port_box xMin] / double($dbu)}]
-  set root_y [expr {[$port_box yMin] / double($dbu) - 30.0}]
-  set top_net [odb::dbNet_create $block clk_core_top]
-  foreach iterm [$core_net getITerms] {
-    if {[[$iterm getInst] getName] ni {u_engine0 u_engine1 u_engine2 u_engine3}} {
-      $iterm disconnect
-      $iterm connect $top_net
+# Find the location of an instance pin in microns
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split located items in two halves along their longer extent
+# Each item is a list that begins with x and y. A gap of more than 200 um
+# splits there, so that a far group of sinks is not joined to a near one.
+proc split_items {items {at_gap 0}} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set cut [expr {([llength $sorted] + 1) / 2}]
+  if {$at_gap} {
+    set widest 200.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
     }
   }
-  # Run the engines' trunk as an H from the port to the four partition pins
-  # Repeaters stand up to 1000 um apart, and every pin is reached through the
-  # same length and the same number of stages.
-  set engine_pins {}
-  foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
-    set box [[[$block findInst $engine] findITerm clk_core] getBBox]
-    lappend engine_pins [list $engine [expr {[$box xMin] / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# Find the centre of located items
+proc centroid {items} {
+  set count [llength $items]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+  return [list $x $y]
+}
+
+# Group register clock pins into taps of at most size pins
+# Groups are split until they hold at most size pins and span at most span um.
+proc group_sinks {iterms size span} {
+  set items [lmap iterm $iterms {concat [pin_location $iterm] [list $iterm]}]
+  set groups {}
+  set pending [list $items]
+  while {[llength $pending]} {
+    set items [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $items] <= $size && $extent <= $span} {
+      lappend groups $items
+    } else {
+      lappend pending {*}[split_items $items 1]
+    }
   }
-  set xs [lsort -real -unique [lmap pin $engine_pins {lindex $pin 1}]]
-  set ys [lsort -real -unique [lmap pin $engine_pins {lindex $pin 2}]]
-  set west_x [expr {[lindex $xs 0] + 20.0}]
-  set east_x [expr {[lindex $xs end] - 20.0}]
-  set center_x [expr {($west_x + $east_x) / 2.0}]
-  set center_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
-  # Buffer the port at once, because its driver is a small buffer
-  set port_net [odb::dbNet_create $block clock_port]
-  add_clock_buffer clock_port_buffer sg13g2_buf_16 $core_net $port_net $root_x [expr {$root_y + 10.0}]
-  set trunk_net [odb::dbNet_create $block clock_trunk0]
-  add_clock_buffer clock_trunk_root sg13g2_buf_16 $port_net $trunk_net $root_x $root_y
-  set center_net [clock_line clock_trunk_center $trunk_net $root_x $root_y $center_x $center_y]
-  foreach side_x [list $west_x $east_x] side {west east} {
-    set side_net [clock_line clock_trunk_$side $center_net $center_x $center_y $side_x $center_y]
-    foreach pin $engine_pins {
-      lassign $pin engine pin_x pin_y
-      if {abs($pin_x - $side_x) > 100.0} {
+  return $groups
+}
+
+# Put a tap buffer at the centre of each group of register clock pins
+proc add_taps {name groups} {
+  set block [ord::get_db_block]
+  set endpoints {}
+  set index 0
+  foreach items $groups {
+    lassign [centroid $items] x y
+    set tap_net [odb::dbNet_create $block ${name}_$index]
+    set feed_net [odb::dbNet_create $block ${name}_feed$index]
+    foreach item $items {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    set tap [add_clock_buffer ${name}_buffer$index sg13g2_buf_16 $feed_net $tap_net $x $y]
+    lappend endpoints [list $x $y [$tap findITerm A]]
+    lappend ::tap_nets [$tap_net getName]
+    puts [format "cts: tap %s at (%.0f, %.0f) drives %d registers" [$tap getName] $x $y [llength $items]]
+    incr index
+  }
+  return $endpoints
+}
+
+# Build a balanced branch from a net to its endpoints
+# Every endpoint is reached through depth splits and one leaf buffer. Each
+# buffer stands at the point of its endpoints' bounding box nearest to its
+# parent, so that no path runs back on itself, and a branch or a leaf wire
+# longer than 500 um gets repeaters on the way. A leaf drives at most
+# leaf_size endpoints, because the kit's fanout limit of 8 binds here too.
+proc clock_branch {name input_net endpoints depth {from {}}} {
+  lassign [centroid $endpoints] x y
+  if {[llength $from]} {
+    set xs [lmap endpoint $endpoints {lindex $endpoint 0}]
+    set ys [lmap endpoint $endpoints {lindex $endpoint 1}]
+    set x [expr {min(max([lindex $from 0], [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set y [expr {min(max([lindex $from 1], [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  }
+  if {[llength $from] && abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) > 500.0} {
+    set input_net [clock_line ${name}_line $input_net {*}$from $x $y]
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  add_clock_buffer ${name}_buffer sg13g2_buf_16 $input_net $net $x $y
+  lappend ::trunk_nets $name
+  if {$depth == 0} {
+    set index 0
+    foreach endpoint $endpoints {
+      lassign $endpoint endpoint_x endpoint_y iterm
+      set leaf_net $net
+      if {abs($endpoint_x - $x) + abs($endpoint_y - $y) > 500.0} {
+        set leaf_net [clock_line ${name}_reach$index $net $x $y $endpoint_x $endpoint_y]
+      }
+      incr index
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    return
+  }
+  set index 0
+  foreach half [split_items $endpoints] {
+    if {[llength $half]} {
+      clock_branch ${name}_$index $net $half [expr {$depth - 1}] [list $x $y]
+    }
+    incr index
+  }
+}
+
+# Find the depth of a balanced branch
+proc branch_depth {count leaf_size} {
+  set depth 0
+  while {$count > $leaf_size * (1 << $depth)} {
+    incr depth
+  }
+  return $depth
+}
+
+# Find the sink clock pins below an endpoint
+# The walk passes buffers, delay cells and clock gates.
+proc endpoint_sinks {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+    set nets [list [[$inst findITerm X] getNet]]
+  } elseif {[string match sg13g2_*lgcp* $master]} {
+    set nets [list [[$inst findITerm GCLK] getNet]]
+  } else {
+    return [list $iterm]
+  }
+  set sinks {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
         continue
       }
-      set pin_net [clock_line clock_trunk_$engine $side_net $side_x $center_y $side_x $pin_y]
-      set iterm [[$block findInst $engine] findITerm clk_core]
-      $iterm disconnect
-      $iterm connect $pin_net
+      set load_inst [$load getInst]
+      set load_master [[$load_inst getMaster] getName]
+      if {[string match sg13g2_buf* $load_master] || [string match sg13g2_dlygate* $load_master]} {
+        lappend nets [[$load_inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp* $load_master]} {
+        lappend nets [[$load_inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks $load
+      }
     }
   }
-  set top_root [add_clock_buffer clock_top_root sg13g2_buf_16 $port_net $top_net $root_x [expr {$root_y - 10.0}]]
-  lappend clock_nets clk_core_top clk_ring clk_wc
+  return $sinks
+}
 
-  # Gated branches get a tree only when they are listed
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+# Index the timer's clock pins by name
+# The timer and the database escape brackets differently, so names are
+# compared without escapes.
+proc index_clock_pins {} {
+  set ::clock_pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_clock"] {
+    dict set ::clock_pins [string map {\\ {}} [get_full_name $pin]] $pin
+  }
+}
+
+# Find the mean arrival at database pins
+# Pins that no clock edge reaches, behind a test-mode constant, are left out.
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![dict exists $::clock_pins $name]} {
+      continue
+    }
+    set arrival [get_property [dict get $::clock_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      set sum [expr {$sum + $arrival}]
+      incr count
     }
   }
-  puts "cts: [llength $clock_nets] clock nets at the top"
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Put a buffer ahead of a pin on its own net
+proc insert_ahead {name master iterm} {
+  set block [ord::get_db_block]
+  set input_net [$iterm getNet]
+  set net [odb::dbNet_create $block $name]
+  $iterm disconnect
+  $iterm connect $net
+  lassign [pin_location $iterm] x y
+  add_clock_buffer ${name}_buffer $master $input_net $net $x [expr {$y + 3.0}]
+}
+
+# Split clock nets with more loads than the kit's fanout limit
+# The tree builder can give a root more than eight loads (16 on a gated
+# branch of the engine), so its loads are split by place behind buffers.
+proc split_wide_clock_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set groups [list [lmap iterm $loads {concat [pin_location $iterm] [list $iterm]}]]
+    while {[llength [lindex $groups 0]] > 8} {
+      set groups [concat {*}[lmap group $groups {list {*}[split_items $group]}]]
+    }
+    if {[llength $groups] > 8} {
+      error "cts: [$net getName] has [llength $loads] loads, too many to split once"
+    }
+    set index 0
+    foreach group $groups {
+      lassign [centroid $group] x y
+      set split_net [odb::dbNet_create $block [$net getName]_split$index]
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $split_net
+      }
+      add_clock_buffer [$net getName]_split${index}_buffer sg13g2_buf_8 $net $split_net $x $y
+      incr index
+    }
+    puts "cts: split [$net getName] with [llength $loads] loads into $index"
+    incr count
+  }
+  return $count
+}
+
+# Move a late endpoint one level up its branch
+# The pin joins the net that feeds its leaf buffer, one buffer earlier. A leaf
+# left with no load is removed.
+proc lift_endpoint {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  set parent [[$buffer findITerm A] getNet]
+  set loads [lmap load [$parent getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] >= 8 || [llength [$parent getBTerms]]} {
+    return 0
+  }
+
+  $iterm disconnect
+  $iterm connect $parent
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# Delay early endpoints to the latest one
+# Each endpoint is a list of x, y, pin and the delay inside it (an engine's
+# insertion). Buffers go ahead of an early pin until its sinks' mean arrival
+# is within a buffer's delay below the aim, which is the latest endpoint
+# unless given. With lift set, endpoints more than 0.25 ns later than the
+# middle one are first moved up their branch, up to lift times.
+# Each endpoint's delay per buffer is measured as it goes, because it depends
+# on the pin that the buffer drives, and the first guess is high to avoid
+# overshooting. The first buffer ahead of a far pin can gain almost nothing,
+# since it takes the pin's load off the long wire, so a measured step is never
+# taken below 0.06 ns. Each pass starts from a legal placement, because
+# legalizing a pile of new buffers moved some endpoints by 0.6 ns at the top.
+proc balance_endpoints {name endpoints {aim ""} {lift 0}} {
+  set fixed_aim $aim
+  set sinks {}
+  set steps {}
+  set added {}
+  set before {}
+  foreach endpoint $endpoints {
+    lappend sinks [endpoint_sinks [lindex $endpoint 2]]
+    lappend steps 0.15
+    lappend added 0
+    lappend before ""
+  }
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach endpoint $endpoints endpoint_sinks $sinks {
+      set arrival [mean_arrival $endpoint_sinks]
+      lappend arrivals [expr {$arrival eq "" ? "" : $arrival + [lindex $endpoint 3]}]
+    }
+    set known [lmap arrival $arrivals {expr {$arrival eq "" ? [continue] : $arrival}}]
+    set sorted [lsort -real $known]
+    if {$fixed_aim ne ""} {
+      set aim $fixed_aim
+    } elseif {$lift} {
+      set aim [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] + 0.25}]
+    } elseif {$aim eq ""} {
+      set aim [lindex $sorted end]
+    }
+    puts [format "cts: %s pass %d, endpoints from %.3f to %.3f ns, aim %.3f ns" $name $pass \
+      [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] $aim]
+    if {$pass == 1} {
+      foreach endpoint $endpoints arrival $arrivals endpoint_sinks $sinks {
+        set iterm [lindex $endpoint 2]
+        puts [format "cts: %s endpoint %s/%s, %d sinks at %s ns" $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [llength $endpoint_sinks] $arrival]
+      }
+    }
+    if {$pass == 1 && $lift} {
+      set lifted 0
+      foreach endpoint $endpoints arrival $arrivals {
+        if {$arrival ne "" && $arrival > $aim + 0.1 && [lift_endpoint [lindex $endpoint 2]]} {
+          incr lifted
+        }
+      }
+      if {$lifted} {
+        puts "cts: $name lifted $lifted late endpoints one level"
+        set aim ""
+        incr pass -1
+        incr lift -1
+        continue
+      }
+      set lift 0
+      if {$fixed_aim eq ""} {
+        set aim [lindex $sorted end]
+      }
+    }
+    set total 0
+    for {set index 0} {$index < [llength $endpoints]} {incr index} {
+      set arrival [lindex $arrivals $index]
+      if {$arrival eq ""} {
+        continue
+      }
+      if {[lindex $added $index] > 0} {
+        set gained [expr {($arrival - [lindex $before $index]) / [lindex $added $index]}]
+        lset steps $index [expr {min(0.25, max(0.06, $gained))}]
+      }
+      set step [lindex $steps $index]
+      set pads [expr {int(($aim - $arrival) / $step + ([lindex $added $index] > 0 ? 0.3 : 0.0))}]
+      lset added $index [expr {max(0, $pads)}]
+      lset before $index $arrival
+      for {set pad 0} {$pad < $pads} {incr pad} {
+        insert_ahead ${name}_pad[incr ::pad_count] sg13g2_buf_4 [lindex $endpoints $index 2]
+      }
+      incr total [expr {max(0, $pads)}]
+    }
+    if {$total == 0} {
+      break
+    }
+    puts "cts: $name pass $pass added $total buffers"
+  }
 }
 
 # Build the tree
-# The kit's fanout limit of 8 binds clock buffers too, so leaf clusters hold
-# at most eight sinks. The top's trees span millimetres, where a buffer every
-# 100 um would add about 0.1 ns for each, so their buffers stand further apart.
-set buffer_distance [expr {$level eq "abf" ? 400 : 100}]
-# The tree builder splits the list at spaces, so it gets a plain string.
-set clock_net_option [expr {[llength $clock_nets] ? [list -clk_nets [join $clock_nets " "]] : {}}]
-clock_tree_synthesis -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers $buffer_distance -apply_ndr none {*}$clock_net_option
-puts "cts: tree built after [expr {[clock seconds] - $start}] s"
-
-# Delay the top's own sinks to the engines' registers
-# Each engine's register arrival is its pin's arrival plus the middle of the
-# insertion that its view gives. Delay cells go ahead of the top's root until
-# the top's mean register arrival reaches the engines' mean.
-if {$level eq "abf"} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set handle [open build/abf_engine/views/abf_engine_[lindex $corners 0].lib]
-  set view [read $handle]
-  close $handle
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> engine_min]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> engine_max]} {
-    error "cts: the engine view gives no clock tree path"
-  }
-  set engine_arrival 0.0
-  foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
-    set engine_arrival [expr {$engine_arrival + [get_property [get_pins $engine/clk_core] arrival_max_rise] / 4.0}]
-  }
-  puts [format "cts: engine pins at %.2f ns" $engine_arrival]
-  set engine_arrival [expr {$engine_arrival + ($engine_min + $engine_max) / 2.0}]
-  set top_pins {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_clock"] {
-    if {![string match u_engine* [get_full_name $pin]]} {
-      lappend top_pins $pin
-    }
-  }
-  # Registers that no clock edge reaches, behind a test-mode constant, have no
-  # arrival and are left out.
-  proc mean_arrival {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
-        set sum [expr {$sum + $arrival}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "cts: no top register has a clock arrival"
-    }
-    return [expr {$sum / $count}]
-  }
-  set top_arrival [mean_arrival $top_pins]
-  puts [format "cts: engine registers at %.2f ns, top registers at %.2f ns over %d pins" $engine_arrival $top_arrival [llength $top_pins]]
-  set block [ord::get_db_block]
-
-  # Find the register clock pins below a root
-  # The walk passes buffers, delay cells and clock gates.
-  # The timer and the database escape brackets differently, so names are
-  # compared without escapes.
-  set pins_by_name {}
-  foreach pin $top_pins {
-    dict set pins_by_name [string map {\\ {}} [get_full_name $pin]] $pin
-  }
-  proc root_sinks {root} {
-    global pins_by_name
-    set sinks {}
-    set nets [list [[$root findITerm X] getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin_name [[$iterm getMTerm] getName]
-        if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-          lappend nets [[$inst findITerm X] getNet]
-        } elseif {[string match sg13g2_*lgcp* $master] && $pin_name eq "CLK"} {
-          lappend nets [[$inst findITerm GCLK] getNet]
-        } else {
-          set name [string map {\\ {}} [$inst getName]]/$pin_name
-          if {[dict exists $pins_by_name $name]} {
-            lappend sinks [dict get $pins_by_name $name]
-          }
-        }
-      }
-    }
-    return $sinks
-  }
-
-  # Delay each of the top's roots to the engines' registers
-  # The tree builder clones the top's root for far sinks (the 198 snapshot
-  # port registers at the west edge, which saw the clock 2.1 ns before the
-  # mean in run signoff-top-3), so every root gets its own delay cells, beside
-  # it, until its registers' mean arrival reaches the engines'.
-  set roots {}
-  foreach iterm [[[$top_root findITerm A] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
-      lappend roots [$iterm getInst]
-    }
-  }
-  foreach root $roots {
-    set root_name [$root getName]
-    set sinks [root_sinks $root]
-    set arrival [mean_arrival $sinks]
-    puts [format "cts: %s drives %d registers at %.2f ns" $root_name [llength $sinks] $arrival]
-    set delay_count 0
-    while {$arrival < $engine_arrival - 0.1 && $delay_count < 20} {
-      set input_net [[$root findITerm A] getNet]
-      # A net named as its instance would clash in SPEF, where a node is NET:N
-      # and a pin is INSTANCE:PIN.
-      set delay_net [odb::dbNet_create $block ${root_name}_delayed$delay_count]
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect $delay_net
-      lassign [$root getLocation] x y
-      add_clock_buffer ${root_name}_delay$delay_count sg13g2_dlygate4sd1_1 $input_net $delay_net \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0 * ($delay_count + 1)}]
-      incr delay_count
-      estimate_parasitics -placement
-      set arrival [mean_arrival $sinks]
-      puts [format "cts: %d delay cells ahead of %s, its registers at %.2f ns" $delay_count $root_name $arrival]
-    }
-  }
-  puts [format "cts: top registers at %.2f ns" [mean_arrival $top_pins]]
+# A level's clock script builds the upper levels by itself and runs the tree
+# builder on its tap nets. Without one the tree builder builds it all.
+set trunk_nets {}
+set tap_nets {}
+set pad_count 0
+rules_padding
+set cts_options {-buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} -root_buf sg13g2_buf_16
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  -distance_between_buffers 100 -apply_ndr none}
+if {[file exists flow/$level/clock.tcl]} {
+  source flow/$level/clock.tcl
+} else {
+  clock_tree_synthesis {*}$cts_options
 }
+puts "cts: tree built after [expr {[clock seconds] - $start}] s"
 
 # Give the trunk its rule
 # The trunk runs from the clock port to the first net that branches to more
-# than one buffer. The global router keeps every clock net above the leaves on
-# Metal4 and Metal5.
+# than one buffer, and takes every upper net that the level's script built.
+# The global router keeps clock nets above the leaves on Metal4 and Metal5.
 rules_trunk_ndr
-set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set rule [$block findNonDefaultRule clock_trunk]
 foreach clock_port [get_ports -quiet {clk_core clk_ring clk_wc}] {
-  set net [[ord::get_db_block] findNet [get_full_name $clock_port]]
+  set net [$block findNet [get_full_name $clock_port]]
   while {$net ne "NULL"} {
-    $net setNonDefaultRule $rule
-    puts "cts: trunk net [$net getName]"
+    lappend trunk_nets [$net getName]
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
@@ -267,6 +465,15 @@ foreach clock_port [get_ports -quiet {clk_core clk_ring clk_wc}] {
     set net $next
   }
 }
+set trunk_count 0
+foreach name [lsort -unique $trunk_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule $rule
+    incr trunk_count
+  }
+}
+puts "cts: clock_trunk rule on $trunk_count nets"
 
 # Legalize the tree's buffers
 rules_padding
@@ -285,6 +492,7 @@ report_clock_skew
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 0.05 -max_passes 50
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 puts "cts: timing repaired after [expr {[clock seconds] - $start}] s"
 
