@@ -104,6 +104,14 @@ puts "eco: timing repaired after [expr {[clock seconds] - $start}] s"
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 legalize_changed
 
+# Repair slew and capacitance again
+# The diodes load the nets that they protect, and on the engine one buffer
+# then drove 436 fF against 300 and its loads saw 2.81 ns of slew.
+global_route -start_incremental
+repair_design
+legalize_changed
+global_route -end_incremental
+
 # Take up the wires of every net whose pins changed or moved
 # A wire left on such a net no longer meets its pins, and the router stops on
 # it, so the router draws these nets afresh from their guides.
