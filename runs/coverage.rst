@@ -3,8 +3,9 @@ Coverage and mutant survivors
 
 The testbench's ten runs were measured for line and branch coverage at both
 levels, and the engine mutants that had survived the function checks were
-answered with new checks in the testbench. Every figure comes from ``signoff``
-1.6d on the working tree of commit 5be5235 with the RTL unchanged.
+answered with new checks in the testbench. The figures up to the section on
+commit 5d8036c come from ``signoff`` 1.6d on the working tree of commit 5be5235
+with the RTL unchanged.
 
 What was run
 ------------
@@ -189,11 +190,218 @@ of the pass-2 row count stuck at 0 (zero-ping denominators). Two survive there:
   CORDIC and a waiting beam, and no run gives the cross product unit a beam
   while both are idle at the start of a ping. No input was found that does.
 
+Survivors at 5d8036c
+--------------------
+
+The mutant draws were run again on commit 5d8036c, whose RTL and testbench
+are those of a5e89ac. The engine run before the change (mutants-engine-2) ran
+in the working tree of a5e89ac:
+
+::
+
+   signoff run signoff/abf_engine.toml --only lock,design,bench,mutants
+
+The runs after it (mutants-engine-3, mutants-top-2) ran on an export of
+5d8036c with the new engine bench and no uncommitted change. The export has no
+lock folder beside it, so the lock check was left out there:
+
+::
+
+   signoff run signoff/abf_engine.toml --only design,bench,mutants
+   signoff run signoff/abf.toml --only design,bench,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Survivors after
+   * - ``abf_engine``
+     - 30 over all modules
+     - 27 caught (mutants-engine-2)
+     - 28 caught (mutants-engine-3)
+     - walk round bit 2, sequencer ``beams_finished``
+   * - ``abf_engine``
+     - 20 in control logic
+     - 17 caught (mutants-engine-2)
+     - 17 caught (mutants-engine-3)
+     - update ``words_loaded`` match, update read column bit 0,
+       steering ring grant
+   * - ``abf``
+     - 30 over all modules
+     - 28 caught (mutants-top-2)
+     - 28 caught (mutants-top-2)
+     - sequencer gain count bit 1, detection empty flag
+   * - ``abf``
+     - 20 in control logic
+     - 20 caught (mutants-top-2)
+     - 20 caught (mutants-top-2)
+     - none
+
+The top-level bench did not change, so one top run stands for both columns.
+At the engine level the extra bench caught the reset synchronizer mutant
+(number 26 of the draw). Without the extra bench, as a release counts, the
+engine catches 27 of 30 and 17 of 20. Every run was pinned to two CPU threads.
+The engine's mutant check took 1,279 s before and 2,022 s after, and the top's
+2,412 s. The last two ran at the same time on the same two threads.
+
+The engine reset synchronizer mutant is now caught by a bench of its own,
+``abf_engine_reset_tb``, which the engine configuration runs as an extra
+bench. It drives the engine's ports alone, and resets the engine sixteen
+times at a random point between clock edges, with ``sample_ready`` high in
+half of the resets and ring bytes passing through the node in the other
+half. The specification asserts every reset asynchronously, and every engine
+port is registered inside the engine, so ``sample_ready``, ``det_valid`` and
+``cfg_out_valid`` must be low 0.5 ns after ``rst_core_n`` falls and at every
+edge of the reset. After each release the bench waits for ``sample_ready``.
+The top-level bench cannot see this fault, because every region of the top is
+reset at once and the lag of one edge leaves only the engine.
+
+The check was first seen to fail on a copy of the engine whose synchronizer
+output has no reset:
+
+::
+
+   BENCH FAIL at 988.316 ns: episode 0: engine ports still active 0.5 ns into the reset (sample_ready 1, det_valid 0, cfg_out_valid 0)
+   BENCH FAIL at 1943.139 ns: episode 1: engine ports still active 0.5 ns into the reset (sample_ready 1, det_valid 0, cfg_out_valid 1)
+
+The reasons given above for the other survivors still hold. For three of
+them a monitor in a copy of the RTL printed every cycle in which the mutant's
+condition could differ from the design's, through all ten runs of the bench,
+and none printed a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Condition watched
+   * - ``abf_engine_sequencer``: ``beams_finished`` kept for one cycle only
+     - ``beams_done`` before the update has finished
+   * - ``abf_engine_update``: match of twelve pushed words inverted for
+       ``words_loaded``
+     - the drain state entered with all twelve q words pushed
+   * - ``abf_engine_detect`` (top draw): the cross product's busy flag left
+       out of the tracker's empty flag
+     - a clear pending while the cross product is busy and the CORDIC units,
+       the tracker and the beam input are idle
+
+The detection mutant cannot be reached with two lanes. The beams reach the
+detection unit in pairs, and the second of a pair waits at the input, which
+holds the empty flag low, while the first is in the cross product. While the
+second is in the cross product, the first is still in a CORDIC unit, which
+takes 16 cycles against the cross product's 8 and 3 pipeline stages.
+
+These seven mutants change no port in a two-lane build, so they stay on the
+list, and the proofs that would replace them do not finish on a design of
+this size.
+
+The same checks were then run in the working tree of commit 01365af, with an
+uncommitted change in ``abf_merge_buffer`` (mutants-engine-4,
+mutants-top-3). That commit seeds each q product's real sum with its rounding
+term, and the changed text of the update moved the engine's control draw:
+
+::
+
+   signoff run signoff/abf_engine.toml --only lock,design,bench,mutants
+   signoff run signoff/abf.toml --only lock,design,bench,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught
+     - Survivors
+   * - ``abf_engine``
+     - 30 over all modules
+     - 28 (27 without the extra bench)
+     - walk round bit 2, sequencer ``beams_finished``
+   * - ``abf_engine``
+     - 20 in control logic
+     - 15
+     - update ``words_loaded`` match, update ``q_round`` load, update read
+       column bit 0, update ``sum_real`` write enable, steering ring grant
+   * - ``abf``
+     - 30 over all modules
+     - 28
+     - sequencer gain count bit 1, detection empty flag
+   * - ``abf``
+     - 20 in control logic
+     - 20
+     - none
+
+Both levels pass their bars. The engine's check took 1,226 s and the top's
+1,345 s. The reset synchronizer mutant (number 26) was caught here too, by
+``abf_engine_reset_tb``.
+
+Two of the engine's control survivors are new in the update's changed code:
+
+* ``q_round`` loaded in every cycle but the one in which the reciprocal is
+  done. It then follows ``recip_exponent``, which holds from that cycle until
+  the next reciprocal. A monitor through all ten runs saw the exponent hold in
+  every cycle of the quotient and update steps, where ``q_round`` is used.
+* ``sum_real`` written in every cycle instead of only with ``write_real1``.
+  Every read of the sum (gamma in the fourth drain cycle, each q product, and
+  the real part of t after its fourth step) comes in the cycle right after
+  its last enabled write, so the extra writes land after the reads. With the
+  multiplier's partial-product stage the gain's last term arrives exactly one
+  cycle before gamma is taken. This was traced on the RTL only.
+
+Covariance loop check
+---------------------
+
+The specification requires every covariance word read in pass 2 to be written
+back within seven cycles of its read, counting the registered read data.
+``tb/abf_loop_check.sv`` holds a checker that is bound into every copy of the
+covariance port. It notes the cycle of each read request of words 0 to 77 from
+pass 2, and fails a write-back that comes more than seven cycles later, a
+write-back with no read before it, a second read before the write-back, and a
+word still not written back eight cycles after the limit. Read and write pass
+through the same register stage on the way to the macro, so the count at the
+port equals the count at the macro pins.
+
+A bench that reaches inside the design fails the sign-off design check, so the
+checker is kept out of the sign-off bench. ``tb/loop_check.py`` builds the
+top-level bench with it in Verilator and runs the ``workload`` and
+``long_ping`` tests. The script fails unless every run ends in ``BENCH PASS``
+and all four engines report at least one word written back:
+
+::
+
+   python3 tb/loop_check.py --work build/loop_check
+
+On commit 01365af, which holds the update with its multiplier in four
+quarters, with an uncommitted change in ``abf_merge_buffer``, the script
+passed in 88 s on two threads. The longest loop is exactly the limit:
+
+::
+
+   loop_check: running +test=workload
+   loop_check:   abf_tb.dut.u_engine0.u_covariance.u_loop_check: 2418 words written back, longest loop 7 cycles
+   loop_check: running +test=long_ping
+   loop_check:   abf_tb.dut.u_engine0.u_covariance.u_loop_check: 9360 words written back, longest loop 7 cycles
+   loop_check: PASS: every covariance word was written back within 7 cycles of its read (limit 7)
+
+Each of the other three engines printed the same counts.
+
+To see the check fail, a copy of the RTL outside the repository was given one
+more register on the update's write-back path, which moves every write-back
+from the seventh to the eighth cycle after its read. The script stopped at
+the first write-back of the workload run:
+
+::
+
+   loop_check: running +test=workload
+   loop_check: FAIL: +test=workload: BENCH FAIL at 887340.410 ns: abf_tb.dut.u_engine0.u_covariance.u_loop_check: covariance word 0 written back 8 cycles after its read
+
 Bench time
 ----------
 
 All runs together take 29.0 s through the engine configuration and
-29.5 s through the top's, against 40 s. The ``registers`` run grew by about
+29.5 s through the top's, against 40 s. The engine reset bench adds 24 us of
+simulated time and well under a second. The ``registers`` run grew by about
 0.3 ms of simulated time for the zero ping and its reads.
 
 Not checked
@@ -202,3 +410,8 @@ Not checked
 Gate-level simulation was not run with the new checks. The schedule check
 holds exact figures for two lanes only, and those for three lanes are the
 specification's, not measured here.
+
+The engine reset bench has not run on a netlist, and coverage was not measured
+again with it. The covariance loop check runs on the RTL alone, because a
+netlist has no covariance port of its own, and it is not part of sign-off. It
+covers the ``workload`` and ``long_ping`` runs.

@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 SIM_JOBS ?= 3
 
-.PHONY: scan-flush scan-flush-engine scan-flush-top four-state sim-checks
+.PHONY: scan-flush scan-flush-engine scan-flush-top four-state loop-check sim-checks
 
 # The final netlists are not prerequisites, so that these checks never start
 # the flow. The script fails when a netlist is missing.
@@ -18,4 +18,8 @@ scan-flush: scan-flush-engine scan-flush-top
 four-state:
 	$(PYTHON) scripts/four_state.py --work build/four_state
 
-sim-checks: scan-flush four-state
+# Covariance loop: every word written back within 7 cycles of its read
+loop-check:
+	$(PYTHON) tb/loop_check.py --work build/loop_check
+
+sim-checks: scan-flush four-state loop-check

@@ -92,3 +92,9 @@ reason = "No input leads to an unused state code."
 # finished when its run was stopped (signoff-engine-5).
 [decks]
 extra_rules = false
+
+# Reset of the engine alone, judged at its own ports
+[[extra_bench]]
+top = "abf_engine_reset_tb"
+files = ["tb/abf_engine_reset_tb.sv"]
+plusargs = ["+test=reset"]
