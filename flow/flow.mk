@@ -178,14 +178,20 @@ build/abf/route.odb: build/abf/route.hash
 	$(call stage,abf,droute)
 top-route: build/abf/route.odb
 
-# Repairs on the routed top, not yet part of the build
-build/abf/eco.hash: build/abf/route.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/eco.tcl flow/tcl/extract.tcl)
+# Repairs on the routed top
+# The top's antennas are repaired here, on the routed database.
+build/abf/route_extract.hash: build/abf/route.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/route_extract.tcl flow/tcl/extract.tcl)
+build/abf/route.spef: build/abf/route_extract.hash
+	$(call stage,abf,route_extract)
+
+build/abf/eco.hash: build/abf/route.odb build/abf/route.spef FORCE
+	$(call stamp,$< build/abf/route.spef $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/eco.tcl flow/tcl/extract.tcl)
 build/abf/eco.odb: build/abf/eco.hash
 	$(call stage,abf,eco)
 top-eco: build/abf/eco.odb
 
-build/abf/final.hash: build/abf/route.odb FORCE
+build/abf/final.hash: build/abf/eco.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/final.tcl flow/tcl/extract.tcl)
 build/abf/final.odb: build/abf/final.hash
 	$(call stage,abf,final)

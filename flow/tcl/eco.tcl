@@ -101,7 +101,10 @@ puts "eco: timing repaired after [expr {[clock seconds] - $start}] s"
 # Repair the antennas that routing left
 # Diodes go beside the gates they protect, and the router then takes up
 # every changed net.
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+# Congestion is allowed in the repair's reroutes, because without it they
+# try to clear the overflow that the global route accepted, and at the top
+# they never ended.
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
 legalize_changed
 
 # Repair slew and capacitance again
@@ -176,6 +179,34 @@ puts "eco: took up $extended_nets wires with extended points"
 file delete $build/eco_drc.rpt
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/eco_antenna.rpt
+
+# Repair the antennas that the router left
+# Rerouted nets can break the rule again, so each round puts diodes on the
+# nets still over the ratio and routes them afresh, at most twice.
+for {set round 1} {$round <= 2 && [check_antennas -report_file $build/eco_antenna.rpt] > 0} {incr round} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [instance_state $inst] {}]
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  legalize_changed
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [instance_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "eco: antenna round $round took up the wires of $rerouted nets"
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
 
 # Fill the rows again

@@ -2,9 +2,8 @@
 
 source flow/tcl/setup.tcl
 set start [clock seconds]
-# Take the engine after its repairs on the routed layout
-set routed [expr {$level eq "abf_engine" ? "eco" : "route"}]
-read_db $build/$routed.odb
+# Take the layout after its repairs on the routed database
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 
