@@ -349,6 +349,162 @@ Two of the engine's control survivors are new in the update's changed code:
   multiplier's partial-product stage the gain's last term arrives exactly one
   cycle before gamma is taken. This was traced on the RTL only.
 
+Scaled gain rounding and survivors at 3c7a4e7
+---------------------------------------------
+
+With the rounding term of q removed, so that each q word is truncated, the
+project bench still passed. q reaches the ports only through t in pass 2, as
+``rnd(q k, 20)``, and from there through P, the denominators and the beams. The
+cases do exercise the dropped bit: a copy of the reference model with q
+truncated gives a different q in 1,213 of 1,488 q values of the ``workload``
+case, a different P in 112 of its 124 engine snapshots, 323 different
+denominator words and different detection records in all three pings. The
+soundings are the same in every case, though. The changes are in the last bits
+of the amplitude sums S0 and S1 and of the crossing phases, and the merge turns
+each record into a radius by an integer quotient (S1 over S0, or the
+interpolated crossing), which none of these changes moved. The top-level bench
+compares soundings alone and cannot see the engine's records.
+
+``tb/abf_engine_records_tb.sv`` drives one engine at its own ports and compares
+every detection record word and ``det_last`` with ``records_e0.hex`` to
+``records_e3.hex`` of the case, which ``make model`` writes. It sends the case's
+ring frames for the engine's node, one byte every six cycles, waits for the
+norm pass, and broadcasts each snapshot as words 0 to 95 once its registered
+copy of ``sample_ready`` is high. It fails on a case whose snapshots it cannot
+frame (``framing``), and on a record file that does not hold 192 words for each
+ping of ``meta.hex``. The engine configuration runs it as a second extra bench
+with four runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record words
+     - Wrong with q truncated (model)
+     - Wrong with q truncated (RTL copy)
+     - Real RTL
+   * - ``+case=workload +engine=0``
+     - 576
+     - 36
+     - 36
+     - pass, 0.23 s
+   * - ``+case=short_pings +engine=1``
+     - 1,152
+     - 29
+     - 29
+     - pass, 0.13 s
+   * - ``+case=zero_beams +engine=3``
+     - 768
+     - 11
+     - 11
+     - pass, 0.15 s
+   * - ``+case=long_ping +engine=3``
+     - 192
+     - 7
+     - 7
+     - pass, 0.48 s
+
+The copy with q truncated lives outside the repository. Its only change is
+that ``base_real`` no longer adds ``q_round``. The first lines of its
+``workload`` run:
+
+::
+
+   BENCH FAIL at 371097.410 ns: ping 0 beam 8 word 2: expected 80000000084ae96a last 0, seen 80000000084ae96c last 0
+   BENCH FAIL at 371305.730 ns: ping 0 beam 10 word 2: expected 800000000b24eb42 last 0, seen 800000000b24eb40 last 0
+   abf_engine_records_tb 664.7 us: 576 of 576 record words seen, 36 wrong
+
+The two control survivors that came with the new rounding are equivalent in
+every build of the current sequencer, not only with two lanes:
+
+* ``q_round`` loaded in every cycle but the one with ``recip_done``. The
+  reciprocal unit's exponent changes only when it encodes a new operand. The
+  denominator and norm reciprocals run only in the sequencer's denominator
+  and norm states, which wait for the update's last write, so the exponent
+  holds from the encoding of gamma to the last q product. The mutant's
+  ``q_round`` follows the exponent in every other cycle, so it already holds
+  the design's value when the design loads it.
+* ``sum_real`` written in every cycle. Every read of the sum comes in the cycle
+  right after an enabled write: gamma in the fourth drain cycle, each q
+  product with ``valid2``, and the real part of t at step 3. The extra writes
+  land on the same edge as the read or later.
+
+A copy of the update outside the repository carried a shadow of each mutant
+(``q_round`` loaded with the inverted condition, and a sum written every cycle
+that keeps its own value) and compared it with the design's at every use.
+Through the ten runs of the project bench and the four record runs, on all
+four engines, no use differed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (engine 0)
+     - ``q_round`` uses
+     - Reads of ``sum_real``
+     - Extra writes of the mutant
+     - Differences
+   * - ``workload``
+     - 744
+     - 3,193
+     - 143,021
+     - 0
+   * - ``pings``
+     - 888
+     - 3,811
+     - 199,113
+     - 0
+   * - ``long_ping``
+     - 2,880
+     - 12,360
+     - 250,393
+     - 0
+   * - ``registers``
+     - 240
+     - 1,030
+     - 153,230
+     - 0
+   * - ``reset_random`` (both seeds)
+     - 600
+     - 2,344
+     - 99,290
+     - 0
+
+The counts of the ``workload`` run match 31 snapshots of 24 q halves, and of
+one gamma, 24 q products and 78 values of t. Both mutants therefore stay on
+the list as misses.
+
+The engine's draws were run again (mutants-engine-5) in the working tree of
+commit 3c7a4e7, with the record bench and its entry in the engine
+configuration uncommitted, pinned to two CPU threads:
+
+::
+
+   signoff run signoff/abf_engine.toml --only lock,design,bench,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Survivors
+   * - 30 over all modules
+     - 28 (27 without the extra benches)
+     - walk round bit 2, sequencer ``beams_finished``
+   * - 20 in control logic
+     - 15
+     - update ``words_loaded`` match, update ``q_round`` load, update read
+       column bit 0, update ``sum_real`` write enable, steering ring grant
+
+The draw is the one of mutants-engine-4, and every mutant that the benches
+caught was caught first by a run of the project bench, apart from the reset
+synchronizer (number 26, ``abf_engine_reset_tb``). The record bench passed its
+four runs in the baseline of the check, and adds about 1 s to the bench time.
+The bench check took 157 s and the mutant check 1,319 s.
+
+The record bench has not run on a netlist or in the coverage check. It leaves
+out the ``framing`` case, because only the top's store frames its cut
+snapshots and extra beats.
+
 Covariance loop check
 ---------------------
 

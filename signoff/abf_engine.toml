@@ -98,3 +98,9 @@ extra_rules = false
 top = "abf_engine_reset_tb"
 files = ["tb/abf_engine_reset_tb.sv"]
 plusargs = ["+test=reset"]
+
+# Detection records of one engine, word for word against the model's
+[[extra_bench]]
+top = "abf_engine_records_tb"
+files = ["tb/abf_engine_records_tb.sv"]
+plusargs = ["+case=workload +engine=0", "+case=short_pings +engine=1", "+case=zero_beams +engine=3", "+case=long_ping +engine=3"]
