@@ -420,6 +420,76 @@ with placement parasitics, so they are estimates.
      -
      -
      - skew 1.70 ns, insertion 4.51 ns
+   * - synth-2
+     - d07080b
+     - ``abf_engine``
+     - synthesis without ABC's buffering
+     -
+     -
+     -
+     -
+     -
+     - 85,211 cells, 0 sg13g2_buf_1, 95 s (174,302 and 106 s before)
+   * - engine-route-3
+     - f349fd0
+     - ``abf_engine``
+     - new outline, RTL as frozen: place to GDS
+     - -0.81 (own extraction)
+     - -20.0
+     - +0.01
+     - 0
+     - 0 (router), 2 antenna nets
+     - 2139.8 x 1780.8 um, 50.0%
+   * - signoff-engine-6
+     - f349fd0
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-3
+     - -1.13
+     - -42.8
+     - -0.023 (output, fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - IR 0.96 mV, 79.6 mW, skew 0.43 ns
+   * - engine-groute-4
+     - 01365af
+     - ``abf_engine``
+     - trial with the new RTL: place to global route
+     - -1.55
+     - -153
+     - not timed
+     - 0
+     -
+     - chained rebuffer cells found
+   * - mutants-engine-2 to -5
+     - a5e89ac to 3c7a4e7
+     - ``abf_engine``
+     - mutant draws with the new benches
+     -
+     -
+     -
+     -
+     -
+     - see coverage record
+   * - antenna-1 to -7
+     - a6ed556
+     - both
+     - antenna repair trials on copies
+     -
+     -
+     -
+     -
+     -
+     - top 644 to 2 nets; see antenna record
+   * - handoff-1
+     - a6ed556
+     - both
+     - ``make handoff`` on copies of the final layouts
+     -
+     -
+     -
+     -
+     -
+     - 146 and 788 pins match the GDS
 
 Records:
 
@@ -437,3 +507,5 @@ Records:
 * :doc:`engine_eco`
 * :doc:`top_clock_roots`
 * :doc:`final_checks`
+* :doc:`engine_clock_tree`
+* :doc:`antenna_repair`
