@@ -101,18 +101,38 @@ foreach port {clk_ring clk_wc} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y0 [expr {[$box yMin] / double($dbu) - 10.0}]
-  lassign [centroid [lmap iterm $loads {pin_location $iterm}]] x1 y1
   set buffered [odb::dbNet_create $block ${port}_port]
   add_clock_buffer ${port}_port_buffer sg13g2_buf_16 $net $buffered $x0 $y0
   lappend trunk_nets ${port}_port
-  foreach iterm $loads {
-    $iterm disconnect
+
+  # Split the loads where they lie more than 200 um apart in y
+  # The bus's two flop stages stand at the south and north edges, and one
+  # line to their centre left the tree builder a clone with 257 loads.
+  set sorted [lsort -real -index 1 [lmap iterm $loads {concat [pin_location $iterm] [list $iterm]}]]
+  set groups {}
+  set group {}
+  foreach item $sorted {
+    if {[llength $group] > 0 && [lindex $item 1] - [lindex $group end 1] > 200.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $item
   }
-  set line_net [clock_line ${port}_line $buffered $x0 $y0 $x1 $y1]
-  foreach iterm $loads {
-    $iterm connect $line_net
+  lappend groups $group
+  set index 0
+  foreach group $groups {
+    lassign [centroid [lmap item $group {lrange $item 0 1}]] x1 y1
+    foreach item $group {
+      [lindex $item 2] disconnect
+    }
+    set line_net [clock_line ${port}_line$index $buffered $x0 $y0 $x1 $y1]
+    foreach item $group {
+      [lindex $item 2] connect $line_net
+    }
+    lappend port_nets [$line_net getName]
+    incr index
   }
-  lappend port_nets [$line_net getName]
+  puts "cts: $port in [llength $groups] groups"
 }
 
 # Build the leaves below the taps and the clock gates
