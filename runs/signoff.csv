@@ -16,16 +16,16 @@ abf,timed_endpoints,37525
 abf,wire_length_um,4.61121e+06
 abf_engine,bench_lanes,2
 abf_engine,bench_snapshot_cycles,1647
-abf_engine,cell_area_um2,1.57132e+06
-abf_engine,core_area_um2,3.31398e+06
-abf_engine,die_area_um2,3.34509e+06
-abf_engine,excepted_endpoints,1670
+abf_engine,cell_area_um2,1.56155e+06
+abf_engine,core_area_um2,3.77653e+06
+abf_engine,die_area_um2,3.81512e+06
+abf_engine,excepted_endpoints,1664
 abf_engine,exceptions,6
-abf_engine,hold_slack_ns,-0.014695
+abf_engine,hold_slack_ns,0.023487
 abf_engine,max_delays_ns,8.68
 abf_engine,period_ns,8.68
-abf_engine,power_mw,79.607
-abf_engine,setup_slack_ns,-1.15305
-abf_engine,synth_cells,174302
-abf_engine,timed_endpoints,40169
-abf_engine,wire_length_um,4.20044e+06
+abf_engine,power_mw,74.8353
+abf_engine,setup_slack_ns,-0.691314
+abf_engine,synth_cells,84517
+abf_engine,timed_endpoints,40735
+abf_engine,wire_length_um,4.13049e+06
