@@ -141,3 +141,122 @@ that covers it, and says plainly where that test has not passed yet.
        D' = mu (D - |hsum_A|^2 / gamma), would cost about 64 reciprocals a
        snapshot and changes the architecture, so it needs its own review first.
      - ``make precision``, echo-onset section; listed as open in the README.
+
+Closure findings and the corrected plan
+---------------------------------------
+
+The second physical pass (layouts of commit a6ed556) was read against the
+specification's corrected limits, and every class of violation was traced to
+its cause. Each finding below gives its fix in the plan, the RTL or the flow,
+or says that it is still open. The last column names the run that measured
+the fix, and says plainly where the figure still misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - The engine's size estimate of 17,000 cells was a fifth of the first
+       synthesis with two lanes, so both outlines were drawn too small and
+       the engine stood at 56.9% utilization.
+     - The specification's sizes were corrected to 85,000 cells for an engine
+       and 37,000 for the top's own logic. The engine's core is sized from
+       the netlist for 50% after repair, at 1.15 to 1.25:1, and the top
+       follows at 2:1 with the engines two by two.
+     - ``signoff`` goals ``die_area_um2`` at both levels, and the project's
+       outline script (47% to 53%, 1.15 to 1.25:1). Engine 2139.8 x 1782.9 um, 49.7% (signoff-engine-7); the current top 7435.9 x 3685.5 um, 27.4 mm2, not routed (top-groute-8).
+   * - P2
+     - medium
+     - ABC's area script ends in ``buffer -c``, which gave the engine netlist
+       85,549 ``sg13g2_buf_1``, half its cells. The floorplan stage removed
+       them again, so they cost only run time, but the size check counted
+       them.
+     - Synthesis maps with the project's script, without ABC's buffering.
+     - Run synth-2: 174,302 cells in 106 s before, 85,211 cells in 95 s after.
+   * - P3
+     - high
+     - The engine's tree builder put the clock gates and SRAM clock pins on a
+       tree of four levels and the ungated registers on one of 17 to 18, and
+       matched them only coarsely (0.86 ns of skew inside the engine). At the
+       top it cloned the root for the 197 snapshot port registers, with no
+       tree below the clone.
+     - The upper clock levels of both levels are built by script, balanced
+       from the clock pin to the taps, clock gates and SRAM clock pins, with
+       the tree builder below them. The planned window is now about 3.6 to
+       4.4 ns at the slow corner (trunk 1.5 to 2.0 ns, engine tree 2.0 to
+       2.5 ns), with at most 0.4 ns of skew inside the engine.
+     - Tree-stage arrivals (``runs/engine_clock_tree.rst``); flat insertion and
+       skew over both levels. Engine skew 0.42 ns at slow (signoff-engine-7), over the 0.4 ns planned; the top's registers at 5.32 ns at the tree stage (top-groute-8), over the window, with the trunk at 2.7 ns.
+   * - P4
+     - high
+     - Flat over both levels, the top's output registers drove up to 721 fF
+       across the die, and the steering SRAM's outputs 86.6 fF against the
+       macro's 64 fF, because the placer left their registers far from the
+       pins.
+     - Every top port register (soundings at the east middle channel, the
+       bus stages at the south and north edges, the ring at the north edge)
+       and every steering read register is fixed beside its pin by the
+       floorplan script.
+     - ``signoff`` electrical check at both levels. The steering outputs pass (signoff-engine-7); one covariance SRAM output is at 79.8 fF, its registers not yet fixed; the top is not routed.
+   * - P5
+     - high
+     - The update's 17 x 18 multiply in one cycle, the register read of the
+       ring node from the input pins, the q rounding increment (a ripple
+       chain of 28 levels) and a merge buffer's one-hot read select (fanout
+       56) each missed setup at the slow corner by 0.7 to 1.3 ns.
+     - The multiply takes two cycles, the read decodes the port register, the
+       rounding term seeds the accumulator, and the read select has a copy
+       for each byte. The covariance loop stays at 7 cycles.
+     - Bench of both levels and the covariance loop check (``make
+       loop-check``), which fails on a loop of 8 cycles. Engine setup -1.15 to -0.69 ns (signoff-engine-7); the top's path not yet measured on a routed top.
+   * - P6
+     - high
+     - The engine's reset reached its 9,500 flops through ten levels of
+       ``sg13g2_buf_1`` and missed recovery by 0.51 ns.
+     - The reset trees are sized up after the placement repair.
+     - ``signoff`` slack, recovery at the slow corner. Met (signoff-engine-7).
+   * - P7
+     - high
+     - Setup repair after the tree strung up to 40 single-load buffers in
+       series on a lane multiplier's path, and then failed on that path.
+     - Chained repair buffers are removed after every setup repair.
+     - Engine at global route: -0.70 to -0.35 ns with placement parasitics.
+   * - P8
+     - high
+     - The top's antenna repair never ended, because its reroutes tried to
+       clear the overflow that the global route had accepted, so the top was
+       left with 644 nets over the ratio.
+     - The repair allows congestion, and the ECO stage repairs and reroutes
+       the nets that detailed routing leaves, up to twice, at both levels.
+     - ``signoff`` antenna check at both levels. Engine 0 nets (signoff-engine-7); at the top 644 to 2 nets in trials on copies (antenna-6).
+   * - P9
+     - medium
+     - The engine's timing views came from the tree with placement
+       parasitics, so the top read a hold miss of 0.44 ns on the engines'
+       scan inputs that flat timing did not see.
+     - The views are written from the routed, extracted engine, each corner in
+       a session of its own.
+     - ``signoff`` slack at the top against flat timing. The views come from engine-route-4; the top on them is not routed yet.
+   * - P10
+     - medium
+     - A scan chain ended on a detection output register, so one net carried
+       ``det_data[53]`` and ``scan_out[3]`` and flat timing annotated it only
+       in part.
+     - No chain ends on a port register.
+     - Flat timing over both levels. Not run on the new layouts.
+   * - P11
+     - high
+     - On the new top, hold repair after the tree put 2,874 buffers into the
+       40 um channels (1,015 on the bus's inputs, whose south stage is clocked
+       from the ``clk_wc`` pin 3.5 mm away), and global routing overflowed
+       6,533 times.
+     - Open. The port registers need an early branch of the tree or budgets
+       that carry their latency, and the bus's clock pin belongs at its south
+       end.
+     - Run top-groute-8 (``runs/closure_pass.rst``).

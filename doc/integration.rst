@@ -14,6 +14,12 @@ names its run. The views were written from those layouts by ``make handoff``
 in run handoff-1. A figure that names a run changes when its layout is
 rebuilt.
 
+Note that the current flow builds a larger engine, 2139.84 x 1782.90 um at
+49.7% utilization (run signoff-engine-7), and a top of 7435.92 x 3685.50 um
+(run top-groute-8) that is not routed yet. The views and figures in this guide
+stay those of a6ed556 until both levels of the current flow are routed and
+``make handoff`` is run on them.
+
 The design is not signed off. The misses that you will see at the block's
 boundary are listed under Known limits.
 

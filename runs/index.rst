@@ -460,9 +460,9 @@ with placement parasitics, so they are estimates.
      - 0
      -
      - chained rebuffer cells found
-   * - mutants-engine-2 to -5
+   * - mutants-engine-2 to -5, mutants-top-2
      - a5e89ac to 3c7a4e7
-     - ``abf_engine``
+     - both
      - mutant draws with the new benches
      -
      -
@@ -490,6 +490,46 @@ with placement parasitics, so they are estimates.
      -
      -
      - 146 and 788 pins match the GDS
+   * - engine-route-4
+     - c839848
+     - ``abf_engine``
+     - new outline and RTL, scripted clock tree: place to GDS and views
+     - -0.15 (own extraction)
+     - -0.19
+     - +0.02
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2139.8 x 1782.9 um
+   * - signoff-engine-7
+     - c839848
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-4, ``--record``
+     - -0.69
+     - -5.79
+     - +0.023
+     -
+     - 0 (kit decks, extra rules left out)
+     - 49.7%, IR 1.05 mV, 74.8 mW, skew 0.42 ns
+   * - top-groute-8
+     - cc1f7e3
+     - ``abf``
+     - new outline on engine-route-4's views: place, tree, global route
+     - -0.86
+     - -76.3
+     - +0.03 (tree stage)
+     - 6,533
+     -
+     - 7435.9 x 3685.5 um, 27.4 mm2; 2,874 hold buffers
+   * - top-route-3
+     - cc1f7e3
+     - ``abf``
+     - detailed route of top-groute-8, stopped at pass 3
+     -
+     -
+     -
+     -
+     - 14,118 (router, pass 3)
+     - not converging
 
 Records:
 
@@ -509,3 +549,5 @@ Records:
 * :doc:`final_checks`
 * :doc:`engine_clock_tree`
 * :doc:`antenna_repair`
+* :doc:`metal_fill`
+* :doc:`closure_pass`

@@ -10,91 +10,102 @@ IHP SG13G2 at 115.2 MHz.
 
 ![Routed engine](runs/engine_route.png)
 
-The routed engine (run engine-eco-4): steering SRAM north, covariance SRAM
+The routed engine (run engine-route-4): steering SRAM north, covariance SRAM
 in the middle with its pins north, tracking SRAM south, all signal pins on the
-west edge. Colours mark the largest units; grey is logic whose name synthesis
-did not keep.
+west edge. Colours mark the units: lanes orange, gain bank sky blue, update
+blue, scaler yellow, detection green, capture vermilion, steering pink,
+denominators lavender, ring salmon, covariance light green, reciprocal brown,
+walk purple. Light grey is logic that neither kept a name nor sits among one
+unit's cells.
 
 ## Status
 
-This is the second physical pass. The RTL is frozen at commit 642696f, and a
-later RTL change needs a reason from a report, a review or a failing test,
-given in its commit message. One such change followed: each engine's scan
-inputs are joined to the top's scan inputs in the RTL (commit 4f1b869), for
-the top's equivalence checks. Both levels are routed with no router
-violation and streamed to GDS by `make`. Every `signoff` check has run on
-each level's final layout of commit a6ed556, in parts, except DRC, whose runs
-ran out of memory. The design is not signed off. Every figure names
-its run in [runs/index.rst](runs/index.rst), where each run gives its commit.
+This is the third physical pass, on the outlines that the specification's
+corrected sizes give. The RTL was frozen at commit 642696f. Later RTL changes
+quote the report path that they answer in their commit messages: the engines'
+scan inputs joined to the top's (4f1b869), the update's multiply in two cycles
+and the ring node's register read (a8759b8), the q rounding (01365af), and the
+merge buffer's read select (da74e96). The engine's figures below come from its
+layout built by the flow of commit c839848, which later commits leave unchanged
+for the engine. The top was rebuilt on that engine to global route (run
+top-groute-8, commit cc1f7e3), where 6,533 overflows stopped it, so the top's
+figures below still come from the last routed top, the layouts of commit
+a6ed556. The design is not signed off. Every figure names its run in
+[runs/index.rst](runs/index.rst), where each run gives its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | bench at 642696f |
-| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | coverage-1 |
-| Engine cells | about 85,000 (size check: at most 255,000) | 85,193 | signoff-engine-1 |
-| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 1988.6 x 1682.1 um, 1.18:1, 56.9%, 3.35 mm2 | flat-timing-1 |
-| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 6982.3 x 3483.9 um, 2:1, 24.3 mm2 | top-route-2 |
-| Engine setup and hold, routed | no negative slack | setup -1.15 ns (slow), register hold met, output hold -0.015 ns (fast) | signoff-engine-4 |
-| Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs | signoff-top-4 |
-| Engine IR drop and power | as the limits | 1.69 mV (0.14%, VSS), 79.6 mW | signoff-engine-4 |
-| Top IR drop and power | as the limits | 3.30 mV (0.27%), 53.0 mW (estimate: engines from Liberty) | signoff-top-4 |
-| Engine routing, DRC, LVS | clean | routing and LVS pass; the kit's front-end, back-end and well decks report no marker, and its minimum-area rules found none on the routed engine (min-area-1); the maximal deck has not finished | signoff-engine-4, signoff-engine-5, min-area-1 |
-| Top routing, DRC, LVS | clean | routing passes, 0 router violations; LVS passes but for the engine's own sign-off; DRC not measured | signoff-top-4, signoff-top-5 |
-| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 4.51 ns and 1.70 ns (slow) | flat-timing-1 |
-| Flat timing over both levels | no negative slack | setup -0.65 ns (slow), hold -0.04 ns (fast) | flat-timing-1 |
+| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-7 |
+| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-7, coverage-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 28 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | signoff-engine-7, mutants-top-2 |
+| Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-7 |
+| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-7 |
+| Engine setup and hold, routed | no negative slack | setup -0.69 ns (slow, 66 endpoints); hold, recovery and output hold met | signoff-engine-7 |
+| Engine clocks | skew within the limits, clock-pin slew at most 150 ps (typical) | insertion 2.08 ns, skew 0.42 ns, slew 98 ps | signoff-engine-7 |
+| Engine IR drop and power | as the limits | 1.05 mV (0.09%), 74.8 mW | signoff-engine-7 |
+| Engine routing, antennas, DRC, LVS | clean | all pass: no router violation, no antenna net, no DRC marker (extra rules left out, as at a release) | signoff-engine-7 |
+| Top outline | about 2:1, die 25.0 to 29.5 mm2 | current flow 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2, not routed; last routed 6982.3 x 3483.9 um, 24.3 mm2 | top-groute-8, top-route-2 |
+| Top global route | no overflow | 6,533 overflows, from 2,874 hold buffers in the channels | top-groute-8 |
+| Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs (a6ed556) | signoff-top-4 |
+| Top IR drop and power | as the limits | 3.30 mV (0.27%), 53.0 mW (estimate: engines from Liberty; a6ed556) | signoff-top-4 |
+| Top routing, antennas, DRC, LVS | clean | routing passed, 644 antenna nets with no repair, DRC not measured, LVS waited on the engine (a6ed556) | signoff-top-4, signoff-top-5 |
+| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 4.51 ns and 1.70 ns (a6ed556); 5.32 ns at the new top's tree stage (estimate) | flat-timing-1, top-groute-8 |
+| Flat timing over both levels | no negative slack | setup -0.65 ns (slow), hold -0.04 ns (fast) (a6ed556) | flat-timing-1 |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and review table (`doc/`).
+- Specification, interface and review table (`doc/`), with the corrected
+  sizes, outlines and clock window.
 - Reference model with its cases and the precision checks (`make model`,
   `make precision`).
 - Full RTL of both levels, bit-exact with the model on every case. The bench's
-  ten runs, the mutant draws and coverage pass `signoff` at both levels, and
-  coverage runs in CI.
+  ten runs, the engine's reset and records benches, the mutant draws and
+  coverage pass `signoff` at both levels and run in CI, with the covariance
+  loop check (`make loop-check`).
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
-- Clock trees, routes, an ECO stage on the routed engine, GDS and `signoff`
-  runs at both levels. Both levels pass routing, equivalence with synthesis
-  and the RTL, crossings, structure, gate-level simulation and IR drop, and
-  the engine passes LVS.
-- The snapshot port sits at the west edge, so the west middle channel no
-  longer overflows (`runs/top_snapshot_port.rst`).
-- The engine's minimum-area faults: the final stage wrote its database after
-  an extraction that drops the router's patches (`runs/min_area_patch.rst`).
-- The project's own scripts: scan shift simulation, four-state reset
-  simulation, flat timing, clock insertion and skew, clock slew, outline and
-  the rules report (`runs/sim_scripts.rst`, `runs/check_scripts.rst`). Both
-  scan flushes, the four-state run and clock slew pass on the final layouts
-  (`runs/final_checks.rst`).
+- The engine on its corrected outline passes every `signoff` check but setup
+  and the electrical rules: equivalence, crossings, structure, gate-level
+  simulation, routing, antennas, DRC, LVS, IR drop, clocks and the goals
+  (`runs/closure_pass.rst`).
+- The engine's upper clock levels are built by script, with 0.42 ns of skew
+  inside the engine (`runs/engine_clock_tree.rst`).
+- Synthesis without ABC's buffering, reset trees sized up, chained repair
+  buffers removed, port buffers at every switching port, steering and top
+  port registers fixed beside their pins.
+- Antenna repair that ends at both levels (`runs/antenna_repair.rst`).
+- The engine's views are written from its routed, extracted layout.
+- The project's own scripts: scan flush, four-state, covariance loop, flat
+  timing, clock insertion and skew, clock slew, outline and the rules report
+  with the density deck on a filled copy of the engine's GDS
+  (`runs/metal_fill.rst`).
+  On the engine of this pass the outline, scan flush and four-state checks
+  pass; the checks over both levels wait for a routed top.
+- Hand-off views by `make handoff`, with the LEF abstract held to the GDS's
+  pins, and the integration notes (`doc/integration.rst`), tried on the
+  layouts of a6ed556 (handoff-1).
 
 Open:
 
-- The engine is 4.9 times its planned size and fails the size check, so both
-  outlines are larger than planned.
-- Setup misses by 1.15 ns in the engine (the update's wide product) and by
-  1.00 ns at the top (a merge buffer's read select). The top misses hold by
-  0.44 ns on the engines' scan inputs.
-- Design rules: slew, load and fanout misses at both levels, the worst a
-  cloned clock root at the top that drives the 197 snapshot port registers
-  with no tree below it. Clock-pin slew at the top is 528 ps at typical
-  against 150 ps.
-- Antennas: 5 nets in the engine and 644 at the top, whose global route has
-  no antenna repair because its diode step did not end.
-- Clock skew flat over both levels is 1.70 ns against 0.8 ns, and the plan's
-  window of 2.4 to 3.2 ns and the engine's spread of 0.15 ns are not met.
-- DRC: the top's DRC has not been measured, and the engine's whole DRC run
-  was stopped when KLayout ran out of memory. The top's LVS waits on the
-  engine's sign-off.
-- Rules report: the trunks have short Metal2 and Metal3 wires at both levels
-  (6.3 um and 1.6 um in the engine, 20.8 um and 97.5 um at the top).
-- The top's global route leaves 207 overflows, 105 congested cells of them
-  beside the snapshot port registers in the west edge channel.
-- No metal fill: the engine is under the density minimum on Metal1 to
-  TopMetal1.
-- Seven bench survivors at the engine level and two at the top are listed in
-  `runs/coverage.rst`.
+- Engine setup: -0.69 ns at slow over 66 endpoints, the worst on the update's
+  partial products. The flow repairs without sign-off's derates and read
+  -0.15 ns on its own extraction.
+- Engine electrical: 11 slew misses by up to 0.14 ns, and one covariance SRAM
+  output at 79.8 fF against 64.
+- The top on the new outline is not routed. Its global route left 6,533
+  overflows: hold repair after the new tree put 2,874 buffers into the 40 um
+  channels, 1,015 of them on the bus's inputs, whose south flop stage is
+  clocked from the `clk_wc` pin 3.5 mm away at the north end
+  (`runs/closure_pass.rst`). Every top figure in the table is from the
+  layouts of a6ed556.
+- The top's clock insertion reads 5.32 ns at the tree stage against 5.1, with
+  the trunk at 2.7 ns against the planned 1.5 to 2.0.
+- The fill is not yet in the GDS that `signoff` reads, and the top has none.
+- Two engine and two top mutants survive with no port they can reach in the
+  two-lane build, and three more engine control mutants; each is listed with
+  what was traced in `runs/coverage.rst`.
 - Design review finding M1: stale denominators suppress a new echo by up to
   38 dB for up to eight snapshots. The refresh rate is the requirements'.
 
@@ -118,7 +129,8 @@ part of this repository.
 | `make flow-ci` | the engine through placement and its floorplan check |
 | `make signoff` | builds both levels and runs `signoff` on each, then the project's own scripts |
 | `make sim-checks`, `make -k sta-checks` | the project's own scripts alone |
-| `bash .ci/run` | the CI test: function checks, engine placement, `--early` checks |
+| `make handoff` | every hand-off view of both levels, with a manifest, into `build/handoff/` |
+| `bash .ci/run` | the CI test: function checks, covariance loop check, engine placement, `--early` checks |
 
 A stage is redone only when the content of its inputs changes. `FLOW_THREADS`
 (6 unless given) pins each flow stage to that many cores. Long runs are best
