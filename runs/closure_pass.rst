@@ -153,6 +153,12 @@ buffers for 2,014 endpoints. By location:
    * - elsewhere
      - about 540
 
+By the cell that each chain of hold buffers ends on, 1,204 chains end on the
+merge buffers' registers (``u_merge.g_buffer``), 256 on the bus's south stage,
+and about 190 on engine inputs (``sample_data``, ``sample_index``,
+``cfg_in_data`` and the SRAM inputs of the spine). The merge buffers' case was
+not traced further in this pass.
+
 The bus's south flop stage now stands at the south edge, beside its input
 pins, but its clock comes from the ``clk_wc`` pin at the north end, 3.5 mm
 away, so the input ports' hold needs about 2 ns of delay on each of the 257
