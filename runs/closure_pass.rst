@@ -156,8 +156,14 @@ buffers for 2,014 endpoints. By location:
 By the cell that each chain of hold buffers ends on, 1,204 chains end on the
 merge buffers' registers (``u_merge.g_buffer``), 256 on the bus's south stage,
 and about 190 on engine inputs (``sample_data``, ``sample_index``,
-``cfg_in_data`` and the SRAM inputs of the spine). The merge buffers' case was
-not traced further in this pass.
+``cfg_in_data`` and the SRAM inputs of the spine). Of the 1,204 on the merge
+buffers, 1,200 end on a scan input (``SCD``) of a read-select register, and
+their chains start at the buffers' entry registers (``g_entry[k].stored``).
+These are shift paths: the chains are stitched by location, so they hop
+between the entries' gated clock branches and the ungated read-select
+registers, whose arrivals the new tree leaves apart. Stitching the chains by
+clock branch, or balancing the gated branches to the same arrival, removes
+them.
 
 The bus's south flop stage now stands at the south edge, beside its input
 pins, but its clock comes from the ``clk_wc`` pin at the north end, 3.5 mm
