@@ -75,7 +75,9 @@ Closed:
 - Synthesis without ABC's buffering, reset trees sized up, chained repair
   buffers removed, port buffers at every switching port, steering and top
   port registers fixed beside their pins.
-- Antenna repair that ends at both levels (`runs/antenna_repair.rst`).
+- Antenna repair that ends: the engine's ECO leaves no net over the ratio,
+  and on a copy of the last routed top the same repair ended with 2 nets left
+  of 644 (`runs/antenna_repair.rst`).
 - The engine's views are written from its routed, extracted layout.
 - The project's own scripts: scan flush, four-state, covariance loop, flat
   timing, clock insertion and skew, clock slew, outline and the rules report
