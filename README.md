@@ -71,7 +71,8 @@ Closed:
   simulation, routing, antennas, DRC, LVS, IR drop, clocks and the goals
   (`runs/closure_pass.rst`).
 - The engine's upper clock levels are built by script, with 0.42 ns of skew
-  inside the engine (`runs/engine_clock_tree.rst`).
+  inside the engine, 0.02 ns over the plan's 0.4 ns
+  (`runs/engine_clock_tree.rst`).
 - Synthesis without ABC's buffering, reset trees sized up, chained repair
   buffers removed, port buffers at every switching port, steering and top
   port registers fixed beside their pins.
@@ -97,11 +98,12 @@ Open:
 - Engine electrical: 11 slew misses by up to 0.14 ns, and one covariance SRAM
   output at 79.8 fF against 64.
 - The top on the new outline is not routed. Its global route left 6,533
-  overflows: hold repair after the new tree put 2,874 buffers into the 40 um
-  channels, 1,015 of them on the bus's inputs, whose south flop stage is
-  clocked from the `clk_wc` pin 3.5 mm away at the north end
-  (`runs/closure_pass.rst`). Every top figure in the table is from the
-  layouts of a6ed556.
+  overflows, because hold repair after the new tree put 2,874 buffers into
+  the 40 um channels. 1,200 of them fix scan-shift paths in the merge
+  buffers, whose chains hop between clock branches that the tree leaves
+  apart, and 256 chains feed the bus's south stage, which is clocked from the
+  `clk_wc` pin 3.5 mm away at the north end (`runs/closure_pass.rst`). Every
+  top figure in the table is from the layouts of a6ed556.
 - The top's clock insertion reads 5.32 ns at the tree stage against 5.1, with
   the trunk at 2.7 ns against the planned 1.5 to 2.0.
 - The fill is not yet in the GDS that `signoff` reads, and the top has none.
