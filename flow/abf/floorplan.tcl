@@ -105,7 +105,7 @@ $lane setSoft
 # Hold the snapshot port at the west edge
 # Left to the placer, the word registers drift toward the store and the
 # 128 beat bits cross the west middle channel, which overflows. The port's
-# registers are fixed one to a row in the die-edge channel, each word bit
+# registers are fixed in every second row of the die-edge channel, each word bit
 # between the four beat bits that feed it and each copy of the word select
 # among its eight bits, so that only the four-word
 # stream (about 40 nets) crosses. A fence would serve as well, but the
@@ -145,7 +145,12 @@ for {set bit 0} {$bit < 32} {incr bit} {
     lappend snap_order {*}$snap_control
   }
 }
-set snap_rows [llength $snap_order]
+# Every second row takes a register. With one register in every row, the
+# port's buffers, hold buffers and select logic found no room in the channel
+# beside them, and the top's global route overflowed 5,511 times there (run
+# top-groute-8).
+set snap_pitch 2
+set snap_rows [expr {$snap_pitch * [llength $snap_order]}]
 set snap_bottom [snap [expr {$middle_y - $snap_rows * $row_height / 2.0}] $core_bottom $row_height]
 set snap_top [expr {$snap_bottom + $snap_rows * $row_height}]
 # Cut the rows at the macros first, because cut_rows leaves any row that
@@ -157,7 +162,7 @@ foreach core_row [[ord::get_db_block] getRows] {
 }
 set row 0
 foreach inst $snap_order {
-  set y [expr {round(($snap_bottom + $row * $row_height) * $dbu)}]
+  set y [expr {round(($snap_bottom + $snap_pitch * $row * $row_height) * $dbu)}]
   $inst setOrient [dict get $row_orients $y]
   $inst setLocation [expr {round($core_left * $dbu)}] $y
   $inst setPlacementStatus FIRM
@@ -172,7 +177,7 @@ for {set bit 0} {$bit < 128} {incr bit} {
   set pin_y [snap [expr {[lindex [$register getLocation] 1] / double($dbu) + $row_height / 2.0}] 0.0 0.42]
   place_pin -pin_name "snap_data\[$bit\]" -layer Metal3 -location [list 0.4 $pin_y] -pin_size {0.8 0.4}
 }
-puts "floorplan: $snap_rows snapshot port registers fixed from y $snap_bottom to $snap_top"
+puts "floorplan: [llength $snap_order] snapshot port registers fixed from y $snap_bottom to $snap_top"
 
 # Keep the middle channels for routing
 # Soft blockages keep the global placer out while repeaters may still go in.
