@@ -176,6 +176,37 @@ an early branch of the tree, or the port budgets the registers' latency as
 ``signoff help timing`` describes, moves the ``clk_wc`` pin to the bus's
 south end, and is judged again at global route.
 
+The snapshot port was then spread over every second row of the west edge
+channel (commit 5bc7cb9), so that its buffers and select logic sit beside
+the registers. At global route (top-groute-9) that took the overflow from
+6,533 to 1,255 and the west edge channel's congested cells from 465 to 1,
+with the route's own time from 638 s to 170 s. The rest lies at the mouth of
+the east middle channel beside the sounding registers (554) and at the two
+ends of the bus lane (395), which are the next places to treat the same way,
+together with the hold buffers above. Detailed routing was not started on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - West edge channel
+     - East edge channel
+     - Bus lane
+     - Setup at global route
+   * - top-groute-8
+     - 6,533
+     - 465 cells
+     - 59 cells
+     - 119 cells
+     - -0.86 ns
+   * - top-groute-9
+     - 1,255
+     - 1 cell
+     - 55 cells
+     - 120 cells
+     - -0.93 ns
+
 What was not run on the new layouts
 -----------------------------------
 

@@ -530,6 +530,16 @@ with placement parasitics, so they are estimates.
      -
      - 14,118 (router, pass 3)
      - not converging
+   * - top-groute-9
+     - 5bc7cb9
+     - ``abf``
+     - top-groute-8 with the snapshot port registers in every second row
+     - -0.93
+     - -67.4
+     - +0.02 (tree stage)
+     - 1,255
+     -
+     - west edge channel 465 -> 1 congested cells; 2,839 hold buffers
 
 Records:
 

@@ -27,8 +27,9 @@ scan inputs joined to the top's (4f1b869), the update's multiply in two cycles
 and the ring node's register read (a8759b8), the q rounding (01365af), and the
 merge buffer's read select (da74e96). The engine's figures below come from its
 layout built by the flow of commit c839848, which later commits leave unchanged
-for the engine. The top was rebuilt on that engine to global route (run
-top-groute-8, commit cc1f7e3), where 6,533 overflows stopped it, so the top's
+for the engine. The top was rebuilt on that engine to global route (runs
+top-groute-8 and top-groute-9, commits cc1f7e3 and 5bc7cb9), where 6,533 and
+then 1,255 overflows stopped it, so the top's
 figures below still come from the last routed top, the layouts of commit
 a6ed556. The design is not signed off. Every figure names its run in
 [runs/index.rst](runs/index.rst), where each run gives its commit.
@@ -45,7 +46,7 @@ a6ed556. The design is not signed off. Every figure names its run in
 | Engine IR drop and power | as the limits | 1.05 mV (0.09%), 74.8 mW | signoff-engine-7 |
 | Engine routing, antennas, DRC, LVS | clean | all pass: no router violation, no antenna net, no DRC marker (extra rules left out, as at a release) | signoff-engine-7 |
 | Top outline | about 2:1, die 25.0 to 29.5 mm2 | current flow 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2, not routed; last routed 6982.3 x 3483.9 um, 24.3 mm2 | top-groute-8, top-route-2 |
-| Top global route | no overflow | 6,533 overflows, from 2,874 hold buffers in the channels | top-groute-8 |
+| Top global route | no overflow | 1,255 overflows (6,533 before the snapshot port was spread over every second row) | top-groute-9, top-groute-8 |
 | Top setup and hold, routed | no negative slack | setup -1.00 ns (slow, 4 endpoints), hold -0.44 ns on the engines' scan inputs (a6ed556) | signoff-top-4 |
 | Top IR drop and power | as the limits | 3.30 mV (0.27%), 53.0 mW (estimate: engines from Liberty; a6ed556) | signoff-top-4 |
 | Top routing, antennas, DRC, LVS | clean | routing passed, 644 antenna nets with no repair, DRC not measured, LVS waited on the engine (a6ed556) | signoff-top-4, signoff-top-5 |
@@ -97,9 +98,11 @@ Open:
   -0.15 ns on its own extraction.
 - Engine electrical: 11 slew misses by up to 0.14 ns, and one covariance SRAM
   output at 79.8 fF against 64.
-- The top on the new outline is not routed. Its global route left 6,533
-  overflows, because hold repair after the new tree put 2,874 buffers into
-  the 40 um channels. 1,200 of them fix scan-shift paths in the merge
+- The top on the new outline is not routed. Its first global route left
+  6,533 overflows, because hold repair after the new tree put 2,874 buffers
+  into the 40 um channels. Spreading the snapshot port over every second row
+  brought that to 1,255 (top-groute-9), most of it beside the sounding
+  registers and at the ends of the bus lane. 1,200 of them fix scan-shift paths in the merge
   buffers, whose chains hop between clock branches that the tree leaves
   apart, and 256 chains feed the bus's south stage, which is clocked from the
   `clk_wc` pin 3.5 mm away at the north end (`runs/closure_pass.rst`). Every
