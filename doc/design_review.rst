@@ -256,7 +256,8 @@ the fix, and says plainly where the figure still misses.
        40 um channels (1,015 on the bus's inputs, whose south stage is clocked
        from the ``clk_wc`` pin 3.5 mm away), and global routing overflowed
        6,533 times.
-     - Open. The port registers need an early branch of the tree or budgets
-       that carry their latency, and the bus's clock pin belongs at its south
-       end.
-     - Run top-groute-8 (``runs/closure_pass.rst``).
+     - Partly fixed. The snapshot port registers stand in every second row,
+       so their cells fit beside them. The merge buffers' scan chains need
+       stitching by clock branch, and the bus's south stage an early clock.
+     - Runs top-groute-8 and top-groute-9: 6,533 to 1,255 overflows
+       (``runs/closure_pass.rst``).
