@@ -213,10 +213,7 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_d
 # Left to the placer, the sounding and bus output registers drifted toward
 # their logic and drove up to 721 fF across the die. Each register that
 # drives an output port, whatever else it drives, or that an input port
-# drives alone, is fixed in the free slot nearest its pin, and the slot next
-# to it is left empty. Packed without gaps, the sounding registers and the
-# bus's flop stages left 554 and 395 global-route overflows beside them (run
-# top-groute-9).
+# drives alone, is fixed in the free slot nearest its pin.
 source flow/tcl/slots.tcl
 slots_start
 
@@ -233,8 +230,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   slots_fix $register $pin_x $pin_y
-  # Keep the next free slot empty for the register's port buffer and logic
-  take_slot $pin_x $pin_y
   incr port_count
 }
 puts "floorplan: $port_count port registers fixed beside their pins"
