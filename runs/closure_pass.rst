@@ -207,6 +207,13 @@ together with the hold buffers above. Detailed routing was not started on it.
      - 120 cells
      - -0.93 ns
 
+A trial that also left a free slot beside each of the other port registers
+(top-groute-10, commit d049b63) cut the congested cells from 458 to 314, the
+east edge channel's from 55 to 14, but the overflow rose from 1,255 to 1,336
+and the setup estimate fell from -0.93 to -1.11 ns, so it was reverted. The
+bus lane's south end (202 overflows) did not change, since its cause is the
+hold buffers on the bus inputs.
+
 What was not run on the new layouts
 -----------------------------------
 

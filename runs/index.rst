@@ -540,6 +540,16 @@ with placement parasitics, so they are estimates.
      - 1,255
      -
      - west edge channel 465 -> 1 congested cells; 2,839 hold buffers
+   * - top-groute-10
+     - d049b63
+     - ``abf``
+     - trial: a free slot beside each fixed port register
+     - -1.11
+     - -77.3
+     - +0.02 (tree stage)
+     - 1,336
+     -
+     - congested cells 458 -> 314; reverted
 
 Records:
 
