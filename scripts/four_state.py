@@ -7,11 +7,11 @@ import json
 import os
 import re
 import shutil
-import signal
 import subprocess
-import sys
 import time
 from pathlib import Path
+
+from check_common import Check
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -34,27 +34,7 @@ REWRITES = [
 QUIET = re.compile(r"sorry: ifnone with an edge-sensitive path|sorry: constant selects in always_\* processes")
 
 
-def fail(message):
-    print(f"four_state: FAIL: {message}", flush=True)
-    sys.exit(1)
-
-
-def say(message):
-    print(f"four_state: {message}", flush=True)
-
-
-# Run a tool in a process group of its own, so that a time-out also ends the
-# stages that it starts
-def run(command, log, timeout, cwd):
-    with open(log, "w") as out:
-        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            fail(f"{command[0]} ran past {timeout} s (log {log})")
-    return process.returncode, Path(log).read_text(errors="replace")
+check = Check("four_state")
 
 
 def main():
@@ -67,36 +47,36 @@ def main():
     # Check the tools and the kit
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
-            fail(f"{tool} not found on PATH")
+            check.fail(f"{tool} not found on PATH")
     # Require Icarus 13, because Icarus 12 leaves the delayed signals of the
     # kit's timing checks undriven, and every gated clock would be unknown
     version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
     match = re.search(r"Icarus Verilog version (\d+)\.", version)
     if not match:
-        fail("iverilog -V gave no version")
-    say(version.splitlines()[0])
+        check.fail("iverilog -V gave no version")
+    check.say(version.splitlines()[0])
     if int(match.group(1)) < 13:
-        fail(f"Icarus {match.group(1)} found, 13 or later needed")
+        check.fail(f"Icarus {match.group(1)} found, 13 or later needed")
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
-        fail("PDK_ROOT is not set")
+        check.fail("PDK_ROOT is not set")
     kit = Path(pdk) / "ihp-sg13g2" / "libs.ref"
     bench = ROOT / "scripts" / "four_state.sv"
 
     # Read the design's files
     design_path = Path(arguments.design)
     if not design_path.is_file():
-        fail(f"missing {design_path}")
+        check.fail(f"missing {design_path}")
     design = json.loads(design_path.read_text())
     if design.get("top") != "abf":
-        fail(f"{design_path} is not the top level abf")
+        check.fail(f"{design_path} is not the top level abf")
     sources = []
     for pattern in design["files"]:
         matches = sorted(glob.glob(str(ROOT / pattern)))
         if not matches:
-            fail(f"{pattern} matches no file")
+            check.fail(f"{pattern} matches no file")
         sources += [Path(match) for match in matches]
-    say(f"{len(sources)} RTL files from {design_path}")
+    check.say(f"{len(sources)} RTL files from {design_path}")
 
     # Take the kit's SRAM and clock gate models where they lie
     models = []
@@ -108,7 +88,7 @@ def main():
     models.append(kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v")
     for path in models + [bench]:
         if not path.is_file():
-            fail(f"missing {path}")
+            check.fail(f"missing {path}")
 
     # Copy the RTL and rewrite what Icarus cannot read
     work = Path(arguments.work).resolve()
@@ -119,7 +99,7 @@ def main():
     names = set()
     for source in sources:
         if source.name in names:
-            fail(f"two RTL files are named {source.name}")
+            check.fail(f"two RTL files are named {source.name}")
         names.add(source.name)
         shutil.copy(source, copies / source.name)
     for name, old, new in REWRITES:
@@ -130,45 +110,45 @@ def main():
         count = text.count(old)
         if count:
             path.write_text(text.replace(old, new))
-            say(f"rewrote {count} select in {name} for Icarus: {old}")
+            check.say(f"rewrote {count} select in {name} for Icarus: {old}")
 
     # Compile
     image = work / "four_state.vvp"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", str(image), str(bench)]
     command += [str(copies / source.name) for source in sources] + [str(path) for path in models]
-    say("compiling with iverilog -g2012")
-    returncode, text = run(command, work / "compile.log", arguments.timeout, work)
+    check.say("compiling with iverilog -g2012")
+    returncode, text = check.run(command, work / "compile.log", arguments.timeout, work)
     for line in text.splitlines():
         if not QUIET.search(line):
             print(line)
     if returncode != 0 or not image.is_file():
-        fail(f"iverilog exited with {returncode} (log {work / 'compile.log'})")
+        check.fail(f"iverilog exited with {returncode} (log {work / 'compile.log'})")
     if "will not be driven" in text:
-        fail("iverilog leaves delayed signals of the cell models undriven")
+        check.fail("iverilog leaves delayed signals of the cell models undriven")
 
     # Simulate
-    say("simulating")
+    check.say("simulating")
     started = time.time()
     log = work / "sim.log"
-    returncode, text = run(["vvp", "-n", str(image)], log, arguments.timeout, work)
+    returncode, text = check.run(["vvp", "-n", str(image)], log, arguments.timeout, work)
     for line in text.splitlines():
         if line.startswith("four_state: "):
             print(line, flush=True)
     if returncode != 0:
-        fail(f"vvp exited with {returncode} (log {log})")
-    say(f"simulated in {time.time() - started:.0f} s")
+        check.fail(f"vvp exited with {returncode} (log {log})")
+    check.say(f"simulated in {time.time() - started:.0f} s")
 
     # Judge
     summary = re.search(r"^four_state: samples (\d+) unknown (\d+)$", text, re.M)
     if not summary:
-        fail(f"no summary line in {log}")
+        check.fail(f"no summary line in {log}")
     samples = int(summary.group(1))
     unknown = int(summary.group(2))
     if samples == 0:
-        fail("no output was sampled")
+        check.fail("no output was sampled")
     if unknown:
-        fail(f"{unknown} unknown control bits in {samples} samples")
-    say(f"PASS: {samples} samples of the control outputs after reset, none unknown")
+        check.fail(f"{unknown} unknown control bits in {samples} samples")
+    check.say(f"PASS: {samples} samples of the control outputs after reset, none unknown")
 
 
 if __name__ == "__main__":

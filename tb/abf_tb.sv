@@ -29,8 +29,8 @@ module abf_tb;
   localparam logic [31:0] ENGINE_ID = 32'h0ABE0000;
 
   // Clocks and resets
-  real core_period = 8.68;
-  logic clk_core = 1'b0;
+  `include "abf_core_clock.svh"
+
   logic clk_ring = 1'b0;
   logic clk_wc = 1'b0;
   logic rst_core_n = 1'b0;
@@ -96,18 +96,7 @@ module abf_tb;
     .scan_out(scan_out)
   );
 
-  // Start the three clocks with unrelated phases
-  initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
-    #1.37;
-    forever begin
-      clk_core = 1'b1;
-      #(core_period / 2.0);
-      clk_core = 1'b0;
-      #(core_period / 2.0);
-    end
-  end
-
+  // Start the ring and bus clocks with phases unrelated to the core's
   initial begin
     #3.11;
     forever begin

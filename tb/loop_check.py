@@ -7,38 +7,21 @@ import json
 import os
 import re
 import shutil
-import signal
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from check_common import Check  # noqa: E402
+
 ENGINES = 4
 LOOP_LIMIT = 7
 LOOP_LINE = re.compile(r"^LOOP (\S+) words (\d+) longest (\d+) limit (\d+) errors (\d+)$")
 
 
-def fail(message):
-    print(f"loop_check: FAIL: {message}", flush=True)
-    sys.exit(1)
-
-
-def say(message):
-    print(f"loop_check: {message}", flush=True)
-
-
-# Run a tool in a process group of its own, so that a time-out also ends the
-# stages that it starts
-def run(command, log, timeout, cwd):
-    with open(log, "w") as out:
-        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            fail(f"{Path(command[0]).name} ran past {timeout} s (log {log})")
-    return process.returncode, Path(log).read_text(errors="replace")
+check = Check("loop_check")
 
 
 def main():
@@ -54,24 +37,24 @@ def main():
 
     # Check the tools and the kit
     if shutil.which("verilator") is None:
-        fail("verilator not found on PATH")
-    say(subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.strip())
+        check.fail("verilator not found on PATH")
+    check.say(subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.strip())
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
-        fail("PDK_ROOT is not set")
+        check.fail("PDK_ROOT is not set")
     kit = Path(pdk) / "ihp-sg13g2" / "libs.ref"
 
     # Read the design's files and the bench
     design_path = root / "designs" / "abf.json"
     if not design_path.is_file():
-        fail(f"missing {design_path}")
+        check.fail(f"missing {design_path}")
     design = json.loads(design_path.read_text())
     bench = design.get("bench") or {}
     sources = []
     for pattern in design["files"] + bench.get("files", []):
         matches = sorted(glob.glob(str(root / pattern)))
         if not matches:
-            fail(f"{pattern} matches no file")
+            check.fail(f"{pattern} matches no file")
         sources += [Path(match) for match in matches]
     sources.append(root / "tb" / "abf_loop_check.sv")
     models = [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in design.get("macros", []) if macro.startswith("RM_IHPSG13_")]
@@ -79,8 +62,8 @@ def main():
     models.append(root / "tb" / "models" / "clock_gates.v")
     for path in models + sources:
         if not path.is_file():
-            fail(f"missing {path}")
-    say(f"{len(sources)} source files and {len(models)} models from {design_path}")
+            check.fail(f"missing {path}")
+    check.say(f"{len(sources)} source files and {len(models)} models from {design_path}")
 
     # Build the bench
     if work.exists():
@@ -88,46 +71,46 @@ def main():
     work.mkdir(parents=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-               "--top-module", bench["top"], "--Mdir", str(work / "obj"), "-o", "bench", "-j", str(arguments.jobs)]
+               "--top-module", bench["top"], "-I" + str(root / "tb"), "--Mdir", str(work / "obj"), "-o", "bench", "-j", str(arguments.jobs)]
     command += [str(path) for path in models + sources]
-    say(f"building {bench['top']} with the loop check")
-    returncode, text = run(command, work / "build.log", arguments.timeout, root)
+    check.say(f"building {bench['top']} with the loop check")
+    returncode, text = check.run(command, work / "build.log", arguments.timeout, root)
     image = work / "obj" / "bench"
     if returncode != 0 or not image.is_file():
-        fail(f"verilator exited with {returncode} (log {work / 'build.log'})")
+        check.fail(f"verilator exited with {returncode} (log {work / 'build.log'})")
 
     # Run each test and read the tally of every engine
     period = design["clocks"][0]["period_ns"]
     worst = 0
     for test in arguments.tests.split(","):
-        say(f"running +test={test}")
+        check.say(f"running +test={test}")
         log = work / f"{test}.log"
-        returncode, text = run([str(image), f"+test={test}", f"+period_ns={period}"], log, arguments.timeout, root)
+        returncode, text = check.run([str(image), f"+test={test}", f"+period_ns={period}"], log, arguments.timeout, root)
         lines = text.splitlines()
         for line in lines:
             if "BENCH FAIL" in line or "%Error" in line:
-                fail(f"+test={test}: {line.strip()}")
+                check.fail(f"+test={test}: {line.strip()}")
         if returncode != 0:
-            fail(f"+test={test} exited with {returncode} (log {log})")
+            check.fail(f"+test={test} exited with {returncode} (log {log})")
         if "BENCH PASS" not in lines:
-            fail(f"+test={test} printed no BENCH PASS (log {log})")
+            check.fail(f"+test={test} printed no BENCH PASS (log {log})")
         tallies = [LOOP_LINE.match(line.strip()) for line in lines if line.startswith("LOOP ")]
         if any(tally is None for tally in tallies):
-            fail(f"+test={test}: a LOOP line could not be read (log {log})")
+            check.fail(f"+test={test}: a LOOP line could not be read (log {log})")
         if len(tallies) != ENGINES:
-            fail(f"+test={test}: {len(tallies)} engines reported a loop tally, {ENGINES} expected")
+            check.fail(f"+test={test}: {len(tallies)} engines reported a loop tally, {ENGINES} expected")
         for tally in tallies:
             where, words, longest, limit, errors = tally.group(1), int(tally.group(2)), int(tally.group(3)), int(tally.group(4)), int(tally.group(5))
             if limit != LOOP_LIMIT:
-                fail(f"{where} checks a limit of {limit} cycles, not {LOOP_LIMIT}")
+                check.fail(f"{where} checks a limit of {limit} cycles, not {LOOP_LIMIT}")
             if words == 0:
-                fail(f"+test={test}: {where} saw no covariance word written back")
+                check.fail(f"+test={test}: {where} saw no covariance word written back")
             if errors or longest > LOOP_LIMIT:
-                fail(f"+test={test}: {where} has {errors} errors, longest loop {longest} cycles")
-            say(f"  {where}: {words} words written back, longest loop {longest} cycles")
+                check.fail(f"+test={test}: {where} has {errors} errors, longest loop {longest} cycles")
+            check.say(f"  {where}: {words} words written back, longest loop {longest} cycles")
             worst = max(worst, longest)
 
-    say(f"PASS: every covariance word was written back within {worst} cycles of its read (limit {LOOP_LIMIT})")
+    check.say(f"PASS: every covariance word was written back within {worst} cycles of its read (limit {LOOP_LIMIT})")
 
 
 if __name__ == "__main__":
