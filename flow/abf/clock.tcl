@@ -95,6 +95,7 @@ puts "cts: trunks of [llength $trunk_nets] nets, $depth splits below the top's r
 # its loads, where the tree builder takes over. Left to the tree builder, the
 # port drove its root buffer over the whole spine (2.8 ns of slew).
 set port_nets {}
+set port_endpoints {}
 foreach port {clk_ring clk_wc} {
   set net [$block findNet $port]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -130,6 +131,8 @@ foreach port {clk_ring clk_wc} {
       [lindex $item 2] connect $line_net
     }
     lappend port_nets [$line_net getName]
+    set first [[$block findInst ${port}_line${index}_buffer1] findITerm A]
+    dict lappend port_endpoints $port [list $x1 $y1 $first 0.0]
     incr index
   }
   puts "cts: $port in [llength $groups] groups"
@@ -146,6 +149,20 @@ clock_tree_synthesis {*}$cts_options -clk_nets [join [concat $tap_nets $gated_ne
 split_wide_clock_nets
 set_propagated_clock [all_clocks]
 index_clock_pins
+foreach pin [get_pins -of_objects [all_registers -clock {clk_ring clk_wc}] -filter "is_clock"] {
+  dict set ::clock_pins [string map {\\ {}} [get_full_name $pin]] $pin
+}
+
+# Balance the groups of the ring and bus clocks
+# The bus's south flop stage lies 3.5 mm from the clock pin at the north
+# edge. Its port budgets count from the clock's mean arrival, so a south
+# stage clocked 1.3 ns after the north one took over 1,000 hold buffers on
+# its inputs, and the north group is delayed to the south group instead.
+dict for {port groups} $port_endpoints {
+  if {[llength $groups] > 1} {
+    balance_endpoints ${port}_balance $groups
+  }
+}
 
 # Balance the partition pins
 balance_endpoints clock_engines $engine_endpoints
@@ -168,8 +185,12 @@ puts [format "cts: engine pins at %.3f ns, engine registers at %.3f ns" $pin_arr
 # Delay the top's own tree as a whole
 # Delay cells go ahead of the top's root while its latest endpoint stays
 # ahead of the engines' registers, and buffers at each endpoint do the rest.
+# A delay cell adds about 0.7 ns at the slow corner, so one goes in only
+# where the gap is larger than that. One inserted into a gap of 0.19 ns put
+# the top's registers and, through the pads that followed, the engines' pins
+# 0.4 ns later than they need be.
 set delay_count 0
-set delay_step 0.0
+set delay_step 0.7
 set latest ""
 while {$delay_count < 30} {
   estimate_parasitics -placement
@@ -179,10 +200,10 @@ while {$delay_count < 30} {
     expr {$arrival eq "" ? [continue] : $arrival}
   }]]
   if {$previous ne ""} {
-    set delay_step [expr {$latest - $previous}]
+    set delay_step [expr {max($latest - $previous, 0.1)}]
   }
   puts [format "cts: %d delay cells ahead of the top's root, latest endpoint at %.3f ns" $delay_count $latest]
-  if {$latest + max($delay_step, 0.1) > $engine_arrival} {
+  if {$latest + $delay_step > $engine_arrival} {
     break
   }
   insert_ahead clock_top_delay$delay_count sg13g2_dlygate4sd3_1 [$top_root findITerm A]
