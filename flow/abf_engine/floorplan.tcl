@@ -121,6 +121,42 @@ for {set bit 0} {$bit < $data_width} {incr bit} {
 }
 puts "floorplan: $data_width steering read registers fixed beside their pins"
 
+# Buffer the covariance reads beside the data pins
+# Left to the placer, a read register stood 336 um from its pin, which then
+# carried 79.8 fF against 64. Fixed beside the pins, the registers pulled the
+# update's multiplier apart around the SRAM (setup -3.85 ns on the routed
+# engine against -1.32). A buffer fixed beside each pin, and kept by the
+# repairs, holds the load down and leaves the registers to the placer.
+set data_width [llength [lsearch -all -inline [lmap mterm [[$covariance getMaster] getMTerms] {$mterm getName}] {A_DOUT*}]]
+for {set bit 0} {$bit < $data_width} {incr bit} {
+  set iterm [$covariance findITerm "A_DOUT\[$bit\]"]
+  set read_net [$iterm getNet]
+  if {$read_net eq "NULL"} {
+    error "floorplan: covariance output A_DOUT\[$bit\] is open"
+  }
+  set pin_net [odb::dbNet_create $block covariance_read_pin$bit]
+  $iterm disconnect
+  $iterm connect $pin_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] covariance_read_buffer$bit]
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm X] connect $read_net
+  # Join the supplies now, because the grid's global connection passes over
+  # a cell that the repairs must keep.
+  foreach {pin supply type} {VDD VDD POWER VSS VSS GROUND} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net eq "NULL"} {
+      set supply_net [odb::dbNet_create $block $supply]
+      $supply_net setSpecial
+      $supply_net setSigType $type
+    }
+    [$buffer findITerm $pin] connect $supply_net
+  }
+  $buffer setDoNotTouch 1
+  set pin_box [$iterm getBBox]
+  slots_fix $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu)}]
+}
+puts "floorplan: $data_width covariance read buffers fixed beside their pins"
+
 set lanes [expr {$steering_y - $covariance_y - $covariance_height}]
 set tracker [expr {$covariance_y - $tracking_y - $tracking_height}]
 puts [format "floorplan: lane band %.1f um, tracker band %.1f um" $lanes $tracker]

@@ -10,7 +10,7 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 set_drive 0 [all_inputs]
-read_spef $build/final_slow.spef
+read_spef $build/final_$corner.spef
 report_clock_latency -clock clk_core
 
 file mkdir $build/views

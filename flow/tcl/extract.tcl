@@ -10,15 +10,48 @@ proc set_via_resistance {} {
   }
 }
 
-# Read a SPEF into every loaded corner
+# Write a corner's copy of an extraction
+# The kit's rules hold one corner. Sign-off scales the wire capacitance by
+# 1.12 at the slow corner and by 0.88 at the fast one, through the SPEF's
+# capacitance unit, and the flow's repairs must see the same loads: on the
+# nominal extraction the engine's ECO read -0.15 ns where sign-off read
+# -0.69 ns.
+proc corner_spef {spef corner} {
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set copy [file rootname $spef]_$corner.spef
+  set input [open $spef]
+  set lines {}
+  while {[gets $input line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set line "*C_UNIT $scale PF"
+      break
+    }
+    lappend lines $line
+  }
+  if {![string match {\*C_UNIT *} $line]} {
+    error "extract: $spef has no capacitance unit"
+  }
+  lappend lines $line
+  set rest [read $input]
+  close $input
+  set output [open $copy.new w]
+  puts $output [join $lines "\n"]
+  puts -nonewline $output $rest
+  close $output
+  file rename -force $copy.new $copy
+  return $copy
+}
+
+# Read a SPEF into every loaded corner, scaled as sign-off does
 proc read_routed {spef} {
   global corners
-  if {[llength $corners] > 1} {
-    foreach corner $corners {
-      read_spef -corner $corner $spef
+  foreach corner $corners {
+    set copy [corner_spef $spef $corner]
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $copy
+    } else {
+      read_spef $copy
     }
-  } else {
-    read_spef $spef
   }
 }
 

@@ -16,14 +16,14 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
 # Extract parasitics
-# The kit's rules hold one corner, so every corner's SPEF is that extraction
-# and the timing below is an estimate of sign-off's, which scales it.
+# The kit's rules hold one corner, so each corner's SPEF is that extraction
+# with sign-off's capacitance scaling.
 source flow/tcl/extract.tcl
-extract_routed $build/final_slow.spef
+extract_routed $build/final.spef
 foreach spef_corner {typ fast} {
-  file copy -force $build/final_slow.spef $build/final_$spef_corner.spef
+  corner_spef $build/final.spef $spef_corner
 }
-file delete $level.totCap
+file delete $build/final.spef $level.totCap
 
 # Report timing at the slow corner
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/final_timing.rpt
