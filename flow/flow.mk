@@ -161,7 +161,7 @@ build/abf/place.odb: build/abf/place.hash
 top-place: build/abf/place.odb
 
 build/abf/cts.hash: build/abf/place.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/cts.tcl flow/abf/clock.tcl)
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/cts.tcl flow/abf/clock.tcl flow/abf/channels.tcl)
 build/abf/cts.odb: build/abf/cts.hash
 	$(call stage,abf,cts)
 top-cts: build/abf/cts.odb

@@ -1,5 +1,7 @@
 # Top clock tree
 
+source flow/abf/channels.tcl
+
 # Sort the core clock's loads
 set core_net [$block findNet clk_core]
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}

@@ -180,7 +180,8 @@ for {set bit 0} {$bit < 128} {incr bit} {
 puts "floorplan: [llength $snap_order] snapshot port registers fixed from y $snap_bottom to $snap_top"
 
 # Keep the middle channels for routing
-# Soft blockages keep the global placer out while repeaters may still go in.
+# Soft blockages keep the global placer out while repeaters and the port
+# buffers may still go in.
 foreach {channel_left channel_right} [list $core_left $spine_left $spine_right $core_right] {
   set channel [odb::dbBlockage_create [ord::get_db_block] \
     [expr {round($channel_left * $dbu)}] [expr {round(($south_y + $engine_height) * $dbu)}] \
@@ -188,15 +189,37 @@ foreach {channel_left channel_right} [list $core_left $spine_left $spine_right $
   $channel setSoft
 }
 
+# Spread the bus pins evenly at both ends of the lane
+# Left to the pin placer, the 257 pins of each end gathered in 100 um, and
+# their registers and port buffers packed below them overflowed the global
+# route 283 times at the north end (run top-groute-12).
+proc spread_pins {names y left right} {
+  set pitch [expr {floor(($right - $left) / [llength $names] / 0.48) * 0.48}]
+  set x [snap $left 0.0 0.48]
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal4 -location [list $x $y] -pin_size {0.4 0.8}
+    set x [expr {$x + $pitch}]
+  }
+}
+set bus_width [llength [get_ports {wc_in_data[*]}]]
+set in_names {}
+set out_names {}
+for {set bit 0} {$bit < $bus_width} {incr bit} {
+  lappend in_names "wc_in_data\[$bit\]"
+  lappend out_names "wc_out_data\[$bit\]"
+}
+spread_pins [concat $in_names wc_in_valid] 0.4 [expr {$lane_left - 120.0}] [expr {$lane_right + 120.0}]
+spread_pins [concat $out_names wc_out_valid] [expr {$die_height - 0.4}] $lane_left [expr {$lane_right + 240.0}]
+
 # Ports
-# Snapshots beside their registers, soundings at the mouth of the east
-# middle channel, the bus in the lane, everything else at the north end.
-set mouth_low [expr {$middle_y - 100.0}]
-set mouth_high [expr {$middle_y + 100.0}]
+# Snapshots beside their registers, soundings in the mouth of the east
+# middle channel, everything else at the north end. With the sounding pins
+# 200 um tall, the port's cells stood in the die-edge channel beside the
+# engines, whose vertical tracks then overflowed.
+set mouth_low [expr {$south_y + $engine_height + 2.0}]
+set mouth_high [expr {$north_y - 2.0}]
 set_io_pin_constraint -region left:$snap_bottom-$snap_top -pin_names [get_ports {snap_valid snap_first snap_ping_first snap_ping_last snap_ready}]
 set_io_pin_constraint -region right:$mouth_low-$mouth_high -pin_names [get_ports {snd_data[*] snd_valid snd_last snd_ready}]
-set_io_pin_constraint -region bottom:$lane_left-$lane_right -pin_names [get_ports {wc_in_data[*] wc_in_valid}]
-set_io_pin_constraint -region top:$lane_left-$lane_right -pin_names [get_ports {wc_out_data[*] wc_out_valid}]
 set north_low [expr {$spine_left + 20.0}]
 set north_high [expr {$lane_left - 20.0}]
 set_io_pin_constraint -region top:$north_low-$north_high -pin_names [get_ports {ring_in_data[*] ring_in_first ring_in_valid ring_out_data[*] ring_out_first ring_out_valid rst_core_n rst_ring_n rst_wc_n test_mode scan_en scan_in[*] scan_out[*]}]
@@ -229,6 +252,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  # Hold the soundings' registers in the spine at the channel's west end,
+  # beside their logic, and let the port buffers at the pins drive the
+  # channel's length. At the pins, the registers and their enables filled
+  # the channel's mouth, and the global route overflowed 496 times in the
+  # die-edge channel beside the engines (run top-groute-11) or 634 times in
+  # the mouth (run top-groute-14).
+  if {[string match snd_* [$bterm getName]]} {
+    set pin_x [expr {$spine_right - 100.0}]
+  }
   slots_fix $register $pin_x $pin_y
   incr port_count
 }

@@ -148,18 +148,32 @@ proc stitch_clock {clock pairs} {
     }
     lappend flops [scan_location $inst]
   }
-  set units [lsort -real -index 1 [scan_units $flops]]
-
-  # Cut the units into bands and halves by their flop count
   set count [llength $pairs]
   set total [llength $flops]
   set halves [lrepeat [expr {2 * $count}] {}]
-  set taken 0
-  foreach unit $units {
-    set size [llength [lindex $unit 2]]
-    set half [expr {min(2 * $count - 1, (2 * $count * ($taken + $size / 2)) / $total)}]
-    lset halves $half [concat [lindex $halves $half] [list $unit]]
-    incr taken $size
+
+  # Cut the units into bands and halves by their flop count
+  # Only the top gathers the flops of a clock gate: its merge buffers took
+  # 1,200 scan hold buffers, and the engine took 558 hold buffers in all with
+  # its chains stitched by location alone.
+  if {$::level eq "abf"} {
+    set units [lsort -real -index 1 [scan_units $flops]]
+    set taken 0
+    foreach unit $units {
+      set size [llength [lindex $unit 2]]
+      set half [expr {min(2 * $count - 1, (2 * $count * ($taken + $size / 2)) / $total)}]
+      lset halves $half [concat [lindex $halves $half] [list $unit]]
+      incr taken $size
+    }
+  } else {
+    set units [lmap flop [lsort -integer -index 1 $flops] {list {*}[lrange $flop 0 1] [list $flop]}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set first [expr {$chain * $total / $count}]
+      set last [expr {($chain + 1) * $total / $count - 1}]
+      set middle [expr {($first + $last + 1) / 2}]
+      lset halves [expr {2 * $chain}] [lrange $units $first [expr {$middle - 1}]]
+      lset halves [expr {2 * $chain + 1}] [lrange $units $middle $last]
+    }
   }
 
   set scan_enable [scan_port_net scan_en]
