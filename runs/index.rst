@@ -550,6 +550,96 @@ with placement parasitics, so they are estimates.
      - 1,336
      -
      - congested cells 458 -> 314; reverted
+   * - engine-route-5
+     - 7057c02 and working tree
+     - ``abf_engine``
+     - covariance read registers fixed beside the pins, SPEF scaled as at sign-off: place to ECO, stopped
+     - -3.85 (routed extraction)
+     - -100.6
+     - +0.04 (tree stage)
+     - 0
+     -
+     - update's multiplier split around the SRAM
+   * - engine-route-6
+     - badf8a3
+     - ``abf_engine``
+     - kept buffers at the covariance outputs, SPEF scaled as at sign-off: place to GDS and views
+     - -0.66 (own extraction, scaled)
+     - -15.2
+     - +0.03
+     - 0
+     - 0 (router), 0 antenna nets
+     - ECO repaired to +0.05 before its second repair of slew
+   * - top-groute-11
+     - 7057c02 and working tree
+     - ``abf``
+     - trial on engine-route-4's views: hold causes removed
+     - -1.04
+     - -74.6
+     - +0.03 (tree stage)
+     - 1,032
+     -
+     - 1,292 hold buffers
+   * - top-groute-12
+     - working tree
+     - ``abf``
+     - trial: sounding pins in the channel mouth, bus pins over 400 um
+     - -1.02
+     - -170.4
+     - -0.09 (tree stage)
+     - 677
+     -
+     - 1,234 hold buffers
+   * - top-groute-13
+     - working tree
+     - ``abf``
+     - trial: bus pins at an even pitch
+     - -0.86
+     - -63.8
+     - not kept
+     - 1,363
+     -
+     - bus lane clear; three nets over the west engines
+   * - top-groute-14
+     - working tree
+     - ``abf``
+     - trial: buffers at the channel mouths for nets between edge channels and spine
+     - -1.08
+     - -87.1
+     - -0.04 (tree stage)
+     - 658
+     -
+     - 634 at the east channel's mouth
+   * - top-groute-15
+     - 5244c65
+     - ``abf``
+     - trial: sounding registers at the channel's spine end
+     - -0.84
+     - -86.6
+     - +0.01 (tree stage)
+     - 0
+     -
+     - 1,192 hold buffers
+   * - engine-eco-5
+     - 5244c65 and working tree
+     - ``abf_engine``
+     - trial: setup repaired again after the ECO's second repair of slew
+     - -0.66 (own extraction, scaled)
+     - -15.23
+     - +0.03
+     -
+     - 0 (router)
+     - no change; not kept
+   * - signoff-engine-8
+     - 5244c65
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-6
+     - -0.66
+     - -15.23
+     - +0.030
+     -
+     - 0 (kit decks, extra rules left out)
+     - 49.7%, IR 1.01 mV, 74.9 mW, skew 0.41 ns; electrical rules met
 
 Records:
 
@@ -571,3 +661,4 @@ Records:
 * :doc:`antenna_repair`
 * :doc:`metal_fill`
 * :doc:`closure_pass`
+* :doc:`closure_pass_2`
