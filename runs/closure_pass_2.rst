@@ -52,7 +52,9 @@ Engine-route-6 was built by the flow of commit badf8a3, with the engine's
 chains stitched as before, and signed off at commit 5244c65, whose engine
 scripts give the same layout (signoff-engine-8). Every check passed but two:
 setup, which is open, and the electrical rules, which failed only because
-their pending row was no longer needed. The scan flush passed on the final
+their pending row was no longer needed. With that row dropped (commit
+374fb36), the run ended in SIGNOFF OPEN with setup the only open check
+(signoff-engine-9). The scan flush passed on the final
 netlist (4 chains, 9,620 flops, the longest 2,405).
 
 .. list-table::
@@ -60,7 +62,7 @@ netlist (4 chains, 9,620 flops, the longest 2,405).
 
    * - Figure
      - signoff-engine-7 (c839848)
-     - signoff-engine-8 (5244c65)
+     - signoff-engine-9 (374fb36)
    * - Setup at slow
      - -0.69 ns, 66 endpoints, TNS -5.79 ns
      - -0.66 ns, 49 endpoints, TNS -15.23 ns
@@ -181,3 +183,52 @@ before the tree is built (80 nets in top-groute-15), and repairs their slew.
 Top-groute-15 read -0.84 ns of setup at global route, where the tree stage
 had met it. The global route's estimate reads about 0.6 ns worse than the
 extraction.
+
+Top on the new engine
+---------------------
+
+The top was built from its floorplan on engine-route-6's views by the flow of
+commit 5244c65 (top-route-4). The global route had no overflow, the detailed
+route ended without a violation in 15 minutes, and the ECO's reroute left
+none either. Its antenna repair took the nets over the ratio from 547 after
+detailed route to 60, and its two rounds to 6. The ECO's repair moved about 19,000 cells for
+the padding of its diodes, so it took up the wires of 31,355 nets, and it ran
+for 32 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns, slow)
+     - Hold (ns, fast)
+     - Notes
+   * - Tree
+     - +0.06
+     - +0.01
+     - 1,176 hold buffers, 80 nets fed through the channel mouths
+   * - Global route
+     - -0.84
+     -
+     - no overflow
+   * - Detailed route
+     - -0.06 (routed extraction)
+     - -0.30
+     - no router violation
+   * - ECO
+     - -0.37 (flow constraints)
+     - -0.02
+     - 83 hold buffers, no router violation, 6 antenna nets
+   * - Final
+     - -0.05 (function mode)
+     -
+     -
+
+Flat over both levels (flat-timing-2), the core clock reaches its registers
+and SRAMs between 3.83 and 4.69 ns at the slow corner, within the 5.1 ns
+limit but with 0.86 ns of skew against 0.8. The latest are the top's
+registers, whose tree was balanced to the middle of the engine's insertion.
+Setup misses by -0.66 ns on the engine's own path. Hold misses by up to
+0.07 ns at slow and 0.02 ns at fast on the paths from the engines' detection
+output registers, which stand at 3.85 ns, to the top's link registers at
+4.66 ns. The scan flush passed over both levels (22 chains, 47,208 flops, the
+longest 2,405), and every clock pin's slew is within its limit.

@@ -640,6 +640,46 @@ with placement parasitics, so they are estimates.
      -
      - 0 (kit decks, extra rules left out)
      - 49.7%, IR 1.01 mV, 74.9 mW, skew 0.41 ns; electrical rules met
+   * - signoff-engine-9
+     - 374fb36
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-6 with the electrical row dropped
+     - -0.66
+     - -15.23
+     - +0.030
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF OPEN: 29 passed, slack open
+   * - top-route-4
+     - 5244c65
+     - ``abf``
+     - on engine-route-6's views: floorplan to GDS
+     - -0.05 (own extraction, scaled)
+     - -0.05
+     - -0.02 (ECO)
+     - 0
+     - 0 (router), 6 antenna nets
+     - 7435.9 x 3685.5 um; 1,176 + 83 hold buffers
+   * - flat-timing-2
+     - 5244c65
+     - both
+     - ``make flat-timing clock-tree clock-slew outline-top scan-flush`` on engine-route-6 and top-route-4
+     - -0.660
+     - -61.0
+     - -0.074 (slow), -0.022 (fast)
+     -
+     -
+     - insertion 3.83 to 4.69 ns, skew 0.86 ns; scan flush passes
+   * - handoff-2
+     - 5244c65
+     - both
+     - ``make handoff`` on engine-route-6 and top-route-4
+     -
+     -
+     -
+     -
+     -
+     - 34 views; 146 and 788 pins match the GDS
 
 Records:
 
