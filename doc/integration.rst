@@ -8,17 +8,13 @@ TopMetal1 supply straps from TopMetal2, and leave every reserved Metal5 track
 over it to the chip's own routing. This guide gives what you need for that,
 and the same facts for ``abf_engine`` where the top uses them.
 
-Figures are taken from the final layouts of commit a6ed556 (engine run
-engine-eco-4, top run top-route-2) and from the checks run on them, and each
-names its run. The views were written from those layouts by ``make handoff``
-in run handoff-1. A figure that names a run changes when its layout is
-rebuilt.
-
-Note that the current flow builds a larger engine, 2139.84 x 1782.90 um at
-49.7% utilization (run signoff-engine-7), and a top of 7435.92 x 3685.50 um
-(run top-groute-8) that is not routed yet. The views and figures in this guide
-stay those of a6ed556 until both levels of the current flow are routed and
-``make handoff`` is run on them.
+Figures are taken from the final layouts that the flow of commit 5244c65
+built (engine run engine-route-6, top run top-route-4) and from the checks
+run on them, and each names its run. The views were written from those
+layouts by ``make handoff`` in run handoff-2. A figure that names a run
+changes when its layout is rebuilt. The few figures that were not measured
+again on these layouts are still those of the layouts of commit a6ed556, and
+each of them says so.
 
 The design is not signed off. The misses that you will see at the block's
 boundary are listed under Known limits.
@@ -72,7 +68,10 @@ The timing views are written from the function constraints with the input
 driving cells left out, because ``write_timing_model`` counts an input's
 driving cell into every arc, which would hide hold misses at the level above.
 The kit's extraction rules hold one corner, so the three SPEF files are the
-same extraction, and the typical and fast views rest on it.
+same extraction with its capacitance scaled through the file's unit, as
+sign-off reads it: 1.12 pF at the slow corner, 1 pF at the typical corner and
+0.88 pF at the fast corner. Resistance is not scaled. Each timing view is
+written from the SPEF of its own corner.
 
 The constraint files are the project's mode files (``constraints/LEVEL/``)
 after OpenSTA has read them on the routed layout. Each port budget is given
@@ -82,11 +81,13 @@ the block's registers see it, not from the clock pin.
 
 ``scripts/check_lef_pins.py`` reads each abstract back against its GDS and
 fails when a pin, a pin shape or a label differs, or when an abstract shape
-lies within the kit's spacing of a reserved Metal5 track. In run handoff-1
-the engine's 146 pins and the top's 788 pins matched. The same check failed
-on three copies of the engine's abstract: with ``cfg_in_data[0]`` moved up
-by 1 um, with one ``VDD`` strap moved 5 um east, and with a Metal5
-obstruction drawn over the reserved track at 2.31 um.
+lies within the kit's spacing of a reserved Metal5 track. In run handoff-2
+the engine's 146 pins and the top's 788 pins matched, and no abstract shape
+lay on any of the engine's 850 or the top's 1,756 reserved tracks. The check
+was shown to fail on the engine abstract of a6ed556 (run handoff-1) with
+``cfg_in_data[0]`` moved up by 1 um, with one ``VDD`` strap moved 5 um east,
+and with a Metal5 obstruction drawn over the reserved track at 2.31 um. It
+was not tried on bad copies of the current abstracts.
 
 Outline and pins
 ----------------
@@ -98,19 +99,20 @@ Outline and pins
      - Outline (um)
      - Placement
    * - ``abf``
-     - 6982.32 x 3483.9
+     - 7435.92 x 3685.5
      - R0 or MY, origin at a multiple of 2.1 um in y
    * - ``abf_engine``
-     - 1988.64 x 1682.1
-     - in ``abf``: ``u_engine0`` at (39.84, 1761.9) and ``u_engine1`` at
-       (39.84, 39.9), both MY; ``u_engine2`` at (4953.84, 1761.9) and
-       ``u_engine3`` at (4953.84, 39.9), both R0
+     - 2139.84 x 1782.9
+     - in ``abf``: ``u_engine0`` at (39.84, 1862.7) and ``u_engine1`` at
+       (39.84, 39.9), both MY; ``u_engine2`` at (5256.24, 1862.7) and
+       ``u_engine3`` at (5256.24, 39.9), both R0
 
-The outlines and places are those of top-route-2 and engine-eco-4. The top
-is about 2:1, with the engines two by two around a north-south spine. The
-channels are 39.84 um wide at the west and east edges, and 39.9 um at the
-north and south edges and between the north and south engines. Every pin
-sits at the die edge. The top's pins by edge are:
+The outlines and places are those of top-route-4 and engine-route-6. The top
+is 2.02:1, with the engines two by two around a north-south spine 3076.56 um
+wide. The channels are 39.84 um wide at the west and east edges, and 39.9 um
+at the north and south edges and between the north and south engines
+(flat-timing-2). Every pin sits at the die edge. The sounding pins lie in the
+mouth of the east channel between the engines. The top's pins by edge are:
 
 .. list-table::
    :header-rows: 1
@@ -124,49 +126,49 @@ sits at the die edge. The top's pins by edge are:
      - snapshots
      - ``snap_data[127:0]``, each beside its port register
      - Metal3
-     - y 1370.26 to 2111.12
+     - y 1101.88 to 2583.62
    * - west
      - snapshot control
      - ``snap_valid``, ``snap_first``, ``snap_ping_first``,
        ``snap_ping_last``, ``snap_ready``
      - Metal3
-     - y 1740.80 to 1742.68
+     - y 1833.20 to 1843.48
    * - east
      - soundings
      - ``snd_data[63:0]``, ``snd_valid``, ``snd_last``, ``snd_ready``
      - Metal3
-     - y 1642.10 to 1754.44
+     - y 1824.80 to 1855.24
    * - south
      - bus in
      - ``wc_in_data[255:0]``, ``wc_in_valid``
-     - Metal2 and Metal4
-     - x 3411.26 to 3506.98
+     - Metal4
+     - x 3517.72 to 3886.76
    * - north
      - bus out
      - ``wc_out_data[255:0]``, ``wc_out_valid``
-     - Metal2 and Metal4
-     - x 3475.10 to 3570.82
+     - Metal4
+     - x 3637.72 to 4006.76
    * - north
      - clocks
      - ``clk_core``, ``clk_ring``, ``clk_wc``
      - Metal4
-     - x 2068.32, 2088.48 and 2108.64 (pin centres)
+     - x 2219.52, 2239.68 and 2259.84 (pin centres)
    * - north
      - ring, resets, test
      - ``ring_in_*``, ``ring_out_*``, ``rst_core_n``, ``rst_ring_n``,
        ``rst_wc_n``, ``test_mode``, ``scan_en``
      - Metal2
-     - x 3372.38 to 3390.86
+     - x 3599.42 to 3617.86
    * - north
      - scan
      - ``scan_in[21:0]``, ``scan_out[21:0]``
      - Metal2
-     - x 2048.54 to 3390.34
+     - x 2199.74 to 3617.38
 
-The spans are read from ``abf.lef`` of run handoff-1.
+The spans are read from ``abf.lef`` of run handoff-2.
 
 In R0 every engine pin is on the west edge, so in the top every engine's pins
-face the spine. From south to north, as ``abf_engine.lef`` of run handoff-1
+face the spine. From south to north, as ``abf_engine.lef`` of run handoff-2
 gives them:
 
 .. list-table::
@@ -179,24 +181,24 @@ gives them:
    * - detections
      - ``det_data[63:0]``, ``det_valid``, ``det_last``, ``det_ready``
      - Metal3
-     - 66.26 to 492.34
+     - 69.62 to 521.74
    * - samples
      - ``sample_*``, ``sector_id[1:0]``
      - Metal3
-     - 750.02 to 787.18
+     - 797.90 to 835.06
    * - clock
      - ``clk_core``
      - Metal5
-     - 840.85 to 841.25
+     - 891.25 to 891.65
    * - reset and test
      - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
        ``scan_out[3:0]``
      - Metal3
-     - 886.94 to 1017.34
+     - 939.86 to 1078.66
    * - ring hop
      - ``cfg_in_*``, ``cfg_out_*``
      - Metal3
-     - 1149.02 to 1165.18
+     - 1217.90 to 1234.06
 
 Clocks
 ------
@@ -238,7 +240,7 @@ tree path at an engine's clock pin and gave the top a longest path shorter
 than its shortest.
 
 .. list-table:: Insertion delay of ``clk_core`` from the level's clock pin
-   (run handoff-1)
+   (run handoff-2)
    :header-rows: 1
 
    * - Level
@@ -246,13 +248,13 @@ than its shortest.
      - Typical (ns)
      - Fast (ns)
    * - ``abf_engine``
-     - 1.747 to 2.573
-     - 1.172 to 1.812
-     - 0.847 to 1.384
+     - 1.701 to 2.115
+     - 1.108 to 1.355
+     - 0.786 to 0.950
    * - ``abf``
-     - 2.621 to 4.219
-     - 1.823 to 2.963
-     - 1.363 to 2.254
+     - 3.591 to 4.406
+     - 2.348 to 2.772
+     - 1.648 to 1.904
 
 The arrival window is the spread of ``clk_core`` over every register and
 SRAM clock pin, with the sign-off's 5% derating. At the slow corner it must
@@ -268,39 +270,45 @@ lie within 5.1 ns of insertion and 0.8 ns of skew.
      - Run
    * - ``abf_engine``
      - slow
-     - 1.660
-     - 2.702
-     - handoff-1
+     - 1.616
+     - 2.221
+     - handoff-2
    * - ``abf_engine``
      - typical
-     - 1.113
-     - 1.903
-     - handoff-1
+     - 1.053
+     - 1.422
+     - handoff-2
    * - ``abf_engine``
      - fast
-     - 0.805
-     - 1.454
-     - handoff-1
+     - 0.746
+     - 0.998
+     - handoff-2
    * - ``abf``, flat over both levels
      - slow
-     - 2.807
-     - 4.506
-     - flat-timing-1
+     - 3.829
+     - 4.686
+     - flat-timing-2
    * - ``abf``, flat over both levels
      - fast
-     - 1.451
-     - 2.393
-     - flat-timing-1
+     - 1.752
+     - 2.020
+     - flat-timing-2
    * - ``abf``, engines from their views
      - typical
-     - 1.732
-     - 3.021
-     - handoff-1
+     - 2.231
+     - 2.911
+     - handoff-2
 
 Flat timing over both levels is the figure to trust at the top, and the
-typical corner was not run flat. ``clk_ring`` reaches the top's registers at
-0.624 to 0.855 ns and ``clk_wc`` at 0.895 to 1.217 ns at the slow corner
-(handoff-1).
+typical corner was not run flat. The latest pins flat are the top's link
+registers, and the earliest are the snapshot port registers. ``clk_ring``
+reaches the top's registers at 1.502 to 1.971 ns and ``clk_wc`` at 1.798 to
+2.645 ns at the slow corner (handoff-2). Flat at the slow and fast corners,
+the slew at each of the 76,770 clock-tree pins is within its Liberty limit.
+The pin nearest its limit is a snapshot SRAM's clock pin, at 58 ps against
+595 ps at the slow corner (flat-timing-2). At the typical corner, every
+register and SRAM clock pin's slew is within 150 ps: 70 ps at most in the
+engine (signoff-engine-9) and 58 ps at the top (signoff-top-6).
 
 Resets
 ------
@@ -349,16 +357,16 @@ grid with TopVia2.
      - Static IR drop, measured
      - Power
    * - ``abf_engine``
-     - 29 ``VDD``, 27 ``VSS``
+     - 31 ``VDD``, 29 ``VSS`` pieces (handoff-2)
      - 2.0% of the supply
-     - 1.69 mV, 0.14% (``VSS``, signoff-engine-4)
-     - 79.6 mW (signoff-engine-4)
+     - 1.01 mV, 0.08% (``VDD``, signoff-engine-9)
+     - 74.9 mW (signoff-engine-9)
    * - ``abf``
-     - 302 ``VDD``, 312 ``VSS`` pieces (handoff-1)
+     - 324 ``VDD``, 334 ``VSS`` pieces (handoff-2)
      - 1.0% of the supply
-     - 3.30 mV, 0.27% (signoff-top-4)
-     - 53.0 mW, an estimate with the engines taken from their timing views
-       (signoff-top-4)
+     - 9.53 mV, 0.79% (``VDD``, signoff-top-6)
+     - 369.3 mW, each engine counted at the 74.9 mW of its own run
+       (signoff-top-6)
 
 The static drop limit is 3% per rail over both levels, and the two levels'
 shares add, so the chip's own drop to the straps is outside these figures.
@@ -372,8 +380,8 @@ Metal5 runs horizontally on a 0.42 um pitch, with its first track 0.21 um
 above the block's origin. Every fifth track, at y = 0.21 + 2.1 k um, is
 reserved for the chip's own routing, for a wire of the minimum width
 (0.20 um). No block shape lies on it or within the kit's spacing of it
-(0.21 um). The rules report counted 53,437 Metal5 shapes in the engine and
-117,802 in the top, none within that spacing (flat-timing-1).
+(0.21 um). The rules report counted 55,735 Metal5 shapes in the engine and
+128,519 in the top, none within that spacing (handoff-2).
 
 The abstracts leave 0.31 um free on each side of every reserved track's
 centre, so that your router can use every one of these tracks across the
@@ -383,7 +391,7 @@ Place ``abf`` with its origin at a multiple of 2.1 um in y from your track
 origin, in R0 or MY. Both outlines are a whole number of 2.1 um steps high,
 so a flip about the horizontal axis would move every reserved track 0.42 um
 off your grid. An engine must sit on the same 2.1 um grid in y, as all four
-do in ``abf`` (39.9 um and 1761.9 um).
+do in ``abf`` (39.9 um and 1862.7 um).
 
 Port budgets
 ------------
@@ -471,7 +479,7 @@ between clocks. In shift, every clock input carries the scan clock at
 ``test_mode`` as its test enable, so gated clocks run in shift. Hold
 ``test_mode`` high and ``scan_en`` low to capture, and both low in function.
 
-.. list-table:: Scan chains (flat-timing-1, scan flush on the final netlists)
+.. list-table:: Scan chains (flat-timing-2, scan flush on the final netlists)
    :header-rows: 1
 
    * - Ports
@@ -479,10 +487,10 @@ between clocks. In shift, every clock input carries the scan clock at
      - Flops on each chain
    * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``, engine k
      - ``clk_core``
-     - 2,369, 2,370, 2,369, 2,370
+     - 2,405 on each
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - ``clk_core``
-     - 1,913, 1,913, 1,913, 1,914
+     - 2,034, 1,985, 1,984, 2,034
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``clk_ring``
      - 175
@@ -490,58 +498,74 @@ between clocks. In shift, every clock input carries the scan clock at
      - ``clk_wc``
      - 516
 
-The chains hold 46,256 flops, and the longest chain sets the shift length at
-2,370 cycles.
+The chains hold 47,208 flops, and the longest chain sets the shift length at
+2,405 cycles.
 
 Metal fill and density
 ----------------------
 
-Neither level has metal fill. The kit's density deck on the engine
-(flat-timing-1) passes Activ (35.3%) and GatPoly, and fails the minimum on
-every metal up to TopMetal1.
+Neither level has metal fill in its hand-off GDS. For the rules report,
+``flow/fill.py`` fills a copy of the engine's GDS, and the kit's density deck
+reads that copy. On the engine of run handoff-2 it meets every metal minimum
+up to TopMetal1 and GatPoly, and misses Activ by 0.28% (one AFil.g marker),
+because Activ fill never lies over an instance and so fills only the die
+margin. TopMetal2 is left to the chip.
 
-.. list-table:: Engine density
+.. list-table:: Engine density with the fill (handoff-2)
    :header-rows: 1
 
    * - Layer
      - Density
      - Minimum
+   * - Activ
+     - 34.72%
+     - 35%
+   * - GatPoly
+     - 24.92%
+     - 15%
    * - Metal1
-     - 27.6%
+     - 45.55%
      - 35%
    * - Metal2
-     - 11.4%
+     - 39.40%
      - 35%
    * - Metal3
-     - 14.4%
+     - 41.41%
      - 35%
    * - Metal4
-     - 12.8%
+     - 50.96%
      - 35%
    * - Metal5
-     - 7.5%
+     - 36.25%
      - 35%
    * - TopMetal1
-     - 5.9%
+     - 40.02%
      - 25%
 
-The top's density has not been measured. Fill both levels with the chip.
-Keep Metal5 fill off the reserved tracks until your routing on them is done.
+The density of the current engine without fill was not measured. On the
+engine of a6ed556 without fill, every metal up to TopMetal1 was under its
+minimum (Metal5 at 7.5%, flat-timing-1). The top's density has not been
+measured, with or without fill. Fill both levels with the chip, or take the
+engine's filled copy. Keep Metal5 fill off the reserved tracks until your
+routing on them is done.
 
 Antennas
 --------
 
-The engine has 5 nets over the antenna ratio, the worst ``cfg_in_data[6]`` at
-1,066 against 200 (signoff-engine-4). The top has 644 such nets, because its
-global route has no antenna repair (signoff-top-4). The abstracts carry no
-antenna figures, so your router cannot count the block's gate area on a net
-that enters a pin. Check antennas on the merged layout, or put a diode
-beside each of ``abf``'s input pins.
+The engine has no net over the antenna ratio (signoff-engine-9). The top has
+one, ``net10510`` on Metal2 at the input of a fanout buffer, with a ratio of
+792 against 200 (signoff-top-6). The abstracts carry no antenna figures, so
+your router cannot count the block's gate area on a net that enters a pin.
+For the same reason, the antenna check of the top's sign-off skipped the
+engines' inputs.
+Check antennas on the merged layout, or put a diode beside each of
+``abf``'s input pins.
 
 Known limits
 ------------
 
-The following misses stand on the final layouts. Each row names its run.
+The following misses and partial checks stand on the final layouts. Each row
+names its run.
 
 .. list-table::
    :header-rows: 1
@@ -550,63 +574,54 @@ The following misses stand on the final layouts. Each row names its run.
      - Figure
      - Run
    * - Engine setup
-     - -1.15 ns at the slow corner over 108 endpoints (the update's wide
-       product), recovery -0.51 ns over 16 endpoints
-     - signoff-engine-4
-   * - Engine output hold
-     - -0.015 ns at the fast corner on six detection outputs
-     - signoff-engine-4
+     - -0.66 ns at the slow corner over 49 endpoints (TNS -15.23 ns), the
+       worst from ``u_update.load_u_real`` through a chain of the smallest
+       fanout buffers to ``u_update.narrow_low0[7]``. Hold, recovery and
+       output hold are met.
+     - signoff-engine-9
    * - Top setup
-     - -1.00 ns at the slow corner over 4 endpoints (a merge buffer's read
-       select to its read data)
-     - signoff-top-4
+     - -0.049 ns at the slow corner on 1 of 17,889 endpoints, inside a
+       rotation stage of the merge unit's ``u_quotient``
+     - signoff-top-6
    * - Top hold
-     - -0.44 ns on the engines' scan inputs in both modes, read through the
-       engine's timing view; met flat
-     - signoff-top-4
+     - -0.025 ns at the slow corner on 5 endpoints and -0.004 ns at the fast
+       corner on 2, in both modes, from ``u_engine0/det_data[32]`` to the
+       top's link register, read through the engine's timing view
+     - signoff-top-6
    * - Flat timing over both levels
-     - setup -0.653 ns at slow, hold -0.037 ns at fast
-     - flat-timing-1
+     - setup -0.660 ns at slow (inside the engine), hold -0.074 ns at slow
+       and -0.022 ns at fast in both modes, from the engines' detection
+       output registers to the top's link registers, which are clocked
+       0.81 ns later
+     - flat-timing-2
    * - Clock skew and window
-     - 1.70 ns of skew flat against 0.8 ns, window 2.81 to 4.51 ns against the
-       plan's 2.4 to 3.2 ns
-     - flat-timing-1
-   * - Clock-pin slew at the top
-     - 528 ps at typical against 150 ps on 226 of 8,344 pins
-     - signoff-top-4
-   * - Engine slew, load and fanout
-     - 27 slew misses at slow (2.86 ns against 2.51 ns), the steering SRAM's
-       output load 86.6 fF against 64 fF, one gated clock root with fanout 16
-     - signoff-engine-4
+     - 0.86 ns of skew flat against 0.8 ns, and a window of 3.83 to 4.69 ns
+       against the specification's window of about 3.6 to 4.4 ns. Insertion
+       is within 5.1 ns.
+     - flat-timing-2
    * - Top slew, load and fanout
-     - 16 slew misses at slow (3.16 ns), output loads up to 721 fF against
-       600 fF on the sounding and bus output registers, nine pins over a
-       fanout of 8, the worst the cloned clock root that drives the 197
-       snapshot port registers
-     - signoff-top-4
+     - 8 slew misses at slow, the worst 1.04 ns against 0.60 ns at the
+       snapshot SRAMs' ``A_DIN[18]``. 13 loads over 300 fF at slow, the worst
+       386 fF on a fanout buffer and 360 fF on the sounding output register
+       ``snd_data[13]``. One pin with a fanout of 9 against 8.
+     - signoff-top-6
    * - Trunk layers
-     - 6.3 um of Metal2 and 1.6 um of Metal3 in the engine's trunk, 20.8 um of
-       Metal2 and 97.5 um of Metal3 in the top's 19 trunk nets
-     - flat-timing-1
+     - 4.8 um of Metal2 and 25.8 um of Metal3 in the engine's 3 trunk nets,
+       at the clock root beside its pin. 59.2 um of Metal2 and 292.9 um of
+       Metal3 in 51 wires of the top's 30 trunk nets.
+     - handoff-2
    * - Antennas
-     - 5 nets in the engine, 644 at the top
-     - signoff-engine-4, signoff-top-4
+     - none in the engine, 1 net at the top
+     - signoff-engine-9, signoff-top-6
    * - DRC
-     - engine: the kit's front-end, back-end and well decks show no marker,
-       the maximal deck did not finish; top: not measured
-     - signoff-engine-5, signoff-top-5
+     - no marker from the kit's decks at either level, with the extra rules
+       left out as for a release and density not checked. The top reads the
+       engines and SRAMs as black boxes.
+     - signoff-engine-9, signoff-top-6
    * - LVS
-     - the engine passes; the top passes but for the engine's own sign-off
-     - signoff-engine-4, signoff-top-5
-   * - Top global route
-     - 207 overflows, 105 congested cells in the west edge channel beside the
-       snapshot port registers
-     - top-groute-7
-   * - Size and outline
-     - 85,193 engine cells against at most 51,000, and 56.9% utilization
-       against about 50%; top 6982.3 x 3483.9 um against about 4,340 x
-       2,170 um
-     - signoff-engine-1, flat-timing-1, top-route-2
+     - both levels pass. The top reads the engines as black boxes, which
+       pass at their own level.
+     - signoff-engine-9, signoff-top-6
    * - Stale denominators (design review M1)
      - a beam's denominator can be up to eight snapshots old, which
        suppresses a new echo by up to 38.3 dB at its peak (9.4 dB over a
@@ -614,8 +629,6 @@ The following misses stand on the final layouts. Each row names its run.
        requirements'
      - ``make precision``, echo-onset section
    * - Metal fill
-     - none, the engine under the density minimum on Metal1 to TopMetal1
-     - flat-timing-1
-
-The three SPEF files of a level are one extraction, so the typical and fast
-timing views carry the slow corner's parasitics.
+     - none in either hand-off GDS. The engine's filled copy misses Activ
+       (34.72% against 35%), and the top's density is not measured.
+     - handoff-2

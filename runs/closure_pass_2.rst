@@ -232,3 +232,35 @@ Setup misses by -0.66 ns on the engine's own path. Hold misses by up to
 output registers, which stand at 3.85 ns, to the top's link registers at
 4.66 ns. The scan flush passed over both levels (22 chains, 47,208 flops, the
 longest 2,405), and every clock pin's slew is within its limit.
+
+The top's whole sign-off run (signoff-top-6) passed DRC, LVS with the engines
+as signed-off black boxes, routing, clocks, IR drop (9.53 mV), power, goals,
+equivalence, crossings and gate-level simulation. It ended in SIGNOFF FAIL
+only because the pending rows of the top's DRC, LVS and clocks had been met,
+and because its record still held the a6ed556 top's figures. Its open checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Slack
+     - setup -0.049 ns at slow on one endpoint, hold -0.025 ns at slow on five
+       and -0.004 ns at fast on two, from engine 0's detection outputs to the
+       top's link registers
+   * - Electrical
+     - 8 slew misses at slow (1.04 ns against 0.60 at two snapshot SRAM
+       inputs), 13 load misses up to 386 fF against 300, one fanout of 9
+   * - Antenna
+     - one net, ratio 792 against 200
+   * - Levels
+     - the engine's run is OPEN on its setup
+
+What was not run
+----------------
+
+The top's density was not measured, with or without fill, and neither level's
+GDS that ``signoff`` reads holds fill. The clock trunks still leave Metal4 and
+Metal5 near their roots (the rules report fails ``trunk_layers`` at both
+levels), and the engine's filled copy misses the Activ density minimum
+(34.72% against 35%) and the deck's AFil.g rule. No release run was made.

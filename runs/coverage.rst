@@ -505,6 +505,21 @@ The record bench has not run on a netlist or in the coverage check. It leaves
 out the ``framing`` case, because only the top's store frames its cut
 snapshots and extra beats.
 
+Top draw of signoff-top-6
+-------------------------
+
+The whole sign-off run of the top on the new layouts (signoff-top-6, commit
+374fb36) drew its mutants afresh and caught 27 of 30 over all modules and 20
+of 20 in control logic, both over their bars. Two survivors are those of
+mutants-top-3: the sequencer's gain count bit 1 in engine 0 and the detection
+unit's ``cross_busy`` in ``upstream_empty`` in engine 3. The third is new to
+the list: ``!load_lane_valid`` stuck at 0 in the walk's ``load_pair`` in
+engine 2. With two lanes every lane has a beam in every denominator and norm
+round, so a load step always has its grant, which is the reason the coverage
+check leaves the other arm of that condition out. No port can show the
+mutant in the two-lane build, so it stays on the list as a miss. No test was
+written for it in this pass.
+
 Covariance loop check
 ---------------------
 

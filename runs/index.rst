@@ -670,6 +670,16 @@ with placement parasitics, so they are estimates.
      -
      -
      - insertion 3.83 to 4.69 ns, skew 0.86 ns; scan flush passes
+   * - signoff-top-6
+     - 374fb36
+     - ``abf``
+     - whole ``signoff`` run on top-route-4
+     - -0.049
+     - -0.05
+     - -0.025 (slow), -0.004 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF FAIL on three met pending rows and the old record; LVS passes; IR 9.53 mV, 369 mW
    * - handoff-2
      - 5244c65
      - both
