@@ -7,40 +7,28 @@ import re
 import shutil
 import signal
 import subprocess
-import sys
 import threading
 import time
 from pathlib import Path
+
+from check_common import Check
 
 ROOT = Path(__file__).resolve().parent.parent
 MARGIN = 1024
 
 
-def fail(message):
-    print(f"scan_flush: FAIL: {message}", flush=True)
-    sys.exit(1)
+check = Check("scan_flush")
+fail = check.fail
+say = check.say
 
 
-def say(message):
-    print(f"scan_flush: {message}", flush=True)
-
-
-# Run a tool in a process group of its own, so that a time-out also ends the
-# compilers that it starts
+# Run a tool and stop on a non-zero exit, giving the time it took
 def run(command, log, timeout, cwd):
     started = time.time()
-    with open(log, "w") as out:
-        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            fail(f"{command[0]} ran past {timeout} s (log {log})")
-    if process.returncode != 0:
-        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        print("\n".join(tail))
-        fail(f"{command[0]} exited with {process.returncode} (log {log})")
+    returncode, text = check.run(command, log, timeout, cwd)
+    if returncode != 0:
+        print("\n".join(text.splitlines()[-15:]))
+        fail(f"{command[0]} exited with {returncode} (log {log})")
     return time.time() - started
 
 
