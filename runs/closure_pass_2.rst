@@ -30,8 +30,12 @@ routed). The ECO times a net that its own repairs create with no parasitics,
 because the SPEF holds only the nets that existed, so its setup repair never
 saw that delay. A trial that repaired setup once more after the ECO's second
 repair of slew read the same -0.66 ns (engine-eco-5, on three threads, not
-kept). A second repair round on the ECO's own extraction, as a stage of its
-own, would see the delay. That round is not built yet.
+kept). A second repair round on the ECO's own extraction would see the
+delay. The ECO script run once more on its own output, with that extraction
+as its input (engine-eco-6), started at the same -0.66 ns and stopped in
+setup repair with RSZ-0074: the global route of a net that the first round
+had created and routed (``fanout17821``) no longer reached its pins. A second
+round needs fresh global routes for such nets first, and is not built yet.
 
 Covariance SRAM outputs
 -----------------------
@@ -255,6 +259,11 @@ and because its record still held the a6ed556 top's figures. Its open checks:
      - one net, ratio 792 against 200
    * - Levels
      - the engine's run is OPEN on its setup
+
+With the met rows dropped, the same checks were run again with ``--record``
+(signoff-top-7, commit 77e1109), which wrote the top's figures to
+``runs/signoff.csv`` and ended in SIGNOFF OPEN with the same four open
+checks and the same figures.
 
 What was not run
 ----------------

@@ -630,6 +630,16 @@ with placement parasitics, so they are estimates.
      -
      - 0 (router)
      - no change; not kept
+   * - engine-eco-6
+     - 95a8f71
+     - ``abf_engine``
+     - trial: the ECO script again on engine-route-6's ECO output and extraction
+     - -0.66 (start)
+     - -15.23
+     - +0.03
+     -
+     -
+     - stopped in setup repair, RSZ-0074
    * - signoff-engine-8
      - 5244c65
      - ``abf_engine``
@@ -680,6 +690,16 @@ with placement parasitics, so they are estimates.
      -
      - 0 (kit decks, extra rules left out)
      - SIGNOFF FAIL on three met pending rows and the old record; LVS passes; IR 9.53 mV, 369 mW
+   * - signoff-top-7
+     - 77e1109
+     - ``abf``
+     - whole ``signoff`` run on top-route-4 with the met rows dropped, ``--record``
+     - -0.049
+     - -0.05
+     - -0.025 (slow), -0.004 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF OPEN: 26 passed; antenna, slack, electrical, levels open
    * - handoff-2
      - 5244c65
      - both

@@ -28,18 +28,17 @@ in two cycles and the ring node's register read (a8759b8), the q rounding
 (01365af), and the merge buffer's read select (da74e96). Both levels were
 built by the flow of commit 5244c65 in a clean worktree on six threads: the
 engine (engine-route-6, signed off as signoff-engine-9) and the top on that
-engine's views (top-route-4, signed off as signoff-top-6). That run ended in
-SIGNOFF FAIL only because three pending rows (the top's DRC, LVS and clocks)
-were met and its record held the a6ed556 top's figures; its open checks are
-antennas, slack, the electrical rules and the engine's open setup. The design
-is not signed off. Every figure names its run in [runs/index.rst](runs/index.rst),
+engine's views (top-route-4). The engine's sign-off run ended in SIGNOFF
+OPEN with setup its only open check (signoff-engine-9), and the top's, with
+`--record`, in SIGNOFF OPEN with antennas, slack, the electrical rules and the
+engine's open setup left open (signoff-top-7). The design is not signed off. Every figure names its run in [runs/index.rst](runs/index.rst),
 where each run gives its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-9 |
-| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-9, signoff-top-6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 28 of 30 and 15 of 20, top 27 of 30 and 20 of 20 | signoff-engine-9, signoff-top-6 |
+| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-9, signoff-top-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 28 of 30 and 15 of 20, top 27 of 30 and 20 of 20 | signoff-engine-9, signoff-top-7 |
 | Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-9 |
 | Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-9 |
 | Engine setup and hold, routed | no negative slack | setup -0.66 ns (slow, 49 endpoints); hold, recovery and output hold met | signoff-engine-9 |
@@ -47,13 +46,13 @@ where each run gives its commit.
 | Engine clocks | skew within the limits, clock-pin slew at most 150 ps (typical) | insertion 2.03 ns, skew 0.41 ns, slew 70 ps | signoff-engine-9 |
 | Engine IR drop and power | as the limits | 1.01 mV (0.08%), 74.9 mW | signoff-engine-9 |
 | Engine routing, antennas, DRC, LVS | clean | all pass: no router violation, no antenna net, no DRC marker (extra rules left out, as at a release) | signoff-engine-9 |
-| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2, channels 39.9 um | signoff-top-6 |
+| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2, channels 39.9 um | signoff-top-7 |
 | Top global route | no overflow | no overflow (1,255 before this pass) | top-route-4 |
-| Top setup and hold, routed | no negative slack | setup -0.049 ns (slow, 1 endpoint), hold -0.025 ns (slow, 5 endpoints) and -0.004 ns (fast, 2 endpoints) on engine 0's detection outputs | signoff-top-6 |
-| Top electrical rules | slew, load and fanout within the limits | 8 slew misses (1.04 ns against 0.60 at two snapshot SRAM inputs), 13 load misses up to 386 fF against 300, one fanout of 9 | signoff-top-6 |
-| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 58 ps, all clock checks pass | signoff-top-6 |
-| Top IR drop and power | as the limits | 9.53 mV (0.79%), 369.3 mW with each engine at its own run's 74.9 mW | signoff-top-6 |
-| Top routing, antennas, DRC, LVS | clean | routing, DRC (extra rules left out) and LVS pass; 1 antenna net (ratio 792 against 200) | signoff-top-6 |
+| Top setup and hold, routed | no negative slack | setup -0.049 ns (slow, 1 endpoint), hold -0.025 ns (slow, 5 endpoints) and -0.004 ns (fast, 2 endpoints) on engine 0's detection outputs | signoff-top-7 |
+| Top electrical rules | slew, load and fanout within the limits | 8 slew misses (1.04 ns against 0.60 at two snapshot SRAM inputs), 13 load misses up to 386 fF against 300, one fanout of 9 | signoff-top-7 |
+| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 58 ps, all clock checks pass | signoff-top-7 |
+| Top IR drop and power | as the limits | 9.53 mV (0.79%), 369.3 mW with each engine at its own run's 74.9 mW | signoff-top-7 |
+| Top routing, antennas, DRC, LVS | clean | routing, DRC (extra rules left out) and LVS pass; 1 antenna net (ratio 792 against 200) | signoff-top-7 |
 | Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.83 to 4.69 ns, skew 0.86 ns (slow) | flat-timing-2 |
 | Flat timing over both levels | no negative slack | setup -0.66 ns (slow, inside the engine), hold -0.07 ns (slow) and -0.02 ns (fast) from the engines' detection outputs to the top's link registers | flat-timing-2 |
 
@@ -112,8 +111,6 @@ Open:
   2 mm to their port buffers), and one net has a fanout of 9. The ECO times
   the nets that its own repairs create without parasitics, as at the engine.
 - One top antenna net (ratio 792 against 200) after the ECO's two rounds.
-- The top's `record` check compares with the figures of the a6ed556 top
-  until a run with `--record` writes the new ones.
 - Flat over both levels, the core clock's skew is 0.86 ns against 0.8 and its
   latest registers stand at 4.69 ns against the window's 4.4 ns. Hold misses
   by up to 0.07 ns from the engines' detection outputs to the top's link
