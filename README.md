@@ -27,12 +27,13 @@ the engines' scan inputs joined to the top's (4f1b869), the update's multiply
 in two cycles and the ring node's register read (a8759b8), the q rounding
 (01365af), and the merge buffer's read select (da74e96). Both levels were
 built by the flow of commit 5244c65 in a clean worktree on six threads: the
-engine (engine-route-6, signed off as signoff-engine-9) and the top on that
-engine's views (top-route-4). The engine's sign-off run ended in SIGNOFF
-OPEN with setup its only open check (signoff-engine-9), and the top's, with
-`--record`, in SIGNOFF OPEN with antennas, slack, the electrical rules and the
-engine's open setup left open (signoff-top-7). The design is not signed off. Every figure names its run in [runs/index.rst](runs/index.rst),
-where each run gives its commit.
+engine (engine-route-6) and the top on that engine's views (top-route-4).
+The engine's sign-off run ended in SIGNOFF OPEN with setup its only open
+check (signoff-engine-9), and the top's, with `--record`, in SIGNOFF OPEN
+with antennas, slack, the electrical rules and the engine's open setup left
+open (signoff-top-7). The design is not signed off. Every figure names its
+run in [runs/index.rst](runs/index.rst), where each run gives its commit.
+Later commits change only documents, records and a check script.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
