@@ -9,8 +9,8 @@ FLOW_CPUS ?= 0-$(shell expr $(FLOW_THREADS) - 1)
 RUN_OPENROAD = taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
 RUN_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-groute engine-route engine-eco engine-final engine-views engine-check
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-check flow-ci
+.PHONY: engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-groute engine-trunk engine-route engine-eco engine-final engine-views engine-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-trunk top-route top-eco top-final top-check flow-ci
 .PHONY: FORCE
 FORCE:
 
@@ -30,6 +30,14 @@ define stage
 	@echo "flow: $(1) $(2) $(3)"
 	set -o pipefail; LEVEL=$(1) CORNER=$(or $(3),slow) /usr/bin/time -f "flow: $(1) $(2) $(3) took %e s" \
 	  $(RUN_OPENROAD) flow/tcl/$(2).tcl 2>&1 | tee build/$(1)/$(2)$(if $(3),_$(3)).log || { rm -f $@; exit 1; }
+endef
+
+# Run a Python stage of a level on OpenDB
+define pystage
+	@mkdir -p build/$(1)
+	@echo "flow: $(1) $(2)"
+	set -o pipefail; /usr/bin/time -f "flow: $(1) $(2) took %e s" \
+	  taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -python flow/$(2).py $(3) 2>&1 | tee build/$(1)/$(2).log || { rm -f $@; exit 1; }
 endef
 
 # Run ORFS synthesis of a level into build/LEVEL/synth
@@ -87,7 +95,14 @@ build/abf_engine/groute.odb: build/abf_engine/groute.hash
 	$(call stage,abf_engine,route)
 engine-groute: build/abf_engine/groute.odb
 
-build/abf_engine/route.hash: build/abf_engine/groute.odb FORCE
+# The clock trunk, drawn on Metal4 and Metal5 before the detailed router
+build/abf_engine/trunk.hash: build/abf_engine/groute.odb FORCE
+	$(call stamp,$< flow/trunk_route.py)
+build/abf_engine/trunk.odb: build/abf_engine/trunk.hash
+	$(call pystage,abf_engine,trunk_route,build/abf_engine/groute.odb build/abf_engine/trunk.odb abf_engine)
+engine-trunk: build/abf_engine/trunk.odb
+
+build/abf_engine/route.hash: build/abf_engine/trunk.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/droute.tcl)
 build/abf_engine/route.odb: build/abf_engine/route.hash
 	$(call stage,abf_engine,droute)
@@ -178,7 +193,13 @@ build/abf/groute.odb: build/abf/groute.hash
 	$(call stage,abf,route)
 top-groute: build/abf/groute.odb
 
-build/abf/route.hash: build/abf/groute.odb FORCE
+build/abf/trunk.hash: build/abf/groute.odb FORCE
+	$(call stamp,$< flow/trunk_route.py)
+build/abf/trunk.odb: build/abf/trunk.hash
+	$(call pystage,abf,trunk_route,build/abf/groute.odb build/abf/trunk.odb abf)
+top-trunk: build/abf/trunk.odb
+
+build/abf/route.hash: build/abf/trunk.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/droute.tcl)
 build/abf/route.odb: build/abf/route.hash
 	$(call stage,abf,droute)

@@ -1,5 +1,11 @@
 # Engine clock tree
 
+# Estimate clock wires with Metal4's resistance and capacitance
+# The global router keeps clock nets on Metal4 and Metal5, while the
+# platform estimates a clock wire at 2.49 ohm/um, four times Metal4's 0.63,
+# as the top's clock tree records.
+set_wire_rc -clock -layer Metal4
+
 # Sort the clock pin's loads
 # The clock gates and SRAMs take the clock from the trunk directly, and the
 # ungated registers from taps at the centres of their groups.

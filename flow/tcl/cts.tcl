@@ -501,6 +501,135 @@ global_connect
 rules_padding
 detailed_placement
 optimize_mirroring
+
+# Keep the trunk's buffers off the Metal4 straps
+# The trunk is drawn on Metal4 and Metal5 from a via stack inside each buffer
+# pin (flow/trunk_route.py), and under a strap a pin has no room for the
+# stack: three of the top's trunk buffers stood under one in top-route-11.
+# A buffer is moved clear of the strap by a margin and legalized again.
+proc strap_spans {} {
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4" && [$box getDY] > [$box getDX]} {
+          lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+proc straps_under {inst spans margin} {
+  set box [$inst getBBox]
+  set hits {}
+  foreach span $spans {
+    lassign $span sx1 sx2 sy1 sy2
+    if {$sx1 < [$box xMax] + $margin && $sx2 > [$box xMin] - $margin && $sy1 < [$box yMax] && $sy2 > [$box yMin]} {
+      lappend hits $span
+    }
+  }
+  return $hits
+}
+
+# The trunk as the rules report takes it: from each clock port through
+# single-load buffers, and at the top from each clock port to each engine's
+# clock pin
+proc rule_trunk_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port_name {clk_core clk_ring clk_wc} {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set net "NULL"
+      if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+          set net [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm clk_core] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm clk_core] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      dict set nets [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [dict values $nets]
+}
+
+set strap_margin [expr {round(1.2 * $dbu)}]
+set spans [strap_spans]
+set trunk_buffers {}
+foreach net [rule_trunk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      dict set trunk_buffers [$inst getName] $inst
+    }
+  }
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moved 0
+  dict for {name inst} $trunk_buffers {
+    set hits [straps_under $inst $spans $strap_margin]
+    if {[llength $hits] == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set best ""
+    foreach hit $hits {
+      foreach x [list [expr {[lindex $hit 0] - $strap_margin - $width}] [expr {[lindex $hit 1] + $strap_margin}]] {
+        set x [expr {$pass % 2 ? $x : $x + ($x < [$box xMin] ? -2 : 2) * $strap_margin}]
+        if {$best eq "" || abs($x - [$box xMin]) < abs($best - [$box xMin])} {
+          set best $x
+        }
+      }
+    }
+    $inst setLocation [expr {int($best)}] [$box yMin]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  puts "cts: $moved trunk buffers moved off the Metal4 straps (pass $pass)"
+  detailed_placement
+}
+set left 0
+dict for {name inst} $trunk_buffers {
+  if {[llength [straps_under $inst $spans $strap_margin]] > 0} {
+    puts "cts: [$inst getName] still stands under a Metal4 strap"
+    incr left
+  }
+}
+if {$left > 0} {
+  error "cts: $left trunk buffers stand under Metal4 straps"
+}
+puts "cts: [dict size $trunk_buffers] trunk buffers clear of the Metal4 straps"
 check_placement -verbose
 check_supplies
 

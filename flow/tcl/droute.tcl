@@ -2,7 +2,7 @@
 
 source flow/tcl/setup.tcl
 set start [clock seconds]
-read_db $build/groute.odb
+read_db $build/trunk.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/flow.sdc
 source $rules_platform/setRC.tcl
