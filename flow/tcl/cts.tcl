@@ -601,14 +601,29 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
+    set core [$block getCoreArea]
+    set push [expr {$strap_margin * $pass}]
     set best ""
     foreach hit $hits {
-      foreach x [list [expr {[lindex $hit 0] - $strap_margin - $width}] [expr {[lindex $hit 1] + $strap_margin}]] {
-        set x [expr {$pass % 2 ? $x : $x + ($x < [$box xMin] ? -2 : 2) * $strap_margin}]
-        if {$best eq "" || abs($x - [$box xMin]) < abs($best - [$box xMin])} {
+      foreach x [list [expr {[lindex $hit 0] - $push - $width}] [expr {[lindex $hit 1] + $push}]] {
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+          continue
+        }
+        set clear 1
+        foreach span $spans {
+          lassign $span sx1 sx2 sy1 sy2
+          if {$sx1 < $x + $width + $strap_margin && $sx2 > $x - $strap_margin && $sy1 < [$box yMax] && $sy2 > [$box yMin]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear && ($best eq "" || abs($x - [$box xMin]) < abs($best - [$box xMin]))} {
           set best $x
         }
       }
+    }
+    if {$best eq ""} {
+      error "cts: no place beside the Metal4 straps for $name"
     }
     $inst setLocation [expr {int($best)}] [$box yMin]
     incr moved
