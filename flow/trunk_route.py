@@ -504,8 +504,11 @@ if failures:
 
 # Write the wires
 # Each wire, via and pad is a path of its own, as the detailed router writes
-# its wires; the wires of the rule's width carry the rule.
-wire_type = "ROUTED"
+# its wires; the wires of the rule's width carry the rule. The wires are
+# fixed: drawn as routed, the detailed router took up part of clk_wc's wire
+# beside its buffer's input and left the net open (DRT-0206, on the top's
+# tree of this stage's first version).
+wire_type = "FIXED"
 
 
 def write_stack(encoder, x, y):

@@ -592,6 +592,7 @@ foreach net [rule_trunk_nets] {
     }
   }
 }
+set held {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set moved 0
   dict for {name inst} $trunk_buffers {
@@ -625,7 +626,22 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$best eq ""} {
       error "cts: no place beside the Metal4 straps for $name"
     }
+    # Snap to the row's sites, away from the strap, and hold the buffer there
+    # while its neighbours are legalized: left movable, the legalizer put
+    # the engine's root buffer back on its old site.
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == [$box yMin]} {
+        set origin [lindex [$row getOrigin] 0]
+        set site [[$row getSite] getWidth]
+        set steps [expr {($best - $origin) / double($site)}]
+        set best [expr {$origin + $site * int($best > [$box xMin] ? ceil($steps) : floor($steps))}]
+        break
+      }
+    }
+    puts [format "cts: %s moved from x %.2f to %.2f, clear of the strap at %.2f to %.2f" $name [expr {[$box xMin] / double($dbu)}] [expr {$best / double($dbu)}] [expr {[lindex $hits 0 0] / double($dbu)}] [expr {[lindex $hits 0 1] / double($dbu)}]]
     $inst setLocation [expr {int($best)}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
     incr moved
   }
   if {$moved == 0} {
@@ -633,6 +649,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   puts "cts: $moved trunk buffers moved off the Metal4 straps (pass $pass)"
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 set left 0
 dict for {name inst} $trunk_buffers {
