@@ -84,7 +84,7 @@ build/abf_engine/place.odb: build/abf_engine/place.hash
 engine-place: build/abf_engine/place.odb
 
 build/abf_engine/cts.hash: build/abf_engine/place.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/cts.tcl flow/abf_engine/clock.tcl)
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/cts.tcl flow/tcl/trunk.tcl flow/abf_engine/clock.tcl)
 build/abf_engine/cts.odb: build/abf_engine/cts.hash
 	$(call stage,abf_engine,cts)
 engine-cts: build/abf_engine/cts.odb
@@ -182,7 +182,7 @@ build/abf/place.odb: build/abf/place.hash
 top-place: build/abf/place.odb
 
 build/abf/cts.hash: build/abf/place.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/cts.tcl flow/abf/clock.tcl flow/abf/channels.tcl)
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/cts.tcl flow/tcl/trunk.tcl flow/abf/clock.tcl flow/abf/channels.tcl)
 build/abf/cts.odb: build/abf/cts.hash
 	$(call stage,abf,cts)
 top-cts: build/abf/cts.odb

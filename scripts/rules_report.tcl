@@ -82,58 +82,9 @@ proc walk_wire {net command} {
   return $count
 }
 
-# Trunk nets
-# The trunk runs from each clock port through single-load buffers to the
-# first net that branches, as the clock tree stage gives it its rule. At the
-# top it also takes every net from a clock port to an engine's clock pin.
-set trunk {}
-foreach port_name {clk_core clk_ring clk_wc} {
-  set bterm [$block findBTerm $port_name]
-  if {$bterm eq "NULL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    dict set trunk [$net getName] $net
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-    set net "NULL"
-    if {[llength $loads] == 1} {
-      set inst [[lindex $loads 0] getInst]
-      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm X] getNet]
-      }
-    }
-  }
-}
-if {$level eq "abf"} {
-  foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "rules: $name is missing"
-    }
-    set net [[$inst findITerm clk_core] getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-      dict set trunk [$net getName] $net
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        error "rules: net [$net getName] on the way to $name/clk_core has no driver"
-      }
-      set driver_inst [$driver getInst]
-      set inputs [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $inputs] != 1} {
-        error "rules: [$driver_inst getName] ([[$driver_inst getMaster] getName]) on the way to $name/clk_core is not a buffer"
-      }
-      set net [[lindex $inputs 0] getNet]
-    }
-    if {$net eq "NULL"} {
-      error "rules: $name/clk_core does not reach a clock port"
-    }
-    dict set trunk [$net getName] $net
-  }
-}
-if {[dict size $trunk] == 0} {
-  error "rules: no clock port found"
-}
+# Trunk nets, as the flow takes them
+source flow/tcl/trunk.tcl
+set trunk [trunk_nets $block $level]
 
 # Check every trunk wire's layer
 # A wire on a lower layer is allowed only inside a pin of the net, where the

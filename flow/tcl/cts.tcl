@@ -536,55 +536,11 @@ proc straps_under {inst spans margin} {
   return $hits
 }
 
-# The trunk as the rules report takes it: from each clock port through
-# single-load buffers, and at the top from each clock port to each engine's
-# clock pin
-proc rule_trunk_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach port_name {clk_core clk_ring clk_wc} {
-    set bterm [$block findBTerm $port_name]
-    if {$bterm eq "NULL"} {
-      continue
-    }
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      set net "NULL"
-      if {[llength $loads] == 1} {
-        set inst [[lindex $loads 0] getInst]
-        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-          set net [[$inst findITerm X] getNet]
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst findITerm clk_core] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm clk_core] getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-      dict set nets [$net getName] $net
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $inputs] != 1} {
-        break
-      }
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  return [dict values $nets]
-}
-
+source flow/tcl/trunk.tcl
 set strap_margin [expr {round(1.2 * $dbu)}]
 set spans [strap_spans]
 set trunk_buffers {}
-foreach net [rule_trunk_nets] {
+foreach net [dict values [trunk_nets $block $level]] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
