@@ -120,7 +120,7 @@ build/abf_engine/eco.hash: build/abf_engine/route.odb build/abf_engine/route.spe
 	$(call stamp,$< build/abf_engine/route.spef $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/eco.tcl flow/tcl/eco_steps.tcl flow/tcl/extract.tcl)
 build/abf_engine/eco.odb: build/abf_engine/eco.hash
 	$(call stage,abf_engine,eco)
-engine-eco: build/abf_engine/eco2.odb
+engine-eco: build/abf_engine/eco3.odb
 
 # A second round on the first round's output and extraction
 build/abf_engine/eco2.hash: build/abf_engine/eco.odb FORCE
@@ -128,7 +128,13 @@ build/abf_engine/eco2.hash: build/abf_engine/eco.odb FORCE
 build/abf_engine/eco2.odb: build/abf_engine/eco2.hash
 	$(call stage,abf_engine,eco2)
 
-build/abf_engine/final.hash: build/abf_engine/eco2.odb FORCE
+# A third round on the second round's routed extraction, as at the top
+build/abf_engine/eco3.hash: build/abf_engine/eco2.odb FORCE
+	$(call stamp,$< build/abf_engine/eco2.spef $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/eco_steps.tcl flow/tcl/eco3.tcl flow/tcl/extract.tcl)
+build/abf_engine/eco3.odb: build/abf_engine/eco3.hash
+	$(call stage,abf_engine,eco3)
+
+build/abf_engine/final.hash: build/abf_engine/eco3.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/final.tcl flow/tcl/extract.tcl)
 build/abf_engine/final.odb: build/abf_engine/final.hash
 	$(call stage,abf_engine,final)

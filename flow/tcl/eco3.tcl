@@ -1,4 +1,4 @@
-# Third routed fixes stage, at the top
+# Third routed fixes stage
 # The second round leaves faults that its repairs can't see, since they
 # appear only once the nets are routed: setup on paths through the nets that
 # its repairs create (below), and two more (top-route-7, signoff-top-11):
@@ -14,8 +14,10 @@
 # is near the macro's limit beside the pin, and sizes up the gates still over
 # the antenna ratio, so that their own gate area brings the ratio under the
 # limit whatever layer the diodes join on.
-# The engine's second round leaves no such fault (signoff-engine-11), so the
-# engine has no third round.
+# The engine's second round left none of these until its tree was balanced on
+# Metal4's wire figures: then one setup endpoint missed by 0.010 ns
+# (u_update.load_u_real to narrow_high0[11], the engine's record run of the
+# fifth closure pass), and the engine takes this round too.
 
 set corners {slow fast}
 source flow/tcl/setup.tcl

@@ -2,9 +2,8 @@
 
 source flow/tcl/setup.tcl
 set start [clock seconds]
-# Take the layout after its last round of repairs on the routed database:
-# the third at the top, the second at the engine
-read_db $build/[expr {$level eq "abf" ? "eco3" : "eco2"}].odb
+# Take the layout after its last round of repairs on the routed database
+read_db $build/eco3.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 
