@@ -1,0 +1,177 @@
+Fifth closure pass: the clock trunk on Metal4 and Metal5, and the engine's skew
+==============================================================================
+
+Release 1.0 (``runs/release_1_0.rst``) left two of the project's own clock
+rules open: the trunk left
+Metal4 and Metal5 beside its pins at both levels (rules report of
+engine-route-7 and top-route-11), and the engine's own skew was 0.41 ns
+against the plan's 0.4 ns (signoff-engine-12). This pass finds the causes in
+the routed layouts, draws the trunk by script ahead of the detailed router,
+and balances the engine's tree on the wire figures on which its clocks are
+routed. Every flow run was made in a clean worktree.
+
+Where the trunk left Metal4 and Metal5
+--------------------------------------
+
+The rules report lists the off-layer wires of each trunk net. Their wires
+were read from the routed databases (``dbWirePathItr``), with the power grid
+and the obstructions in a window round each, on top-route-11 and
+engine-route-7. Three causes account for the wires read (all four at the engine, and every
+net's at the top):
+
+* **The input pin beyond the output pin.** ``sg13g2_buf_16`` has its input
+  at one end of the cell, past its output pin. In a line of buffers running
+  east, the incoming Metal5 reaches the buffer on the same track on which the
+  outgoing net leaves it, so the router drops the incoming net to Metal4 short
+  of the output's via and runs the last 7 to 16 um on Metal3. Every line
+  buffer of the top's centre, east and west lines had one such wire.
+* **The power grid's via pads.** At each Metal4 strap (every 75.6 um for each
+  supply) the grid's via stack has a Metal5 pad beside each rail. A trunk
+  laid on a Metal5 track that meets those pads jumps each one on Metal3
+  (``clock_trunk_east_3``: four jumpers of 4 um).
+* **Buffers about 10 um apart.** The clock ports' buffers at the north edge
+  of the top stand 10 um apart, and the engine's root buffer and first branch
+  buffer stand beside each other at its west edge; the router joins them on
+  Metal2 and Metal3, the cheapest layers for so short a net.
+
+The detailed router has no layer range per net, and its global router keeps
+clock nets on Metal4 and Metal5 only between the pins' global cells.
+
+The trunk drawn by script
+-------------------------
+
+``flow/trunk_route.py`` runs as a stage of its own between global and
+detailed route (``trunk.odb``). It takes the trunk as the rules report does
+(``flow/tcl/trunk.tcl``, one definition for the clock tree stage, this stage
+and the report) and:
+
+* reserves a landing at every trunk pin before any net is routed: a stacked
+  via from Metal1 to Metal4 inside the pin on the Metal2 and Metal4 columns,
+  with Metal2 and Metal3 pads of the kit's minimum area, or the port's or the
+  engine's own pin on Metal4 or Metal5;
+* draws each net from its driver's landing to each load's on Metal4
+  (vertical) and Metal5 (horizontal) in the trunk's rule (0.4 um, 0.42 um
+  spacing), keeping clear of the power grid, the reserved Metal5 tracks, the
+  macros' obstructions and pins and every other trunk net's shapes; a run of
+  at most 10 um between a stack and its Metal5 track may take the layer's
+  own width, as the router tapers the rule at pins;
+* writes the wires as fixed, one path to each wire, via and pad, as the
+  router writes its own.
+
+A pin without a free landing, or a net without a route, stops the stage with
+the pin and the last blocking shape named. The first version stopped on the
+top's old tree: three trunk buffers stood under Metal4 straps, where a pin
+has no room for a stack. The clock tree stage now moves each trunk buffer
+that comes within 1.2 um of a Metal4 strap to the nearest place in its row
+that clears every strap, snapped to the row's sites and held there while its
+neighbours are legalized (the engine's root buffer went back under its strap
+four times while it was left movable).
+
+Drawn as routed, the trunk's wires were partly taken up by the detailed
+router beside one buffer's input, which then left ``clk_wc`` open
+(``DRT-0206``, run trunk-top-1). Written as fixed they stay as drawn.
+
+.. list-table:: Trunk experiments
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - trunk-top-1
+     - ec8ea7c
+     - top from its placement (top-route-5's) on the old engine views: clock
+       tree with the strap clearance, global route, trunk, detailed route
+     - 14 trunk buffers moved off straps; all 30 trunk nets drawn; detailed
+       route stopped on ``DRT-0206`` at ``clk_wc``
+   * - trunk-top-2
+     - 8b66f3a
+     - as trunk-top-1 with the wires fixed, detailed route on three threads
+     - 0 router violations in 1,134 s; rules report on the routed database:
+       trunk_layers PASS, 30 nets, 0 wires off Metal4 and Metal5 (Metal4
+       7,019.8 um, Metal5 5,672.7 um); padding and reserved tracks pass
+
+The engine's skew
+-----------------
+
+The engine's tree, like the top's before closure pass 4, was balanced on the
+platform's clock wire estimate (2.49 ohm/um), four times Metal4's. With
+``set_wire_rc -clock -layer Metal4`` ahead of its tree (run skew-engine-1,
+a worktree of commit 72280a6 with that one line added, as commit ec8ea7c
+adds it), the engine's skew on its routed extraction
+at the slow corner, read by the project's clock tree script (late arrivals,
+9,623 register and 3 SRAM clock pins), is 0.309 ns against 0.439 ns on
+engine-route-7's routed extraction by the same script (engine-route-7's
+signoff figure is 0.41 ns).
+
+With the full flow (run engine-route-9, commit 3b198d8: the strap clearance
+moved the root buffer from x 12.00 to 13.92 um, and the trunk stage drew the
+3 trunk nets) the routed engine reads 0.303 ns by the same script. Its record
+run (signoff-engine-14, ``--record``) passed DRC and LVS but missed setup at
+one endpoint by 0.010 ns at the slow corner (``u_update.load_u_real`` to
+``u_update.narrow_high0[11]``), as the flow's own count after its second ECO
+round had read it (-0.01 ns); the run was stopped before its last checks.
+The engine now takes the third ECO round as the top does (commit 1714289):
+on engine-route-9's second-round database it sized the path to +0.06 ns by
+the flow's count (engine-route-10). On engine-route-10's final database the
+rules report passes all three rules (trunk: 3 nets, 0 wires off Metal4 and
+Metal5; padding; reserved tracks) and the clock tree script reads an
+insertion of 2.259 ns and a skew of 0.308 ns at slow.
+
+.. list-table:: Runs of this pass
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - engine-route-9
+     - 3b198d8
+     - engine from its placement (engine-route-7's): tree on Metal4's
+       figures with the strap clearance, trunk stage, routing, two ECO
+       rounds, views
+     - 0 router violations; on the routed database trunk layers and
+       reserved tracks pass and padding fails (156 cells), as it does before
+       the ECO rounds (184 on engine-route-7's routed database); skew
+       0.303 ns (own script, routed extraction)
+   * - signoff-engine-14
+     - 3b198d8
+     - ``signoff run signoff/abf_engine.toml --record`` on engine-route-9
+     - stopped after DRC and LVS had passed; setup missed by 0.010 ns at one
+       endpoint
+   * - engine-route-10
+     - 1714289
+     - engine-route-9's second round with the third round
+     - setup +0.06 ns by the flow's count; rules report passes all three
+       rules; skew 0.308 ns (own script, final extraction)
+   * - signoff-engine-15
+     - 1714289
+     - ``signoff run signoff/abf_engine.toml --record`` on engine-route-10
+     - ENGINE_RECORD
+   * - top-route-15
+     - 3b198d8
+     - top from its synthesis on engine-route-9's views, with the third
+       round of the release flow before commit 6fba6d2
+     - all 30 trunk nets drawn, 14 buffers moved off straps; after the ECO
+       rounds the rules report fails trunk layers again, 15 wires on 9 nets
+       (Metal3 79.1 um, Metal2 12.7 um), where the rounds took up trunk
+       wires and the router drew them afresh; padding and reserved tracks
+       pass; setup -0.67 ns by the flow's count at the final stage, on the
+       merge unit's read select (``u_merge.u_filing.engine[1]`` to
+       ``u_merge.g_buffer[0].u_buffer.read_select[46]``, a chain of
+       ``sg13g2_buf_1`` fanout buffers with slews up to 1.33 ns)
+
+What is left
+------------
+
+* The ECO rounds must keep the trunk's wires: a round that changes a trunk
+  buffer or its neighbours takes up the nets on it, and the router then
+  draws them its own way. The trunk stage should run again after each
+  round on the nets whose wires were taken up, or the rounds should leave
+  the trunk's buffers and nets alone.
+* The top on the new engine views misses setup by 0.67 ns on the merge
+  unit's read select fanout, which the release layouts meet (+0.1 ns or
+  more). Whether the cause is the top's new tree (the strap clearance moved
+  14 trunk buffers) or the engine's new views was not found.
+* Neither level of this pass is signed off; release 1.0 stays on the flow
+  without the trunk stage.
