@@ -8,7 +8,11 @@ engine-route-7 and top-route-11), and the engine's own skew was 0.41 ns
 against the plan's 0.4 ns (signoff-engine-12). This pass finds the causes in
 the routed layouts, draws the trunk by script ahead of the detailed router,
 and balances the engine's tree on the wire figures on which its clocks are
-routed. Every flow run was made in a clean worktree.
+routed. Every flow run was made in a clean worktree. The runs were made
+before these commits were put on top of the release commit; the commits
+named here are the moved ones, and their flows differ from those that ran
+only by the release's corrections to the third ECO round, which the top of
+top-route-15 did not have.
 
 Where the trunk left Metal4 and Metal5
 --------------------------------------
@@ -79,13 +83,13 @@ router beside one buffer's input, which then left ``clk_wc`` open
      - What
      - Result
    * - trunk-top-1
-     - ec8ea7c
+     - 310d048
      - top from its placement (top-route-5's) on the old engine views: clock
        tree with the strap clearance, global route, trunk, detailed route
      - 14 trunk buffers moved off straps; all 30 trunk nets drawn; detailed
        route stopped on ``DRT-0206`` at ``clk_wc``
    * - trunk-top-2
-     - 8b66f3a
+     - 1a93b36
      - as trunk-top-1 with the wires fixed, detailed route on three threads
      - 0 router violations in 1,134 s; rules report on the routed database:
        trunk_layers PASS, 30 nets, 0 wires off Metal4 and Metal5 (Metal4
@@ -97,21 +101,21 @@ The engine's skew
 The engine's tree, like the top's before closure pass 4, was balanced on the
 platform's clock wire estimate (2.49 ohm/um), four times Metal4's. With
 ``set_wire_rc -clock -layer Metal4`` ahead of its tree (run skew-engine-1,
-a worktree of commit 72280a6 with that one line added, as commit ec8ea7c
+a worktree of commit 72280a6 with that one line added, as commit 310d048
 adds it), the engine's skew on its routed extraction
 at the slow corner, read by the project's clock tree script (late arrivals,
 9,623 register and 3 SRAM clock pins), is 0.309 ns against 0.439 ns on
 engine-route-7's routed extraction by the same script (engine-route-7's
 signoff figure is 0.41 ns).
 
-With the full flow (run engine-route-9, commit 3b198d8: the strap clearance
+With the full flow (run engine-route-9, commit d9659ef: the strap clearance
 moved the root buffer from x 12.00 to 13.92 um, and the trunk stage drew the
 3 trunk nets) the routed engine reads 0.303 ns by the same script. Its record
 run (signoff-engine-14, ``--record``) passed DRC and LVS but missed setup at
 one endpoint by 0.010 ns at the slow corner (``u_update.load_u_real`` to
 ``u_update.narrow_high0[11]``), as the flow's own count after its second ECO
 round had read it (-0.01 ns); the run was stopped before its last checks.
-The engine now takes the third ECO round as the top does (commit 1714289):
+The engine now takes the third ECO round as the top does (commit fae9f6d):
 on engine-route-9's second-round database it sized the path to +0.06 ns by
 the flow's count (engine-route-10). On engine-route-10's final database the
 rules report passes all three rules (trunk: 3 nets, 0 wires off Metal4 and
@@ -126,7 +130,7 @@ insertion of 2.259 ns and a skew of 0.308 ns at slow.
      - What
      - Result
    * - engine-route-9
-     - 3b198d8
+     - d9659ef
      - engine from its placement (engine-route-7's): tree on Metal4's
        figures with the strap clearance, trunk stage, routing, two ECO
        rounds, views
@@ -135,21 +139,21 @@ insertion of 2.259 ns and a skew of 0.308 ns at slow.
        the ECO rounds (184 on engine-route-7's routed database); skew
        0.303 ns (own script, routed extraction)
    * - signoff-engine-14
-     - 3b198d8
+     - d9659ef
      - ``signoff run signoff/abf_engine.toml --record`` on engine-route-9
      - stopped after DRC and LVS had passed; setup missed by 0.010 ns at one
        endpoint
    * - engine-route-10
-     - 1714289
+     - fae9f6d
      - engine-route-9's second round with the third round
      - setup +0.06 ns by the flow's count; rules report passes all three
        rules; skew 0.308 ns (own script, final extraction)
    * - signoff-engine-15
-     - 1714289
+     - fae9f6d
      - ``signoff run signoff/abf_engine.toml --record`` on engine-route-10
      - ENGINE_RECORD
    * - top-route-15
-     - 3b198d8
+     - d9659ef
      - top from its synthesis on engine-route-9's views, with the third
        round of the release flow before commit 6fba6d2
      - all 30 trunk nets drawn, 14 buffers moved off straps; after the ECO
