@@ -12,7 +12,7 @@ routed. Every flow run was made in a clean worktree. The runs were made
 before these commits were put on top of the release commit; the commits
 named here are the moved ones, and their flows differ from those that ran
 only by the release's corrections to the third ECO round, which the top of
-top-route-15 did not have.
+top-route-16 did not have.
 
 Where the trunk left Metal4 and Metal5
 --------------------------------------
@@ -151,8 +151,10 @@ insertion of 2.259 ns and a skew of 0.308 ns at slow.
    * - signoff-engine-15
      - fae9f6d
      - ``signoff run signoff/abf_engine.toml --record`` on engine-route-10
-     - ENGINE_RECORD
-   * - top-route-15
+     - **SIGNOFF PASS**, 29 checks passed, figures recorded in
+       ``runs/signoff.csv``: setup +0.055 ns, hold +0.035 ns, insertion
+       2.07 ns, skew 0.293 ns, clock slew 76 ps, 74.9 mW, IR 0.95 mV
+   * - top-route-16
      - d9659ef
      - top from its synthesis on engine-route-9's views, with the third
        round of the release flow before commit 6fba6d2
@@ -177,5 +179,6 @@ What is left
   unit's read select fanout, which the release layouts meet (+0.1 ns or
   more). Whether the cause is the top's new tree (the strap clearance moved
   14 trunk buffers) or the engine's new views was not found.
-* Neither level of this pass is signed off; release 1.0 stays on the flow
-  without the trunk stage.
+* The engine of this pass is signed off with ``--record`` (signoff-engine-15:
+  skew 0.293 ns, within the plan's 0.4 ns); the top is not, and release 1.0
+  stays on the flow without the trunk stage.
