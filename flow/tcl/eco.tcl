@@ -38,6 +38,7 @@ puts "eco: extracted after [expr {[clock seconds] - $start}] s"
 # Note every instance's place, cell and nets
 remove_fillers
 note_instances
+keep_trunk
 
 # Split the nets that are still over the fanout limit
 # The repair's buffer tree builder fails on some nets (RSZ-0075), and the
@@ -151,6 +152,7 @@ take_up_extended
 # Nets that keep their wires are left alone in the router's first three
 # passes, and later passes reroute only nets beside a fault.
 file delete $build/${eco_output}_drc.rpt
+restore_trunk
 detailed_route -output_drc $build/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/${eco_output}_antenna.rpt
 
@@ -184,10 +186,12 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $bu
   legalize_changed
   incr rerouted [take_up_changed]
   puts "eco: antenna round $round took up the wires of $rerouted nets"
+  restore_trunk
   detailed_route -output_drc $build/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco: [check_antennas -report_file $build/${eco_output}_antenna.rpt] antenna nets left"
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
 
 # Fill, save, extract and report
+release_trunk
 finish_eco $eco_output $start

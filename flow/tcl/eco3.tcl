@@ -41,6 +41,7 @@ puts "eco3: extracted after [expr {[clock seconds] - $start}] s"
 
 remove_fillers
 note_instances
+keep_trunk
 
 global_route -allow_congestion -congestion_iterations 10
 
@@ -289,11 +290,12 @@ global_route -end_incremental
 puts "eco3: took up the wires of [take_up_changed] nets"
 take_up_extended
 file delete $build/eco3_drc.rpt
+restore_trunk
 detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Size up the gates still over the antenna ratio
 # Diodes go only to pins that no cell of the gate's family serves. At most
-# three rounds, each routing the changed nets afresh.
+# four rounds, each routing the changed nets afresh.
 # A pin that no larger cell of its family serves gets a buffer beside it
 # whose input's gate area brings the ratio to the limit over the margin, so
 # that the long wire ends at that gate. Diodes go only where no buffer is
@@ -344,18 +346,30 @@ proc buffer_antenna_pins {pins report margin} {
 
 set gate_areas [read_gate_areas]
 set antenna_buffers 0
-set antenna_rounds 0
 # The sizing and the buffers are made within an incremental global route, so
 # that a new buffer's net has a guide: without one the router left the net
 # from such a buffer to a flop's scan input open, and reported no fault
 # (top-route-14, signoff-top-18).
-for {set round 1} {$round <= 3 && [check_antennas -report_file $build/eco3_antenna.rpt] > 0} {incr round} {
+# A gate sized up for its antenna ratio loads its driver the more: in the
+# release run of 1.0 a buffer sized from sg13g2_buf_8 to sg13g2_buf_16 left
+# its sg13g2_buf_1 driver at 339.9 fF against 300, and another sized from
+# sg13g2_buf_1 to sg13g2_buf_8 its driver at 303.9 fF (signoff-top-16); a
+# sizing from sg13g2_buf_1 to sg13g2_buf_8 slowed the merge unit's read
+# select fanout chain to -0.67 ns (top-route-16). So each round repairs load,
+# slew and setup on its own changes before it routes them. That repair was
+# once made after the last antenna round, and its reroute of an input port's
+# net left a ratio of 574 against 200 on Metal2 that no round followed
+# (top-route-15, signoff-top-19): every round now ends in a route that the
+# next round's antenna check reads, and there are four rounds.
+for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_antenna.rpt] > 0} {incr round} {
   note_instances
   global_route -start_incremental
   set left [size_antenna_gates $build/eco3_antenna.rpt 1.25]
   if {[llength $left]} {
     set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.25]
   }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   legalize_changed
   global_route -end_incremental
   if {[llength $left]} {
@@ -364,23 +378,8 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $build/eco3_anten
     legalize_changed
   }
   puts "eco3: antenna round $round took up the wires of [take_up_changed] nets"
-  detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
-}
-
-# Repair the loads that the antenna rounds raised
-# A gate sized up for its antenna ratio loads its driver the more: in the
-# release run of 1.0 a buffer sized from sg13g2_buf_8 to sg13g2_buf_16 left
-# its sg13g2_buf_1 driver at 339.9 fF against 300, and another sized from
-# sg13g2_buf_1 to sg13g2_buf_8 its driver at 303.9 fF (signoff-top-16).
-if {$antenna_rounds > 0} {
-  note_instances
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  legalize_changed
-  global_route -end_incremental
-  puts "eco3: the load repair took up the wires of [take_up_changed] nets"
   take_up_extended
+  restore_trunk
   detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco3: [check_antennas -report_file $build/eco3_antenna.rpt] antenna nets left"
@@ -401,4 +400,5 @@ if {[llength $open_nets]} {
 }
 puts "eco3: routed after [expr {[clock seconds] - $start}] s"
 
+release_trunk
 finish_eco eco3 $start

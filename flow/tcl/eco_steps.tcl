@@ -177,3 +177,117 @@ proc finish_eco {output start} {
   file delete $level.totCap
   puts "eco: done in [expr {[clock seconds] - $start}] s"
 }
+
+# Keep the clock trunk's wires through a round
+# The trunk stage draws the trunk on Metal4 and Metal5 (flow/trunk_route.py),
+# but the rounds took up the wires of 9 trunk nets whose pins no round had
+# changed, and the router drew them afresh with 15 wires on Metal2 and
+# Metal3 (top-route-16): an incremental global route reroutes the nets beside
+# its changes, and takes up their wires. Each round therefore holds the
+# trunk's cells in place and out of the repairs, keeps a copy of each trunk
+# net's wire, and puts it back before each detailed route where the net's
+# pins are as they were. The cells are held FIRM, which the legalizer keeps;
+# the repairs leave clock nets alone, and a pin that a round changes anyway
+# (a diode, a sizing) is named and its net left to the router.
+source flow/tcl/trunk.tcl
+
+# A net's pins: instance, pin, cell, place and orientation of each, and ports
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A wire's shapes as a string, to tell a kept wire from a redrawn one
+proc wire_shapes {wire} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      lappend shapes [list $op [[$decoder getLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend shapes [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend shapes [[$decoder getTechVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend shapes [[$decoder getVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend shapes [list rect [$decoder getRect]]
+    }
+  }
+  return $shapes
+}
+
+proc keep_trunk {} {
+  global level
+  set ::trunk_firm {}
+  set block [ord::get_db_block]
+  set ::trunk_kept [dict create]
+  set held 0
+  dict for {name net} [trunk_nets $block $level] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "eco: trunk net $name has no wire to keep"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend ::trunk_firm $inst
+        incr held
+      }
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set ::trunk_kept $name [list $copy [net_pins $net] [wire_shapes $wire]]
+  }
+  puts "eco: kept the wires of [dict size $::trunk_kept] trunk nets, $held cells held in place"
+}
+
+# Put the kept trunk wires back on nets whose pins are as they were
+proc restore_trunk {} {
+  set block [ord::get_db_block]
+  set restored {}
+  set changed {}
+  dict for {name kept} $::trunk_kept {
+    lassign $kept copy pins shapes
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_pins $net] ne $pins} {
+      lappend changed $name
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {[wire_shapes $wire] eq $shapes} {
+        continue
+      }
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+    lappend restored $name
+  }
+  puts "eco: put back the kept wires of [llength $restored] trunk nets[expr {[llength $restored] ? ": $restored" : ""}]"
+  if {[llength $changed]} {
+    puts "eco: the pins of trunk nets $changed changed in this round, so the router draws them"
+  }
+}
+
+# Free the trunk's cells and drop the copies before the round is saved
+proc release_trunk {} {
+  foreach inst $::trunk_firm {
+    $inst setPlacementStatus PLACED
+  }
+  set ::trunk_firm {}
+  dict for {name kept} $::trunk_kept {
+    odb::dbWire_destroy [lindex $kept 0]
+  }
+  set ::trunk_kept [dict create]
+}
