@@ -219,7 +219,7 @@ proc wire_shapes {wire} {
     } elseif {$op == $odb::dbWireDecoder_VIA} {
       lappend shapes [[$decoder getVia] getName]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lappend shapes [list rect [$decoder getRect]]
+      lappend shapes rect
     }
   }
   return $shapes
