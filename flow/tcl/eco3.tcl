@@ -279,6 +279,22 @@ foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\
   }
   upsize_instance $inst "is over its load limit at $pin_name"
 }
+# Take up the extended wires of port nets
+# Only a port's wire loses its stub when written back (eco_steps.tcl). Taking
+# up every extended wire rerouted about 2,170 unchanged nets in each of this
+# round's routes, and a net routed afresh can come back slower than the
+# extraction that the repairs read.
+proc take_up_port_extended {} {
+  set taken 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getBTerms]] > 0 && [$net getWire] ne "NULL" && [extended [$net getWire]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "eco3: took up $taken extended port wires"
+}
+
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
@@ -288,7 +304,7 @@ buffer_macro_inputs 0.8
 legalize_changed
 global_route -end_incremental
 puts "eco3: took up the wires of [take_up_changed] nets"
-take_up_extended
+take_up_port_extended
 file delete $build/eco3_drc.rpt
 restore_trunk
 detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
@@ -363,11 +379,21 @@ set antenna_buffers 0
 # next round's antenna check reads, and there are four rounds.
 for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_antenna.rpt] > 0} {incr round} {
   note_instances
+
+  # Route globally afresh
+  # The previous repairs leave stale global routes behind, on which a repair
+  # stops (RSZ-0074), as in the second round.
+  global_route -allow_congestion -congestion_iterations 10
   global_route -start_incremental
   set left [size_antenna_gates $build/eco3_antenna.rpt 1.25]
   if {[llength $left]} {
     set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.25]
   }
+  legalize_changed
+  global_route -end_incremental
+
+  # Repair what the sizing and buffers raised
+  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   legalize_changed
@@ -378,7 +404,7 @@ for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_anten
     legalize_changed
   }
   puts "eco3: antenna round $round took up the wires of [take_up_changed] nets"
-  take_up_extended
+  take_up_port_extended
   restore_trunk
   detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
 }
