@@ -279,6 +279,16 @@ foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\
   }
   upsize_instance $inst "is over its load limit at $pin_name"
 }
+# Open an incremental global route on fresh global routes
+# An incremental route opened after another had ended kept stale routes of
+# nets whose cells the legalizer had moved, and repair_design stopped on them
+# (RSZ-0074 on net9516, the engine's third round in the second release run),
+# so each repair starts from a whole global route.
+proc start_repair_route {} {
+  global_route -allow_congestion -congestion_iterations 10
+  global_route -start_incremental
+}
+
 # Take up the extended wires of port nets
 # Only a port's wire loses its stub when written back (eco_steps.tcl). Taking
 # up every extended wire rerouted about 2,170 unchanged nets in each of this
@@ -295,8 +305,17 @@ proc take_up_port_extended {} {
   puts "eco3: took up $taken extended port wires"
 }
 
-global_route -start_incremental
+start_repair_route
 repair_design -slew_margin 10 -cap_margin 10
+legalize_changed
+global_route -end_incremental
+
+# Repair setup on the global routes of the buffers that repair_design added
+# Timed in the same incremental route, their nets read short: a sg13g2_buf_1
+# that it put on 8 loads of the merge unit's read select left the round at
+# +0.08 ns by its count, and the extraction of its layout at -0.65 ns
+# (eco3-test-3).
+start_repair_route
 repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 report_worst_slack -max
 report_worst_slack -min
@@ -379,12 +398,7 @@ set antenna_buffers 0
 # next round's antenna check reads, and there are four rounds.
 for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_antenna.rpt] > 0} {incr round} {
   note_instances
-
-  # Route globally afresh
-  # The previous repairs leave stale global routes behind, on which a repair
-  # stops (RSZ-0074), as in the second round.
-  global_route -allow_congestion -congestion_iterations 10
-  global_route -start_incremental
+  start_repair_route
   set left [size_antenna_gates $build/eco3_antenna.rpt 1.25]
   if {[llength $left]} {
     set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.25]
@@ -392,9 +406,12 @@ for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_anten
   legalize_changed
   global_route -end_incremental
 
-  # Repair what the sizing and buffers raised
-  global_route -start_incremental
+  # Repair what the sizing and buffers raised, setup on the repair's routes
+  start_repair_route
   repair_design -slew_margin 10 -cap_margin 10
+  legalize_changed
+  global_route -end_incremental
+  start_repair_route
   repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   legalize_changed
   global_route -end_incremental
