@@ -10,12 +10,13 @@ import time
 import klayout.db as db
 
 # Fill layers in the order they are filled
-# Each entry gives the fill boxes, largest first, the space between fill
+# Each entry gives the fill boxes, widest first, the space between fill
 # boxes and the space to drawn shapes of the same layer. The spaces are the
 # kit's AFil, GFil, MFil and TM1Fil rules with some margin. On TopMetal1 the
 # kit's own fill keeps 3.05 um, because an exact 3.0 um gave false markers.
 LAYERS = {
-    "Activ": dict(layer=1, boxes=[(3.0, 3.0), (1.0, 1.0)], space=0.45),
+    "Activ": dict(layer=1, boxes=[(5.0, 3.0), (3.0, 5.0), (3.0, 3.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0),
+                                  (5.0, 1.0), (1.0, 5.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)], space=0.45),
     "GatPoly": dict(layer=5, boxes=[(3.0, 1.0), (1.0, 1.0)], space=0.9),
     "Metal1": dict(layer=8, boxes=[(2.0, 2.0), (2.0, 1.0), (1.0, 1.0)], space=0.45, drawn=0.42),
     "Metal2": dict(layer=10, boxes=[(2.0, 2.0), (1.0, 2.0), (1.0, 1.0)], space=0.45, drawn=0.42),
@@ -30,16 +31,26 @@ NO_METAL_FILL = (160, 0)
 TRANS = (26, 0)
 
 # Device layers and the space that Activ and GatPoly fill keeps from them
+# These are the kit's AFil and GFil spaces. The fill keeps them from the
+# shapes themselves, in cells and at the macros' edges, and never enters an
+# instance outline.
 DEVICE_SPACE = {
-    "Activ": {(1, 0): 0.42, (1, 2): 0.42, (1, 20): 0.42, (6, 0): 1.1, (5, 0): 1.1, (31, 0): 1.0,
-              (32, 0): 1.0, (26, 0): 1.0, (46, 21): 1.5},
+    "Activ": {(1, 0): 0.42, (1, 2): 0.42, (1, 20): 0.42, (6, 0): 1.1, (5, 0): 1.1, (26, 0): 1.0},
     "GatPoly": {(1, 0): 1.1, (1, 2): 1.1, (1, 20): 1.1, (5, 0): 1.1, (5, 2): 1.1, (6, 0): 1.1,
-                (14, 0): 1.1, (7, 21): 1.1, (28, 0): 1.1, (31, 0): 1.1, (32, 0): 1.1, (26, 0): 1.1},
+                (14, 0): 1.1, (7, 21): 1.1, (28, 0): 1.1, (26, 0): 1.1},
 }
-DEVICE_LAYERS = sorted({key for spaces in DEVICE_SPACE.values() for key in spaces})
 
-# Space from an instance outline to device fill, the largest rule above
-CELL_SPACE = 1.5
+# Wells that fill may lie inside or outside of, but never near an edge of
+WELL_SPACE = {
+    "Activ": {(31, 0): 1.0, (32, 0): 1.0, (46, 21): 1.5},
+    "GatPoly": {(31, 0): 1.1, (32, 0): 1.1},
+}
+DEVICE_LAYERS = sorted({key for table in (DEVICE_SPACE, WELL_SPACE) for spaces in table.values() for key in spaces})
+
+# Reach of the device shapes read around the free area
+# It must exceed the largest space above, so that a well merged from the
+# shapes read never shows an edge near the fill that the layout lacks.
+DEVICE_REACH = 3.0
 
 # Space from GatPoly fill to Activ fill
 ACTIV_TO_GATPOLY = 1.1
@@ -112,8 +123,9 @@ def main():
 
     # Sort the instances into cells, macros and vias
     # A macro is a child with device layers that is no standard cell (an SRAM
-    # or a hardened block). Its outline and halo take no fill on any layer,
-    # and its contents are never read.
+    # or a hardened block). Its outline and halo take no metal fill, and only
+    # the device shapes near its edge are read, for Activ and GatPoly fill in
+    # the halo.
     device_indexes = [layer(*key) for key in DEVICE_LAYERS]
     macros = set()
     has_devices = set()
@@ -142,6 +154,34 @@ def main():
         if shapes.size():
             print(f"fill: {name} removes {shapes.size()} earlier fill shapes", flush=True)
             shapes.clear()
+
+    # Read the device shapes around the free area
+    # Activ and GatPoly fill never fit inside a row, whose filler cells
+    # hold Activ, GatPoly and Cont too, so they go only where no instance is.
+    grid = um(GRID)
+    free = db.Region(die) - cell_area
+    near = free.sized(um(DEVICE_REACH))
+    device = {}
+    for key in DEVICE_LAYERS:
+        device[key] = db.Region(db.RecursiveShapeIterator(layout, top, layer(*key), near, False))
+        device[key].merge()
+    print(f"fill: {sum(region.count() for region in device.values())} device shapes near "
+          f"{free.area() * dbu * dbu:.0f} um2 without instances", flush=True)
+
+    # Build the device keep-outs
+    device_keepout = {}
+    for name, spaces in DEVICE_SPACE.items():
+        keepout = cell_area.dup()
+        for key, value in spaces.items():
+            keepout += device[key].sized(um(value) + grid)
+        for key, value in WELL_SPACE[name].items():
+            size = um(value) + grid
+            keepout += device[key].sized(size) - device[key].sized(-size)
+
+        # Keep the fill space from fill that a macro brings, such as a filled engine at the top
+        own = db.RecursiveShapeIterator(layout, top, layer(LAYERS[name]["layer"], FILLER), near, False)
+        keepout += db.Region(own).sized(um(LAYERS[name]["space"]) + grid)
+        device_keepout[name] = keepout.merged()
 
     def drawn(keys, box):
         """Flatten the shapes of some layers around a box, macros left out."""
@@ -182,38 +222,39 @@ def main():
         y += step
     print(f"fill: {reserved.count()} reserved Metal5 tracks", flush=True)
 
-    # Fill tile by tile
-    grid = um(GRID)
+    # Fill layer by layer and tile by tile
+    # Activ is filled over the whole die before GatPoly, which keeps its
+    # space from the Activ fill of the neighbouring tiles too.
     tile = um(options.tile)
     columns = max(1, -(-die.width() // tile))
     rows = max(1, -(-die.height() // tile))
     print(f"fill: {columns} x {rows} tiles of {options.tile} um", flush=True)
-    fills = {name: db.Region() for name in options.layers}
-    dropped = dict.fromkeys(options.layers, 0)
-    for row in range(rows):
-        for column in range(columns):
-            left = die.left + column * tile
-            bottom = die.bottom + row * tile
-            tile_box = db.Box(left, bottom, min(left + tile, die.right), min(bottom + tile, die.top))
-            activ_fill = db.Region()
-            for name in options.layers:
-                spec = LAYERS[name]
-                space = um(spec["space"])
+    names = [name for name in LAYERS if name in options.layers]
+    fills = {name: db.Region() for name in names}
+    dropped = dict.fromkeys(names, 0)
+    for name in names:
+        spec = LAYERS[name]
+        space = um(spec["space"])
+        if name == "GatPoly":
+            activ_fill = fills.get("Activ", db.Region(top.shapes(layer(LAYERS["Activ"]["layer"], FILLER))))
+        for row in range(rows):
+            for column in range(columns):
+                left = die.left + column * tile
+                bottom = die.bottom + row * tile
+                tile_box = db.Box(left, bottom, min(left + tile, die.right), min(bottom + tile, die.top))
 
                 # Keep half a fill space inside the tile, and a whole one inside the die
                 inset = space // 2 + grid
                 area = db.Region(tile_box.enlarged(-inset, -inset))
                 area &= db.Region(die.enlarged(-space, -space))
-                area -= macro_area.sized(space)
 
                 # Subtract each drawn shape with its space
                 search = tile_box.enlarged(um(5), um(5))
                 if name in DEVICE_SPACE:
-                    area -= (cell_area & db.Region(search)).sized(um(CELL_SPACE) + grid)
-                    for key, value in DEVICE_SPACE[name].items():
-                        area -= db.Region(top.shapes(layer(*key))).sized(um(value) + grid)
+                    area -= device_keepout[name] & db.Region(search)
                     area -= drawn([(spec["layer"], NOFILL)], search)
                 else:
+                    area -= macro_area.sized(space)
                     keepout = drawn([(spec["layer"], DRAWING), (spec["layer"], PIN)], search).sized(um(spec["drawn"]) + grid)
                     keepout += drawn([TRANS], search).sized(um(4.9 if name == "TopMetal1" else 1.0) + grid)
                     keepout += drawn([(spec["layer"], NOFILL), (spec["layer"], SLIT), NO_METAL_FILL], search)
@@ -222,7 +263,7 @@ def main():
                 if name == "Metal5":
                     area -= (reserved & db.Region(search)).sized(0, um(spec["drawn"]) + grid, 2)
                 if name == "GatPoly":
-                    area -= activ_fill.sized(um(ACTIV_TO_GATPOLY) + grid)
+                    area -= (activ_fill & db.Region(search)).sized(um(ACTIV_TO_GATPOLY) + grid)
                 if area.is_empty():
                     continue
 
@@ -254,16 +295,13 @@ def main():
                     placed = placed.not_interacting(conflicts)
                     dropped[name] += 1
                 fills[name] += placed
-                if name == "Activ":
-                    activ_fill = placed
-            print(f"fill: tile {row * columns + column + 1} of {rows * columns} done at {time.time() - start:.0f} s",
-                  flush=True)
+            print(f"fill: {name} row {row + 1} of {rows} done at {time.time() - start:.0f} s", flush=True)
 
     # Flatten the fill into the top cell
-    for name in options.layers:
+    for name in names:
         fill = fills[name].snapped(grid, grid)
         top.shapes(layer(LAYERS[name]["layer"], FILLER)).insert(fill)
-        print(f"fill: {name} {fill.count()} shapes, {fill.area() / die.area() * 100:.1f}% of the die, "
+        print(f"fill: {name} {fill.count()} shapes, {fill.area() / die.area() * 100:.2f}% of the die, "
               f"close boxes dropped in {dropped[name]} tiles", flush=True)
 
     # Write the layout
