@@ -330,7 +330,7 @@ detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Size up the gates still over the antenna ratio
 # Diodes go only to pins that no cell of the gate's family serves. At most
-# four rounds, each routing the changed nets afresh.
+# five rounds, each routing the changed nets afresh.
 # A pin that no larger cell of its family serves gets a buffer beside it
 # whose input's gate area brings the ratio to the limit over the margin, so
 # that the long wire ends at that gate. Diodes go only where no buffer is
@@ -388,31 +388,34 @@ set antenna_buffers 0
 # A gate sized up for its antenna ratio loads its driver the more: in the
 # release run of 1.0 a buffer sized from sg13g2_buf_8 to sg13g2_buf_16 left
 # its sg13g2_buf_1 driver at 339.9 fF against 300, and another sized from
-# sg13g2_buf_1 to sg13g2_buf_8 its driver at 303.9 fF (signoff-top-16); a
-# sizing from sg13g2_buf_1 to sg13g2_buf_8 slowed the merge unit's read
-# select fanout chain to -0.67 ns (top-route-16). So each round repairs load,
-# slew and setup on its own changes before it routes them. That repair was
-# once made after the last antenna round, and its reroute of an input port's
-# net left a ratio of 574 against 200 on Metal2 that no round followed
-# (top-route-15, signoff-top-19): every round now ends in a route that the
-# next round's antenna check reads, and there are four rounds.
-for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_antenna.rpt] > 0} {incr round} {
+# sg13g2_buf_1 to sg13g2_buf_8 its driver at 303.9 fF (signoff-top-16). So
+# once the antennas are met, one round repairs load and slew. That round was
+# once the last, and its reroute of an input port's net left a ratio of 574
+# against 200 on Metal2 (top-route-15, signoff-top-19), so antenna rounds
+# follow it while any net is over the ratio, up to five rounds in all.
+# A repair in a second incremental route after a detailed route stopped on a
+# stale global route at the engine (RSZ-0074 on net9516, second release run),
+# so each round opens one incremental route only.
+set antenna_rounds 0
+set loads_repaired 0
+for {set round 1} {$round <= 5} {incr round} {
+  set antenna_nets [check_antennas -report_file $build/eco3_antenna.rpt]
+  if {$antenna_nets == 0 && ($antenna_rounds == 0 || $loads_repaired)} {
+    break
+  }
   note_instances
   start_repair_route
-  set left [size_antenna_gates $build/eco3_antenna.rpt 1.25]
-  if {[llength $left]} {
-    set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.25]
+  set left {}
+  if {$antenna_nets > 0} {
+    set left [size_antenna_gates $build/eco3_antenna.rpt 1.25]
+    if {[llength $left]} {
+      set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.25]
+    }
+    incr antenna_rounds
+  } else {
+    repair_design -slew_margin 10 -cap_margin 10
+    set loads_repaired 1
   }
-  legalize_changed
-  global_route -end_incremental
-
-  # Repair what the sizing and buffers raised, setup on the repair's routes
-  start_repair_route
-  repair_design -slew_margin 10 -cap_margin 10
-  legalize_changed
-  global_route -end_incremental
-  start_repair_route
-  repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   legalize_changed
   global_route -end_incremental
   if {[llength $left]} {
@@ -420,7 +423,7 @@ for {set round 1} {$round <= 4 && [check_antennas -report_file $build/eco3_anten
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     legalize_changed
   }
-  puts "eco3: antenna round $round took up the wires of [take_up_changed] nets"
+  puts "eco3: round $round ([expr {$antenna_nets > 0 ? "$antenna_nets antenna nets" : "loads"}]) took up the wires of [take_up_changed] nets"
   take_up_port_extended
   restore_trunk
   detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
