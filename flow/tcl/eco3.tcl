@@ -393,9 +393,7 @@ set antenna_buffers 0
 # once the last, and its reroute of an input port's net left a ratio of 574
 # against 200 on Metal2 (top-route-15, signoff-top-19), so antenna rounds
 # follow it while any net is over the ratio, up to five rounds in all.
-# A repair in a second incremental route after a detailed route stopped on a
-# stale global route at the engine (RSZ-0074 on net9516, second release run),
-# so each round opens one incremental route only.
+# Each round opens one incremental route only.
 set antenna_rounds 0
 set loads_repaired 0
 for {set round 1} {$round <= 5} {incr round} {
@@ -413,7 +411,12 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     incr antenna_rounds
   } else {
-    repair_design -slew_margin 10 -cap_margin 10
+    # The resizer stops on a stale global route after a detailed route in the
+    # same session on some nets (RSZ-0074 on the engine's net9516, second
+    # release run), and the sign-off's load check then judges the loads.
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+      puts "eco3: the repair of load and slew stopped: $message"
+    }
     set loads_repaired 1
   }
   legalize_changed
