@@ -83,13 +83,13 @@ router beside one buffer's input, which then left ``clk_wc`` open
      - What
      - Result
    * - trunk-top-1
-     - 310d048
+     - bb5150e
      - top from its placement (top-route-5's) on the old engine views: clock
        tree with the strap clearance, global route, trunk, detailed route
      - 14 trunk buffers moved off straps; all 30 trunk nets drawn; detailed
        route stopped on ``DRT-0206`` at ``clk_wc``
    * - trunk-top-2
-     - 1a93b36
+     - 084216e
      - as trunk-top-1 with the wires fixed, detailed route on three threads
      - 0 router violations in 1,134 s; rules report on the routed database:
        trunk_layers PASS, 30 nets, 0 wires off Metal4 and Metal5 (Metal4
@@ -101,21 +101,21 @@ The engine's skew
 The engine's tree, like the top's before closure pass 4, was balanced on the
 platform's clock wire estimate (2.49 ohm/um), four times Metal4's. With
 ``set_wire_rc -clock -layer Metal4`` ahead of its tree (run skew-engine-1,
-a worktree of commit 72280a6 with that one line added, as commit 310d048
+a worktree of commit 72280a6 with that one line added, as commit bb5150e
 adds it), the engine's skew on its routed extraction
 at the slow corner, read by the project's clock tree script (late arrivals,
 9,623 register and 3 SRAM clock pins), is 0.309 ns against 0.439 ns on
 engine-route-7's routed extraction by the same script (engine-route-7's
 signoff figure is 0.41 ns).
 
-With the full flow (run engine-route-9, commit d9659ef: the strap clearance
+With the full flow (run engine-route-9, commit 67af330: the strap clearance
 moved the root buffer from x 12.00 to 13.92 um, and the trunk stage drew the
 3 trunk nets) the routed engine reads 0.303 ns by the same script. Its record
 run (signoff-engine-14, ``--record``) passed DRC and LVS but missed setup at
 one endpoint by 0.010 ns at the slow corner (``u_update.load_u_real`` to
 ``u_update.narrow_high0[11]``), as the flow's own count after its second ECO
 round had read it (-0.01 ns); the run was stopped before its last checks.
-The engine now takes the third ECO round as the top does (commit fae9f6d):
+The engine now takes the third ECO round as the top does (commit 183bf9f):
 on engine-route-9's second-round database it sized the path to +0.06 ns by
 the flow's count (engine-route-10). On engine-route-10's final database the
 rules report passes all three rules (trunk: 3 nets, 0 wires off Metal4 and
@@ -130,7 +130,7 @@ insertion of 2.259 ns and a skew of 0.308 ns at slow.
      - What
      - Result
    * - engine-route-9
-     - d9659ef
+     - 67af330
      - engine from its placement (engine-route-7's): tree on Metal4's
        figures with the strap clearance, trunk stage, routing, two ECO
        rounds, views
@@ -139,23 +139,23 @@ insertion of 2.259 ns and a skew of 0.308 ns at slow.
        the ECO rounds (184 on engine-route-7's routed database); skew
        0.303 ns (own script, routed extraction)
    * - signoff-engine-14
-     - d9659ef
+     - 67af330
      - ``signoff run signoff/abf_engine.toml --record`` on engine-route-9
      - stopped after DRC and LVS had passed; setup missed by 0.010 ns at one
        endpoint
    * - engine-route-10
-     - fae9f6d
+     - 183bf9f
      - engine-route-9's second round with the third round
      - setup +0.06 ns by the flow's count; rules report passes all three
        rules; skew 0.308 ns (own script, final extraction)
    * - signoff-engine-15
-     - fae9f6d
+     - 183bf9f
      - ``signoff run signoff/abf_engine.toml --record`` on engine-route-10
      - **SIGNOFF PASS**, 29 checks passed, figures recorded in
        ``runs/signoff.csv``: setup +0.055 ns, hold +0.035 ns, insertion
        2.07 ns, skew 0.293 ns, clock slew 76 ps, 74.9 mW, IR 0.95 mV
    * - top-route-16
-     - d9659ef
+     - 67af330
      - top from its synthesis on engine-route-9's views, with the third
        round of the release flow before commit 6fba6d2
      - all 30 trunk nets drawn, 14 buffers moved off straps; after the ECO
@@ -167,18 +167,88 @@ insertion of 2.259 ns and a skew of 0.308 ns at slow.
        ``u_merge.g_buffer[0].u_buffer.read_select[46]``, a chain of
        ``sg13g2_buf_1`` fanout buffers with slews up to 1.33 ns)
 
-What is left
-------------
+The ECO rounds and the trunk
+----------------------------
 
-* The ECO rounds must keep the trunk's wires: a round that changes a trunk
-  buffer or its neighbours takes up the nets on it, and the router then
-  draws them its own way. The trunk stage should run again after each
-  round on the nets whose wires were taken up, or the rounds should leave
-  the trunk's buffers and nets alone.
-* The top on the new engine views misses setup by 0.67 ns on the merge
-  unit's read select fanout, which the release layouts meet (+0.1 ns or
-  more). Whether the cause is the top's new tree (the strap clearance moved
-  14 trunk buffers) or the engine's new views was not found.
-* The engine of this pass is signed off with ``--record`` (signoff-engine-15:
-  skew 0.293 ns, within the plan's 0.4 ns); the top is not, and release 1.0
-  stays on the flow without the trunk stage.
+On top-route-16 the first ECO round changed the wires of 11 trunk nets whose
+pins it had not changed (the net's cells, places and orientations were
+equal before and after the round, and the count of wire points on some layer
+was not), read net by net from the trunk stage's and the round's databases. The round's legalizer frees every cell
+for its second pass, and a cell that it takes up and puts back marks its
+nets for the incremental global route, which takes up their wires. The
+router then drew them its own way.
+
+Each round (``flow/tcl/eco_steps.tcl``) now holds the cells on the trunk's
+nets FIRM, keeps a copy of each trunk net's wire, and before each detailed
+route puts the copy back on a net whose pins are as they were. A net whose
+pins a round changes anyway (a diode, a sizing) is named in the log and left
+to the router.
+
+The third round was rebuilt at the same time, because the release run's top
+(signoff-top-19) had kept one net over the antenna ratio after its last
+load repair, and top-route-16 had missed setup by 0.67 ns. Each version was
+run on top-route-16's second round redone with the trunk kept, in a clean
+worktree on five threads (runs eco-trunk-1 and eco3-test-1 to
+eco3-test-5). The causes found:
+
+* A buffer that ``repair_design`` adds is timed in the same incremental route
+  on a net that reads short. The round's first repair put a ``sg13g2_buf_1``
+  on 8 loads of the merge unit's read select (0.21 pF, 1.32 ns of slew once
+  routed): the round read +0.08 ns and its extraction -0.65 ns. Setup is now
+  repaired in an incremental route of its own, opened on a whole global route
+  after the repair of slew and load.
+* A repair in a second incremental route after a detailed route in the same
+  session can stop on a stale global route (``RSZ-0074``). At the top this
+  came and went with the order of the steps; at the engine of the second
+  release run it stopped every form tried on ``net9516``. Each antenna round
+  now opens one incremental route on a whole global route and sizes and
+  buffers only. Once no net is over the ratio one round repairs load and
+  slew, and antenna rounds follow it while any net is over the ratio, up to
+  five rounds. Where the resizer stops in that round the round logs it and
+  goes on, and the sign-off's load check judges the loads.
+* Every extended wire was taken up before each of the round's routes, about
+  2,170 unchanged nets each time at the top. Only a port's wire loses its stub
+  when it is written back, so the round now takes up only port nets' extended
+  wires (783 at the top, 143 at the engine).
+
+.. list-table:: ECO tests on top-route-16
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - eco-trunk-1
+     - 15650ef
+     - the first and second ECO rounds on top-route-16's routed database,
+       and the first on engine-route-9's, trunk kept
+     - 30 and 3 trunk nets kept; no wire needed putting back; after the
+       rounds (and after eco3-test-5's third round at the top) each trunk
+       net has the routed database's count of wire points on each layer;
+       0 router violations
+   * - eco3-test-1
+     - e53d651
+     - third round with each antenna round repairing load, slew and setup
+       in its incremental route
+     - stopped in the second antenna round, ``RSZ-0074`` on ``_04066_``
+   * - eco3-test-2
+     - 32a6cb4, without its port-only take-up
+     - a whole global route at each round's start, the repairs in an
+       incremental route of their own
+     - four rounds, 1 antenna net left, setup -0.70 ns on the read select
+   * - eco3-test-3
+     - 32a6cb4
+     - as eco3-test-2, extended wires taken up on port nets only
+     - two rounds, 0 antenna nets, setup -0.65 ns on the read select
+   * - eco3-test-4
+     - 2fb43ab
+     - setup repaired in an incremental route of its own after the repair of
+       slew and load
+     - one round, 0 antenna nets, setup +0.06 ns, hold +0.01 ns on the
+       round's extraction
+   * - eco3-test-5
+     - fde1ed4
+     - one incremental route per antenna round, the load round after them
+     - three rounds (two antenna, one load), 0 antenna nets, setup +0.07 ns,
+       hold +0.01 ns on the round's extraction
+

@@ -1134,6 +1134,146 @@ power, so they are estimates.
      -
      -
      - 34 views; 146 and 788 pins match the GDS; not published
+   * - skew-engine-1
+     - 72280a6 with one line
+     - ``abf_engine``
+     - engine-route-7's placement with its tree balanced on Metal4's figures, routed
+     -
+     -
+     -
+     -
+     -
+     - skew 0.309 ns on the routed extraction at slow (own script), 0.439 ns on engine-route-7's
+   * - trunk-top-1
+     - bb5150e
+     - ``abf``
+     - top-route-5's placement: tree with the strap clearance, global route, trunk stage, detailed route
+     -
+     -
+     -
+     -
+     -
+     - 14 trunk buffers moved off straps, 30 trunk nets drawn; detailed route stopped on DRT-0206 at ``clk_wc``
+   * - trunk-top-2
+     - 084216e
+     - ``abf``
+     - as trunk-top-1 with the trunk's wires fixed
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - trunk layers pass: 30 nets, no wire off Metal4 and Metal5
+   * - engine-route-9
+     - 67af330
+     - ``abf_engine``
+     - engine-route-7's placement: tree on Metal4's figures, trunk stage, routing, two ECO rounds, views
+     - -0.01
+     -
+     -
+     -
+     - 0 (router)
+     - trunk layers and reserved tracks pass; skew 0.303 ns (own script)
+   * - signoff-engine-14
+     - 67af330
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-9, ``--record``
+     - -0.010
+     -
+     -
+     -
+     - 0 (kit decks)
+     - stopped after DRC and LVS had passed; setup missed at one endpoint
+   * - engine-route-10
+     - 183bf9f
+     - ``abf_engine``
+     - engine-route-9's second round with the third round
+     - +0.06 (own extraction)
+     -
+     -
+     -
+     - 0 (router)
+     - all three rules pass; skew 0.308 ns (own script)
+   * - signoff-engine-15
+     - 183bf9f
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-10, ``--record``
+     - +0.055
+     - 0.00
+     - +0.035 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF PASS, 29 passed; insertion 2.07 ns, skew 0.293 ns, 74.9 mW
+   * - top-route-16
+     - 67af330
+     - ``abf``
+     - top from synthesis on engine-route-9's views, with the third round before 6fba6d2
+     - -0.67
+     - -5.16
+     -
+     -
+     - 0 (router)
+     - trunk layers fail again after the ECO rounds (15 wires on 9 nets); setup missed on the merge unit's read select
+   * - eco-trunk-1
+     - 15650ef
+     - both
+     - first and second ECO rounds on top-route-16's routed database, first on engine-route-9's, trunk kept
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - no trunk wire taken up; every trunk net keeps its wire points layer by layer
+   * - eco3-test-1
+     - e53d651
+     - ``abf``
+     - third round on eco-trunk-1's second round, repairs in each antenna round's incremental route
+     -
+     -
+     -
+     -
+     -
+     - stopped on RSZ-0074 in the second antenna round
+   * - eco3-test-2
+     - 32a6cb4 without the port-only take-up
+     - ``abf``
+     - as eco3-test-1, a whole global route at each round's start and the repairs in an incremental route of their own
+     - -0.70
+     -
+     - +0.01
+     -
+     - 0 (router), 1 antenna net
+     - read select chain as in top-route-16
+   * - eco3-test-3
+     - 32a6cb4
+     - ``abf``
+     - as eco3-test-2, extended wires taken up on port nets only
+     - -0.65
+     - -4.44
+     - +0.01
+     -
+     - 0 (router), 0 antenna nets
+     - a ``sg13g2_buf_1`` that the round added drives 0.21 pF
+   * - eco3-test-4
+     - 2fb43ab
+     - ``abf``
+     - setup repaired in an incremental route of its own after the repair of slew and load
+     - +0.06
+     - 0.00
+     - +0.01
+     -
+     - 0 (router), 0 antenna nets
+     -
+   * - eco3-test-5
+     - fde1ed4
+     - ``abf``
+     - one incremental route per antenna round, the load round after them
+     - +0.07
+     - 0.00
+     - +0.01
+     -
+     - 0 (router), 0 antenna nets
+     - two antenna rounds and one load round
 
 Records:
 
@@ -1159,3 +1299,4 @@ Records:
 * :doc:`closure_pass_3`
 * :doc:`closure_pass_4`
 * :doc:`release_1_0`
+* :doc:`closure_pass_5`
