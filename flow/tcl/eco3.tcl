@@ -228,6 +228,15 @@ proc size_antenna_gates {report margin} {
       lappend left $pin_name
       continue
     }
+
+    # Leave the clock tree's cells at their sizes, which balance the tree
+    # A balance buffer sized from sg13g2_buf_4 to sg13g2_buf_16 at the engine
+    # of the second release run left one setup endpoint at -0.00056 ns.
+    set net [[$inst findITerm $mterm_name] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend left $pin_name
+      continue
+    }
     set needed [expr {[dict get $gate_areas $master $mterm_name] * $factor * $margin}]
     set pins [lsort [dict keys [dict get $gate_areas $master]]]
     set best ""
@@ -289,22 +298,6 @@ proc start_repair_route {} {
   global_route -start_incremental
 }
 
-# Take up the extended wires of port nets
-# Only a port's wire loses its stub when written back (eco_steps.tcl). Taking
-# up every extended wire rerouted about 2,170 unchanged nets in each of this
-# round's routes, and a net routed afresh can come back slower than the
-# extraction that the repairs read.
-proc take_up_port_extended {} {
-  set taken 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [llength [$net getBTerms]] > 0 && [$net getWire] ne "NULL" && [extended [$net getWire]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
-    }
-  }
-  puts "eco3: took up $taken extended port wires"
-}
-
 start_repair_route
 repair_design -slew_margin 10 -cap_margin 10
 legalize_changed
@@ -323,7 +316,7 @@ buffer_macro_inputs 0.8
 legalize_changed
 global_route -end_incremental
 puts "eco3: took up the wires of [take_up_changed] nets"
-take_up_port_extended
+take_up_extended
 file delete $build/eco3_drc.rpt
 restore_trunk
 detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
@@ -363,7 +356,7 @@ proc buffer_antenna_pins {pins report margin} {
       }
     }
     set iterm [$inst findITerm $mterm_name]
-    if {$chosen eq "" || [$iterm getNet] eq "NULL"} {
+    if {$chosen eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
       lappend left $pin_name
       continue
     }
@@ -427,7 +420,7 @@ for {set round 1} {$round <= 5} {incr round} {
     legalize_changed
   }
   puts "eco3: round $round ([expr {$antenna_nets > 0 ? "$antenna_nets antenna nets" : "loads"}]) took up the wires of [take_up_changed] nets"
-  take_up_port_extended
+  take_up_extended
   restore_trunk
   detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
 }
