@@ -359,3 +359,22 @@ the fix, and says plainly where the figure still misses.
        wire (the router left one such buffer's net unrouted, signoff-top-18).
      - ``signoff`` antenna, electrical and routing checks at the top on the
        release run's layout (signoff-top-19).
+   * - P20
+     - high
+     - The ECO rounds took up trunk wires whose pins no round had changed
+       (the legalizer frees every cell for a pass), and the third round
+       timed the buffers of its own load repair on nets that read short
+       (-0.65 ns once routed), stopped on stale global routes (RSZ-0074),
+       and, with only port nets' extended wires taken up, left 6 clock nets
+       with open parasitics at the engine (signoff-engine-16).
+     - The rounds hold the trunk's cells FIRM and put a kept trunk wire back
+       before each detailed route; the third round repairs setup in an
+       incremental route of its own, opens one incremental route per
+       antenna round on a whole global route, repairs loads in a round of
+       its own, takes up every extended wire, and leaves clock cells to
+       diodes.
+     - ``signoff`` parasitics, slack and antenna checks at the engine of the
+       second release run (signoff-engine-17, SIGNOFF PASS); the rules
+       report's trunk rule at both levels (flat-timing-11). The top of that
+       run misses setup on the merge unit's read select and has three Via4
+       cut shorts on trunk nets (signoff-top-20), which stay open.

@@ -507,10 +507,10 @@ Metal fill and density
 
 Neither level has metal fill in its hand-off GDS. For the rules report,
 ``flow/fill.py`` fills a copy of the engine's GDS, and the kit's density deck
-reads that copy. On the engine of run handoff-4 it meets every metal minimum
-up to TopMetal1 and GatPoly, and misses Activ by 0.28% (one AFil.g marker),
-because Activ fill never lies over an instance and so fills only the die
-margin. TopMetal2 is left to the chip.
+reads that copy. On the engine of run handoff-4 it meets every minimum that
+the block owns, Activ with 0.21% to spare. Activ fill cannot lie inside a
+row, since every filler cell holds GatPoly and contacts on its rails, so it
+fills the die margin and the SRAM halos only. TopMetal2 is left to the chip.
 
 .. list-table:: Engine density with the fill (handoff-4)
    :header-rows: 1
@@ -519,7 +519,7 @@ margin. TopMetal2 is left to the chip.
      - Density
      - Minimum
    * - Activ
-     - 34.72%
+     - 35.21%
      - 35%
    * - GatPoly
      - 24.92%
@@ -579,12 +579,22 @@ names its run.
        sinks lie from 3.815 to 4.332 ns, within the window of about 3.6 to
        4.4 ns.
      - signoff-engine-12, flat-timing-9
+   * - Engine clock skew, later flow
+     - the flow of closure pass 5 balances the engine's tree on Metal4's
+       figures: 0.311 ns on the engine of the second release run, whose top
+       is not signed off
+     - skew-engine-2
    * - Trunk layers
      - 4.8 um of Metal2 and 25.8 um of Metal3 in the engine's 3 trunk nets,
        at the clock root beside its pin. 57.5 um of Metal2 and 288.8 um of
        Metal3 in 52 wires of the top's 30 trunk nets, beside the clock ports
        at the north edge.
      - rules report on engine-route-7 and top-route-11 (handoff-4)
+   * - Trunk layers, later flow
+     - the flow of closure pass 5 draws the trunk on Metal4 and Metal5 only
+       (no wire off them at either level in the second release run), but
+       the top of that run has three Via4 cut shorts on trunk nets
+     - flat-timing-11, signoff-top-20
    * - DRC
      - no marker from the kit's decks at either level, with the extra rules
        left out as for a release and density not checked. The top reads the
@@ -601,17 +611,20 @@ names its run.
        requirements'
      - ``make precision``, echo-onset section
    * - Metal fill
-     - none in either hand-off GDS. The engine's filled copy misses Activ
-       (34.72% against 35%), and the top's density is not measured.
-     - handoff-4
+     - none in either hand-off GDS. The engine's filled copy meets every
+       minimum that the block owns (Activ 35.21%), and the top's density is
+       not measured.
+     - handoff-4, ``runs/metal_fill.rst``
    * - Rebuild from an empty build
      - the release's commit, built from an empty build, gives other layouts
        than these (the clock tree stage's mirroring is not repeatable). The
-       engine built so passes its ``--release`` run; the top has one net
-       over the antenna ratio (``hop_data[24]``, an input port's net) by the
-       flow's own count. Take the views of ``handoff/``, which these
-       layouts gave, rather than views rebuilt from an empty build.
-     - signoff-engine-13, signoff-top-19 (``runs/release_1_0.rst``)
+       engines built so pass their ``--release`` runs; the tops do not (one
+       net over the antenna ratio in the first run; setup by 0.160 ns, one
+       load and three Via4 cut shorts in the second). Take the views of
+       ``handoff/``, which these layouts gave, rather than views rebuilt from
+       an empty build.
+     - signoff-engine-13, signoff-top-19 (``runs/release_1_0.rst``),
+       signoff-engine-17, signoff-top-20 (``runs/release_run_2.rst``)
 
 Setup and hold are met at both levels, at every corner and in both modes,
 and flat over both levels (signoff-engine-12, signoff-top-15,

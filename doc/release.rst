@@ -4,10 +4,10 @@ vela-ABF release note, version 1.0
 This note records release 1.0 of vela-ABF as its release runs left it: the
 commits, what the release holds, the verdict of each level's ``--release``
 run and what is still open. Both levels' layouts are signed off: each
-level's ``--release`` run ended in SIGNOFF PASS. The release run from an
-empty build, made since, passed at the engine and does not yet pass at the
-top (below); with the project's own rules that ``signoff`` does not judge, it
-is listed under what is open.
+level's ``--release`` run ended in SIGNOFF PASS. Two release runs from an
+empty build, made since, passed at the engine and do not yet pass at the
+top (below); with the project's own rules that ``signoff`` does not judge,
+they are listed under what is open.
 
 Release
 -------
@@ -111,6 +111,32 @@ equal byte for byte, but the clock tree stage's mirroring is not repeatable
 on equal inputs, so every later stage differs a little and the top's last
 faults move. Release 1.0 therefore still rests on the layouts above.
 
+Second release run from an empty build
+--------------------------------------
+
+A second release run was made from a clean clone with an empty build on the
+flow of the fifth closure pass, which draws the clock trunk on Metal4 and
+Metal5, balances the engine's tree on Metal4's figures and keeps the trunk
+through the ECO rounds (``runs/release_run_2.rst``, ``runs/closure_pass_5.rst``).
+The engine's third ECO round stopped or left faults four times and was
+corrected each time on the same build, where make redid that round and
+every stage after it, the whole top included. On the last version (commit
+44093be):
+
+* The engine's ``--release`` run, signoff-engine-17, ended in **SIGNOFF
+  PASS**: 30 checks passed, the record's 17 figures matched (setup
+  +0.055 ns, hold +0.039 ns).
+* The top's, signoff-top-20, was SIGNOFF FAIL on setup (-0.160 ns at 4
+  endpoints, the merge unit's read select) and on one load (300.8 fF against
+  300), with three Via4 cut shorts on trunk nets; 27 checks passed, DRC,
+  LVS and antennas among them.
+* Flat over both levels (flat-timing-11) the core clock's skew is 0.410 ns
+  and its sinks lie from 3.939 to 4.350 ns at slow; setup misses on the same
+  path. The rules report passes all three rules at both levels, the trunk
+  included, and the engine's own skew is 0.311 ns (skew-engine-2).
+
+Release 1.0 therefore still rests on the layouts above.
+
 Open at release
 ---------------
 
@@ -127,21 +153,29 @@ items:
    * - Engine clock skew
      - 0.41 ns inside the engine at slow against the plan's 0.4 ns; flat
        over both levels the core clock's skew is 0.518 ns against 0.8 ns and
-       its sinks lie from 3.815 to 4.332 ns, within the window
-     - signoff-engine-12, flat-timing-9
+       its sinks lie from 3.815 to 4.332 ns, within the window. The flow of
+       closure pass 5 gives 0.311 ns (engine-route-11)
+     - signoff-engine-12, flat-timing-9, skew-engine-2
    * - Trunk layers
      - the engine's trunk has 30.6 um of Metal2 and Metal3 beside its clock
        pin; the top's 30 trunk nets have 346.3 um in 52 wires, beside the
-       clock ports at the north edge
-     - rules report on engine-route-7 and top-route-11 (handoff-4)
+       clock ports at the north edge. The flow of closure pass 5 draws the trunk on Metal4 and Metal5
+       only, and the second release run passes the rule at both levels, but
+       its top has three Via4 cut shorts on trunk nets
+     - rules report on engine-route-7 and top-route-11 (handoff-4);
+       flat-timing-11, signoff-top-20
    * - Metal fill
-     - none in either hand-off GDS; the engine's filled copy misses Activ
-       (34.72% against 35%) and has one AFil.g marker
-     - rules report (handoff-4)
+     - none in either hand-off GDS; the engine's filled copy meets every
+       minimum that the block owns (Activ 35.21%, with the fill of commit
+       4d54010); the top's density is not measured
+     - ``runs/metal_fill.rst``
    * - Release run from an empty build
-     - the engine passes (signoff-engine-13); the top fails, on one net over
-       the antenna ratio by the flow's own count (SIGNOFF FAIL on the antenna check alone, 30 checks passed, the record's 18 figures matched: one net over the antenna ratio, hop_data[24] at 574 against 200 on Metal2)
-     - signoff-top-16, signoff-top-19
+     - both runs' engines pass (signoff-engine-13, signoff-engine-17). The
+       first run's top fails on one net over the antenna ratio
+       (``hop_data[24]`` at 574 against 200 on Metal2), the second's on
+       setup (-0.160 ns on the merge unit's read select), one load
+       (300.8 fF against 300) and three Via4 cut shorts on trunk nets
+     - signoff-top-19, signoff-top-20
    * - Surviving mutants
      - two engine and three top mutants that no port can reach with two
        lanes, and three engine control mutants, each traced in the coverage

@@ -1,5 +1,5 @@
 Fifth closure pass: the clock trunk on Metal4 and Metal5, and the engine's skew
-==============================================================================
+===============================================================================
 
 Release 1.0 (``runs/release_1_0.rst``) left two of the project's own clock
 rules open: the trunk left
@@ -206,10 +206,16 @@ eco3-test-5). The causes found:
   slew, and antenna rounds follow it while any net is over the ratio, up to
   five rounds. Where the resizer stops in that round the round logs it and
   goes on, and the sign-off's load check judges the loads.
-* Every extended wire was taken up before each of the round's routes, about
-  2,170 unchanged nets each time at the top. Only a port's wire loses its stub
-  when it is written back, so the round now takes up only port nets' extended
-  wires (783 at the top, 143 at the engine).
+* Every extended wire is taken up before each of the round's routes, about
+  2,170 unchanged nets each time at the top, and the router draws them
+  afresh. Taking up only the ports' extended wires (eco3-test-3) left 6 clock
+  nets of the ``clock_trunk`` rule at the engine of the second release run
+  with open or partial parasitics (signoff-engine-16), so every extended wire
+  is taken up again.
+* A gate on a clock net keeps its size and gets diodes: the engine's round
+  sized a balance buffer from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` for its
+  antenna ratio, and one setup endpoint below it missed by 0.00056 ns
+  (signoff-engine-16).
 
 .. list-table:: ECO tests on top-route-16
    :header-rows: 1
@@ -251,4 +257,40 @@ eco3-test-5). The causes found:
      - one incremental route per antenna round, the load round after them
      - three rounds (two antenna, one load), 0 antenna nets, setup +0.07 ns,
        hold +0.01 ns on the round's extraction
+   * - eco3-test-6
+     - 44093be
+     - every extended wire taken up again, clock-net gates left to diodes
+     - four antenna rounds and the load round, 0 antenna nets, setup
+       +0.07 ns, hold +0.03 ns on the round's extraction
 
+
+Weaknesses of the third round:
+
+* It has five rounds. eco3-test-6 took four antenna rounds and then the load
+  round, which was the last; an antenna net that the load round's reroutes
+  had left would have stayed, for the sign-off's antenna check to find.
+* Where the resizer stops in the load round (``RSZ-0074``), the loads that
+  the antenna sizing raised are not repaired; only the sizing's own
+  repair of each net's driver stands. The cause of the stale global route
+  was not found.
+
+What is left
+------------
+
+The pass's flow was built from an empty build in the second release run
+(``runs/release_run_2.rst``). Its engine signs off (signoff-engine-17) with
+all three of the rules report's rules met and an own skew of 0.311 ns. Its
+top does not (signoff-top-20):
+
+* Setup misses by 0.160 ns on the merge unit's read select, the path that
+  top-route-16 missed. The decoded ``pop`` of ``u_merge.u_filing`` enables
+  the 112 ``read_select`` registers of the buffer beside each engine, across
+  the die, through fanout buffers that every ECO round rebuilds and times on
+  estimates. The fix belongs in the RTL or the placement of that fanout.
+* Three Via4 cut shorts on trunk nets (two on ``clock_port`` at y 3659.25 um
+  by the north edge, one on ``clock_trunk_center_7``), found by the router's
+  checker in ``signoff``'s routing check; the flow's detailed router reported
+  none, since the trunk's wires are fixed. Their cause has not been read.
+* One load 0.8 fF over its limit (``wire14829``), and the record's count of
+  excepted endpoints (3,652 against 3,762), which the new top's netlist
+  changes.

@@ -1274,6 +1274,96 @@ power, so they are estimates.
      -
      - 0 (router), 0 antenna nets
      - two antenna rounds and one load round
+   * - eco3-test-6
+     - 44093be
+     - ``abf``
+     - every extended wire taken up again, clock-net gates left to diodes
+     - +0.07
+     - 0.00
+     - +0.03
+     -
+     - 0 (router), 0 antenna nets
+     - four antenna rounds and the load round
+   * - signoff-engine-16
+     - 88a7cd7
+     - ``abf_engine``
+     - whole ``signoff`` run, ``--release``, on the second release run's engine with the third round of 88a7cd7
+     - -0.00056
+     -
+     -
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF FAIL: parasitics (6 clock nets of the ``clock_trunk`` rule open or partial) and setup at one endpoint below a balance buffer sized for its antenna ratio; the run was stopped with the top at detailed route
+   * - engine-route-11
+     - 44093be
+     - ``abf_engine``
+     - second release run from an empty build (clone of 15650ef); the third round by 44093be after four attempts
+     - +0.06 (own extraction)
+     - 0.00
+     - +0.04
+     -
+     - 0 (router), 0 antenna nets
+     - rules report: all three rules pass; 49.6% utilization
+   * - signoff-engine-17
+     - 44093be
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-11, ``--release``
+     - +0.055
+     - 0.00
+     - +0.039 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF PASS: 30 passed, the record's 17 figures matched; 75.0 mW, IR 0.95 mV, clock-pin slew 76 ps
+   * - skew-engine-2
+     - 44093be
+     - ``abf_engine``
+     - the project's clock tree script on engine-route-11's final extraction, slow
+     -
+     -
+     -
+     -
+     -
+     - insertion 2.258 ns, skew 0.311 ns over 9,623 register and 3 SRAM clock pins
+   * - top-route-17
+     - 44093be
+     - ``abf``
+     - second release run: the top on engine-route-11's views
+     - -0.16 (own extraction)
+     - -0.56
+     - +0.03
+     -
+     - 0 (router), 0 antenna nets
+     - setup missed on the merge unit's read select
+   * - signoff-top-20
+     - 44093be
+     - ``abf``
+     - whole ``signoff`` run on top-route-17, ``--release``
+     - -0.160
+     - -0.564
+     - +0.026 (fast)
+     -
+     - DRC 0 (kit decks, extra rules left out); router checker: 3 Via4 cut shorts
+     - SIGNOFF FAIL: routing (Via4 cut shorts on ``clock_port`` and ``clock_trunk_center_7``), slack, electrical (``wire14829`` 300.8 fF against 300) and record (excepted endpoints 3,652 against 3,762); 27 passed; 368.1 mW
+   * - flat-timing-11
+     - 44093be
+     - both
+     - ``make sim-checks sta-checks`` on engine-route-11 and top-route-17
+     - -0.160
+     - -0.564
+     - +0.026 (fast), +0.081 (slow)
+     -
+     -
+     - clk_core 3.939 to 4.350 ns at slow, skew 0.410 ns; clock slew, outlines, scan flush, four-state and loop check pass; rules: all three pass at both levels (trunk: 3 and 30 nets, no wire off Metal4 and Metal5); engine's filled copy: Activ 35.20%, every minimum met
+   * - handoff-6
+     - 44093be
+     - both
+     - ``make handoff`` on engine-route-11 and top-route-17
+     -
+     -
+     -
+     -
+     -
+     - 34 views; 146 and 788 pins match the GDS; not published
 
 Records:
 
@@ -1300,3 +1390,4 @@ Records:
 * :doc:`closure_pass_4`
 * :doc:`release_1_0`
 * :doc:`closure_pass_5`
+* :doc:`release_run_2`

@@ -24,15 +24,21 @@ own picture is `runs/engine_route.png` (engine-route-7).
 Release 1.0 is recorded in `doc/release.rst`. **Its layouts are signed off
 at both levels:** the engine's `--release` run ended in SIGNOFF PASS
 (signoff-engine-12, commit e867b5e), and so did the top's (signoff-top-15,
-commit fe84bf6); the hand-off views are those of run handoff-4. **The release
-run from an empty build does not yet sign the top off** (`runs/release_1_0.rst`):
-from a clean clone of commit 72280a6, the engine passed its `--release` run
-(signoff-engine-13), and the top failed its first (signoff-top-16: one net
-over the antenna ratio, two loads over 300 fF). The top's third ECO round was
-corrected four times on that build (commits 6fba6d2 to 6194487); the last
-version meets every load and leaves one net over the antenna ratio by the
-flow's own count, and its `--release` run is signoff-top-19 (SIGNOFF FAIL on the antenna check alone, 30 checks passed, the record's 18 figures matched: one net over the antenna ratio, hop_data[24] at 574 against 200 on Metal2).
-An empty build gives other layouts than the signed-off ones, since the clock
+commit fe84bf6); the hand-off views are those of run handoff-4. **A release
+run from an empty build does not yet sign the top off.** The second one
+(`runs/release_run_2.rst`) started from a clean clone of commit 15650ef with
+an empty build; the engine's third ECO round was corrected four times on
+that build, and the flow of commit 44093be built the layouts, with the
+clock trunk drawn on Metal4 and Metal5 and the ECO rounds keeping it. Its
+engine passed its `--release` run (signoff-engine-17, SIGNOFF PASS). Its top
+failed on setup, one load and three vias (signoff-top-20: -0.160 ns at 4
+endpoints on the merge unit's read select, `wire14829` at 300.8 fF against
+300, and three Via4 cut shorts on trunk nets), and 27 checks passed, DRC,
+LVS and antennas among them. On that run the rules report passes all three
+rules at both levels, the trunk included, and the engine's own skew is
+0.311 ns (skew-engine-2). The first release run (`runs/release_1_0.rst`,
+commit 6194487) failed at the top on one antenna net (signoff-top-19). An
+empty build gives other layouts than the signed-off ones, since the clock
 tree stage's mirroring is not repeatable, and its top's last faults differ.
 
 The RTL was frozen at commit 642696f; later RTL changes quote the report
@@ -46,9 +52,12 @@ its tree, routing and first two ECO rounds by the flow of 3511e77, its third
 round and stream by the flow of 656dfbe). Each figure names its run in
 [runs/index.rst](runs/index.rst), where each run gives its commit; that pass
 is told in `runs/closure_pass_4.rst`. The flow at the head is that of
-6194487: it differs from the signed-off layouts' flow by `SIGNOFF_FLAGS` in
-the Makefile and the third ECO round's corrections; later commits change only
-documents and records.
+44093be, which the second release run built: it differs from the signed-off
+layouts' flow by the clock trunk stage, the engine's tree balanced on
+Metal4's figures, the ECO rounds that keep the trunk, the engine's third
+round and the third round's corrections of closure pass 5
+(`runs/closure_pass_5.rst`); later commits change only documents and
+records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,7 +81,7 @@ documents and records.
 | Top routing, antennas, DRC, LVS | clean | all pass (extra rules left out, as at a release; engines as signed-off blocks) | signoff-top-15 |
 | Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.815 to 4.332 ns, skew 0.518 ns (slow) | flat-timing-9 |
 | Flat timing over both levels | no negative slack | setup +0.026 ns (slow, inside the engine), hold +0.030 ns (fast) and +0.076 ns (slow); every driver annotated | flat-timing-9 |
-| Release run from an empty build | both levels pass their `--release` runs | engine SIGNOFF PASS (setup +0.052 ns, hold +0.031 ns, skew 0.41 ns); top SIGNOFF FAIL on one net over the antenna ratio (hop_data[24], 574 against 200 on Metal2); every other check passes: setup +0.084 ns, hold +0.028 ns, 368.2 mW | signoff-engine-13, signoff-top-19 |
+| Release run from an empty build | both levels pass their `--release` runs | second run: engine SIGNOFF PASS (setup +0.055 ns, hold +0.039 ns); top SIGNOFF FAIL on setup (-0.160 ns at 4 endpoints, the merge unit's read select), one load (300.8 fF against 300) and three Via4 cut shorts in the trunk; 27 checks passed, DRC, LVS and antennas among them | signoff-engine-17, signoff-top-20 |
 
 ## Closed and open
 
@@ -91,12 +100,20 @@ Closed:
 - **Both levels are signed off:** every `signoff` check passes with the
   release bars at the engine (signoff-engine-12) and at the top
   (signoff-top-15), antennas, electrical rules, DRC and LVS included.
-- The engine signs off from an empty build (signoff-engine-13, `--release`).
-- The top's third ECO round sizes each driver that the routed extraction
-  reads over its load limit, buffers a pin over the antenna ratio that no
-  larger cell serves, sizes the drivers of the gates that its antenna repair
-  loads, makes these changes within an incremental global route so that new
-  nets are routed, and stops on a net left without a wire.
+- The engine signs off from an empty build (signoff-engine-13, and
+  signoff-engine-17 on the flow of closure pass 5, both `--release`).
+- The clock trunk is drawn on Metal4 and Metal5 by script
+  (`flow/trunk_route.py`) and the ECO rounds keep it; the engine's tree is
+  balanced on Metal4's figures. In the second release run the rules report
+  passes all three rules at both levels (no trunk wire off Metal4 and
+  Metal5), and the engine's own skew is 0.311 ns at slow (skew-engine-2:
+  the project's clock tree script on engine-route-11's final extraction).
+- The third ECO round, at both levels, sizes each driver that the routed
+  extraction reads over its load limit, repairs setup on the global routes
+  of its own buffers, buffers a pin over the antenna ratio that no larger
+  cell serves, sizes the drivers of the gates that its antenna repair loads,
+  leaves clock cells to diodes, repairs loads in a round of its own followed
+  by antenna rounds, and stops on a net left without a wire.
 - The flow's repairs on routed layouts read the extraction with sign-off's
   capacitance scaling. A second ECO round repairs on the first round's own
   extraction (`flow/tcl/eco2.tcl`), and at the top a third round repairs
@@ -113,27 +130,31 @@ Closed:
 - The project's own scripts: scan flush, four-state, covariance loop, flat
   timing, clock insertion and skew, clock slew, outline and the rules report
   with the density deck on a filled copy of the engine's GDS
-  (`runs/metal_fill.rst`).
+  (`runs/metal_fill.rst`). The engine's filled copy meets every minimum
+  that the block owns: Activ 35.21% on handoff-4's engine and 35.20% on
+  engine-route-11's.
 - Hand-off views by `make handoff`, with the LEF abstract held to the GDS's
   pins, and the integration notes (`doc/integration.rst`), rebuilt on the
   final layouts (handoff-4, 34 views; the small views are in `handoff/`).
 
 Open:
 
-- **The release run from an empty build does not sign the top off**
-  (signoff-top-19, SIGNOFF FAIL on the antenna check alone, 30 checks passed, the record's 18 figures matched: one net over the antenna ratio, hop_data[24] at 574 against 200 on Metal2); the engine passes (signoff-engine-13).
-- The engine's own clock skew is 0.41 ns against the plan's 0.4 ns
-  (signoff-engine-12 and signoff-engine-13); flat over both levels the skew
-  is met.
-- The clock trunks leave Metal4 and Metal5 beside their pins: 30.6 um of
-  Metal2 and Metal3 in the engine's trunk beside its clock pin, 346.3 um in
-  52 wires of the top's 30 trunk nets (rules report, handoff-4). The causes
-  are found: a buffer's input pin lies beyond its output pin, Metal5 tracks
-  meet the power grid's via pads, and the port buffers stand about 10 um
-  apart.
-- The fill is not in the GDS that `signoff` reads, and the top has none. The
-  engine's filled copy misses Activ (34.72% against 35%) and has one AFil.g
-  marker.
+- **A release run from an empty build does not sign the top off.** The
+  second run's top (signoff-top-20) misses setup by 0.160 ns on the merge
+  unit's read select (the decoded `pop` crosses the die to 112 enable
+  registers through fanout buffers that the ECO rounds rebuild and time on
+  estimates), one load by 0.8 fF, and has three Via4 cut shorts on trunk
+  nets (two on `clock_port` by the north edge, one on
+  `clock_trunk_center_7`), whose cause has not been read; its record check also fails on the count
+  of excepted endpoints (3,652 against 3,762). The first run's top failed on
+  one antenna net (signoff-top-19). Both runs' engines pass.
+- The release's own layouts (closure pass 4) keep the old trunk: 30.6 um of
+  Metal2 and Metal3 in the engine's trunk, 346.3 um in 52 wires of the
+  top's (rules report, handoff-4), and the engine's own skew of 0.41 ns
+  against the plan's 0.4 ns (signoff-engine-12). The flow that fixes both
+  has not yet given a signed-off top.
+- The fill is not in the GDS that `signoff` reads, and the top has none; the
+  top's density has not been measured.
 - Surviving mutants: three engine mutants over all modules and five in
   control logic, and three top mutants, each listed with what was
   traced in `runs/coverage.rst`; those that no port can reach in the
