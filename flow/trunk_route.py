@@ -531,10 +531,19 @@ for name, (start, legs) in routes.items():
     encoder.begin(wire)
     if start[3]:
         write_stack(encoder, start[1], start[2])
+
+    # Write a stretch that several legs share once
+    # Every leg starts at the driver's landing, and a via written twice is a
+    # cut short to the router's checker (three on the top of signoff-top-20).
+    written = set()
     for end, route in legs:
         if end[3]:
             write_stack(encoder, end[1], end[2])
-        for kind, x1, y1, x2, y2 in route:
+        for item in route:
+            if item in written:
+                continue
+            written.add(item)
+            kind, x1, y1, x2, y2 = item
             if kind == "via4":
                 encoder.newPath(LAYERS["Metal4"], wire_type)
                 encoder.addPoint(x1, y1)
