@@ -290,7 +290,13 @@ top does not (signoff-top-20):
 * Three Via4 cut shorts on trunk nets (two on ``clock_port`` at y 3659.25 um
   by the north edge, one on ``clock_trunk_center_7``), found by the router's
   checker in ``signoff``'s routing check; the flow's detailed router reported
-  none, since the trunk's wires are fixed. Their cause has not been read.
+  none, since the trunk's wires are fixed. Each is a via that the trunk stage
+  wrote twice: every leg of a net with two loads starts at the driver's
+  landing, and both legs wrote the shared stretch. The stage now writes a
+  shared stretch once. Run again on top-route-17's global route (run
+  trunk-top-3), it writes 247 vias on the trunk nets where the release run's
+  stage wrote 250, and no via twice; the stage's output has not been
+  through routing and ``signoff`` yet.
 * One load 0.8 fF over its limit (``wire14829``), and the record's count of
   excepted endpoints (3,652 against 3,762), which the new top's netlist
   changes.

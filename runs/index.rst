@@ -1364,7 +1364,16 @@ power, so they are estimates.
      -
      -
      - 34 views; 146 and 788 pins match the GDS; not published
-
+   * - trunk-top-3
+     - 1694f7a
+     - ``abf``
+     - trunk stage alone on top-route-17's global route, with a shared stretch written once
+     -
+     -
+     -
+     -
+     -
+     - 247 vias on the trunk nets, none written twice (250 and 3 written twice by the release run's stage)
 Records:
 
 * :doc:`synthesis_sizing`

@@ -56,8 +56,9 @@ is told in `runs/closure_pass_4.rst`. The flow at the head is that of
 layouts' flow by the clock trunk stage, the engine's tree balanced on
 Metal4's figures, the ECO rounds that keep the trunk, the engine's third
 round and the third round's corrections of closure pass 5
-(`runs/closure_pass_5.rst`); later commits change only documents and
-records.
+(`runs/closure_pass_5.rst`). The trunk stage at the head also writes a
+stretch that two legs of a net share once (run trunk-top-3, not yet through
+routing); later commits change only documents and records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -144,8 +145,9 @@ Open:
   unit's read select (the decoded `pop` crosses the die to 112 enable
   registers through fanout buffers that the ECO rounds rebuild and time on
   estimates), one load by 0.8 fF, and has three Via4 cut shorts on trunk
-  nets (two on `clock_port` by the north edge, one on
-  `clock_trunk_center_7`), whose cause has not been read; its record check also fails on the count
+  nets, each a via that the trunk stage wrote twice (fixed in the stage at
+  the head and checked on that stage alone, run trunk-top-3); its record
+  check also fails on the count
   of excepted endpoints (3,652 against 3,762). The first run's top failed on
   one antenna net (signoff-top-19). Both runs' engines pass.
 - The release's own layouts (closure pass 4) keep the old trunk: 30.6 um of
