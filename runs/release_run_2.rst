@@ -154,6 +154,13 @@ eco3-test-3, top-route-17) and met in three (eco3-test-4 to eco3-test-6). The
 fix belongs where the path is, so that the select's fanout no longer crosses
 the die in one cycle.
 
+Each of the three Via4 cut shorts is a via that the trunk stage wrote twice,
+since both legs of a net with two loads start at the driver's landing and
+wrote the shared stretch. The trunk stage of commit 1694f7a writes such a
+stretch once (trunk-top-3, on top-route-17's global route: 247 vias on the
+trunk nets instead of 250, none twice); it has not been through routing and
+``signoff``.
+
 The engine's own skew on engine-route-11's final extraction at slow, read by
 the project's clock tree script over its 9,623 register and 3 SRAM clock
 pins (run skew-engine-2), is 0.311 ns, with an insertion of 2.258 ns.
