@@ -56,17 +56,35 @@ module abf_merge_buffer (
     assign entry[index] = stored;
   end
 
-  // Rotate the select copies on each pop. Synthesis would merge the equal
-  // copies.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_select <= {7{16'd1}};
-    end else if (pop) begin
-      for (int group = 0; group < 7; group++) begin
-        read_select[16*group +: 16] <= {read_select[16*group +: 15], read_select[16*group+15]};
+  // Rotate the select copies on each pop, each copy under a clock gate of
+  // its own. The pop arrives late from the filing across the die; as a
+  // register enable it fanned out to all 112 select registers through a
+  // buffer tree, and as a gate enable it reaches seven cells. The gate also
+  // opens while the reset is held: a reset held from power-up has no falling
+  // edge in a two-state simulator, so these registers take their reset value
+  // there only on a clock edge. Synthesis would merge the equal copies.
+  for (genvar group = 0; group < 7; group++) begin : g_select
+    logic select_clk;
+
+    abf_clock_gate u_gate (
+      .clk(clk),
+      .enable(pop || !rst_n),
+      .test_mode(test_mode),
+      .gated_clk(select_clk)
+    );
+
+    logic [15:0] select;
+
+    (* keep *)
+    always_ff @(posedge select_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= 16'd1;
+      end else begin
+        select <= {select[14:0], select[15]};
       end
     end
+
+    assign read_select[16*group +: 16] = select;
   end
 
   // Select the head byte by byte. Each byte has its own one-hot copy of the
