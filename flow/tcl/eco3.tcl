@@ -273,20 +273,39 @@ proc size_antenna_gates {report margin} {
 # the top of top-route-10 left one sounding register driving 319 fF against
 # 300 (signoff-top-14).
 set gate_areas [read_gate_areas]
-# Size up each driver over its load limit on the routed extraction
+# Size up each driver near or over its load limit on the routed extraction
 # The round's load repair below reads the nets on estimates once the global
 # route is incremental, and kept wire14876 (sg13g2_buf_1) at 303.9 fF against
 # 300 on its second-round wire in the release run of 1.0 (signoff-top-16).
 # Sizing keeps the wire and raises the limit.
-tee -variable load_report -quiet {report_check_types -max_capacitance -violators}
-foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $load_report] {
+# The report lists one pin unless given a count: with -violators alone it
+# named only the sounding register at 339.3 fF, and left wire14829
+# (sg13g2_buf_1) at 300.8 fF against 300 on the same extraction
+# (signoff-top-20). The report is sorted by slack, so the 500 worst pins hold
+# every driver within 5% of a limit of 0.3 pF or more, the margin that covers
+# the small changes of this round's own routing.
+set load_margin 0.95
+tee -variable load_report -quiet {report_check_types -max_capacitance -max_count 500 -digits 5 -no_line_splits}
+set load_lines [regexp -all -line {\((VIOLATED|MET)\)\s*$} $load_report]
+set load_pins [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} $load_report]
+if {$load_lines == 0 || [llength $load_pins] != 5 * $load_lines} {
+  error "eco3: [expr {[llength $load_pins] / 5}] of $load_lines lines of the load report read"
+}
+# The last pin listed must lie outside the margin of the largest limit
+if {$load_lines == 500 && [lindex $load_pins end] <= (1 - $load_margin) * 0.3} {
+  error "eco3: the 500 worst load pins end at a slack of [lindex $load_pins end] pF; raise the count"
+}
+foreach {match pin_name limit load slack} $load_pins {
+  if {$load <= $load_margin * $limit} {
+    continue
+  }
   # The report gives names without the database's escapes of brackets
   set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
     error "eco3: no instance $inst_name for $pin_name in the load report"
   }
-  upsize_instance $inst "is over its load limit at $pin_name"
+  upsize_instance $inst "is at [format %.1f [expr {1000 * $load}]] fF against [format %.0f [expr {1000 * $limit}]] at $pin_name"
 }
 # Open an incremental global route on fresh global routes
 # An incremental route opened after another had ended kept stale routes of
