@@ -68,7 +68,7 @@ that covers it, and says plainly where that test has not passed yet.
      - medium
      - The first snapshot of a ping needed 64 divisions for its denominators,
        so it took 3,200 to 4,000 cycles.
-     - A norm pass stores 1/|a|^2 for every beam, and the initial P is a power
+     - A norm pass stores ``1/|a|^2`` for every beam, and the initial P is a power
        of two times the identity, so the restart needs only shifts.
      - Bench run ``workload`` with steering vectors of unequal norm, timing
        every ping's first snapshot.
@@ -138,7 +138,7 @@ that covers it, and says plainly where that test has not passed yet.
        below over the whole echo.
      - None in this release. The eight-snapshot refresh is the
        requirements'. A rank-one update of every denominator in each snapshot,
-       D' = mu (D - |hsum_A|^2 / gamma), would cost about 64 reciprocals a
+       ``D' = mu (D - |hsum_A|^2 / gamma)``, would cost about 64 reciprocals a
        snapshot and changes the architecture, so it needs its own review first.
      - ``make precision``, echo-onset section; listed as open in the README.
 
@@ -378,3 +378,22 @@ the fix, and says plainly where the figure still misses.
        report's trunk rule at both levels (flat-timing-11). The top of that
        run misses setup on the merge unit's read select and has three Via4
        cut shorts on trunk nets (signoff-top-20), which stay open.
+   * - P21
+     - high
+     - The top of the second release run missed setup by 0.160 ns on the
+       merge unit's read select: the filing's ``pop`` crossed the die and
+       enabled the 112 select registers of the buffer beside engine 0
+       through a chain of 11 fanout buffers that every ECO round rebuilt
+       (signoff-top-20). Its third ECO round sized only the single worst
+       driver over its load limit, so ``wire14829`` stayed at 300.8 fF
+       against 300, and the trunk stage wrote the stretch that two legs of
+       a net share twice, which gave three Via4 cut shorts.
+     - Each byte's select copy rotates under a clock gate of its own, so
+       the pop reaches seven gate enables per buffer; the gates also open
+       while the reset is held. The third round sizes up every driver above
+       95% of its load limit on its routed extraction. The trunk stage
+       writes a shared stretch once.
+     - Bench, mutants and coverage of the top (``make function-top``);
+       ``signoff`` slack, electrical and routing checks on the top built on
+       engine-route-11's views (signoff-top-21: setup +0.082 ns, hold
+       +0.032 ns, the read select not among the worst five endpoints).

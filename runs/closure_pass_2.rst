@@ -1,5 +1,5 @@
 Second closure pass: sign-off parasitics, hold sources and the top's route
-=========================================================================
+==========================================================================
 
 The first closure pass left the engine at -0.69 ns of setup and the top
 unrouted on its new outline, with 1,255 overflows and 2,839 hold buffers at

@@ -1374,29 +1374,50 @@ power, so they are estimates.
      -
      -
      - 247 vias on the trunk nets, none written twice (250 and 3 written twice by the release run's stage)
+   * - top-route-18
+     - 19ec750
+     - ``abf``
+     - the top on engine-route-11's views, each byte's read select under a clock gate (3d2ffe7) and the third round sizing every driver above 95% of its load limit; built in a worktree whose engine stages were held with ``make -o``
+     - +0.08 (own extraction)
+     - 0.00
+     - +0.03
+     -
+     - 0 (router), 0 antenna nets
+     - third round sized 5 drivers from 287.2 to 332.4 fF against 300
+   * - signoff-top-21
+     - 19ec750
+     - ``abf``
+     - ``signoff`` on top-route-18, ``--only routing,antenna,parasitics,slack,clocks,electrical,exceptions``
+     - +0.082
+     - 0.00
+     - +0.032 (fast)
+     -
+     - router checker clean (no DRC deck run)
+     - SIGNOFF PARTIAL: the 7 checks pass; the read select is not among the five worst setup endpoints; excepted endpoints 3,722
+
 Records:
 
-* :doc:`synthesis_sizing`
-* :doc:`placement_first`
-* :doc:`timing_rtl`
-* :doc:`function_checks`
-* :doc:`model_precision`
-* :doc:`coverage`
-* :doc:`physical_first_pass`
-* :doc:`sim_scripts`
-* :doc:`check_scripts`
-* :doc:`min_area_patch`
-* :doc:`top_snapshot_port`
-* :doc:`engine_eco`
-* :doc:`top_clock_roots`
-* :doc:`final_checks`
-* :doc:`engine_clock_tree`
-* :doc:`antenna_repair`
-* :doc:`metal_fill`
-* :doc:`closure_pass`
-* :doc:`closure_pass_2`
-* :doc:`closure_pass_3`
-* :doc:`closure_pass_4`
-* :doc:`release_1_0`
-* :doc:`closure_pass_5`
-* :doc:`release_run_2`
+* *First synthesis and sizing*
+* *First placement of both levels*
+* *Placed timing after the RTL changes*
+* *Function checks*
+* *Reference model precision*
+* *Coverage and mutant survivors*
+* *First physical pass*
+* *Scan shift and four-state simulations*
+* *Timing and rules checks*
+* *Minimum-area faults on the engine*
+* *Snapshot port at the west edge*
+* *Engine ECO on the routed layout*
+* *Top clock roots*
+* *Project checks on the final layouts*
+* *Engine and top clock trees*
+* *Antenna repair at both levels*
+* *Metal and active fill*
+* *Closure pass: corrected outline, clock trees and repairs*
+* *Second closure pass: sign-off parasitics, hold sources and the top's route*
+* *Third closure pass: a second ECO round on the routed layouts*
+* *Fourth closure pass: the top's last faults, and its clock tree*
+* *Release run of 1.0 from an empty build*
+* *Fifth closure pass: the clock trunk on Metal4 and Metal5, and the engine's skew*
+* *Second release run from an empty build*
