@@ -72,7 +72,7 @@ reason = "rst_wc_n is asserted asynchronously and released through the two-stage
 # Ring FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.u_inbound.read_clean", "u_ring_if.u_inbound.read_gray", "u_ring_if.u_inbound.read_running", "u_ring_if.u_inbound.write_binary[3]", "u_ring_if.u_inbound.write_clean", "u_ring_if.u_inbound.write_gray", "u_ring_if.u_inbound.write_run", "u_ring_if.u_outbound.read_binary[3]", "u_ring_if.u_outbound.read_clean", "u_ring_if.u_outbound.read_gray", "u_ring_if.u_outbound.read_running", "u_ring_if.u_outbound.write_binary[3]", "u_ring_if.u_outbound.write_clean", "u_ring_if.u_outbound.write_gray", "u_ring_if.u_outbound.write_run", "u_reset_crossing.rst_sync_n", "u_reset_ring.rst_sync_n"]
+from = ["u_ring_if.u_inbound.read_clean", "u_ring_if.u_inbound.read_binary[3]", "u_ring_if.u_inbound.read_gray", "u_ring_if.u_inbound.read_running", "u_ring_if.u_inbound.write_binary[3]", "u_ring_if.u_inbound.write_clean", "u_ring_if.u_inbound.write_gray", "u_ring_if.u_inbound.write_run", "u_ring_if.u_outbound.read_binary[3]", "u_ring_if.u_outbound.read_clean", "u_ring_if.u_outbound.read_gray", "u_ring_if.u_outbound.read_running", "u_ring_if.u_outbound.write_binary[3]", "u_ring_if.u_outbound.write_clean", "u_ring_if.u_outbound.write_gray", "u_ring_if.u_outbound.write_run", "u_reset_crossing.rst_sync_n", "u_reset_ring.rst_sync_n"]
 reason = "The ring FIFOs pass their Gray pointers, with the binary wrap bit, and their run and clean flags through two-stage synchronizers. Each side's synchronized reset reaches the other side the same way."
 
 [[crossing]]
