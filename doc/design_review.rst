@@ -396,4 +396,6 @@ the fix, and says plainly where the figure still misses.
      - Bench, mutants and coverage of the top (``make function-top``);
        ``signoff`` slack, electrical and routing checks on the top built on
        engine-route-11's views (signoff-top-21: setup +0.082 ns, hold
-       +0.032 ns, the read select not among the worst five endpoints).
+       +0.032 ns, the read select not among the worst five endpoints); the
+       third release run's ``--release`` runs (signoff-engine-18 and
+       signoff-top-23, both SIGNOFF PASS).

@@ -1394,6 +1394,86 @@ power, so they are estimates.
      -
      - router checker clean (no DRC deck run)
      - SIGNOFF PARTIAL: the 7 checks pass; the read select is not among the five worst setup endpoints; excepted endpoints 3,722
+   * - engine-route-12
+     - 19ec750
+     - ``abf_engine``
+     - third release run from an empty build (clone of 1fe06b7, brought to 19ec750 during the engine's detailed route)
+     - +0.06 (own extraction)
+     - 0.00
+     - +0.04
+     -
+     - 0 (router), 0 antenna nets
+     - rules report: all three rules pass; 49.7% utilization
+   * - signoff-engine-18
+     - 19ec750
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-12, ``--release``
+     - +0.040
+     - 0.00
+     - +0.037 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF PASS: 30 passed, the record's 17 figures matched; 74.9 mW, IR 0.95 mV, clock-pin slew 76 ps, skew 0.296 ns
+   * - skew-engine-3
+     - 19ec750
+     - ``abf_engine``
+     - the project's clock tree script on engine-route-12's final extraction, slow
+     -
+     -
+     -
+     -
+     -
+     - insertion 2.260 ns, skew 0.311 ns over 9,623 register and 3 SRAM clock pins
+   * - top-route-19
+     - 19ec750
+     - ``abf``
+     - third release run: the top on engine-route-12's views
+     - +0.08 (own extraction)
+     - 0.00
+     - +0.03
+     -
+     - 0 (router), 0 antenna nets
+     - third round sized 2 drivers at 300.3 and 300.4 fF against 300
+   * - signoff-top-22
+     - 19ec750
+     - ``abf``
+     - whole ``signoff`` run on top-route-19, ``--record``
+     - +0.079
+     - 0.00
+     - +0.031 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF FAIL on crossings alone (the inbound ring FIFO's read wrap bit unlisted); 29 passed; 16 figures written to ``runs/signoff.csv``; 367.2 mW
+   * - flat-timing-12
+     - 19ec750
+     - both
+     - ``make sim-checks sta-checks`` on engine-route-12 and top-route-19
+     - +0.040
+     - 0.00
+     - +0.031 (fast), +0.077 (slow)
+     -
+     -
+     - clk_core 3.980 to 4.350 ns at slow, skew 0.370 ns; every driver annotated; clock slew, outlines, scan flush, four-state and loop check pass; rules: all three pass at both levels (trunk: 3 and 30 nets, no wire off Metal4 and Metal5); engine's filled copy: Activ 35.20%, every minimum met
+   * - handoff-7
+     - 19ec750
+     - both
+     - ``make handoff`` on engine-route-12 and top-route-19
+     -
+     -
+     -
+     -
+     -
+     - 34 views; 146 and 788 pins match the GDS
+   * - signoff-top-23
+     - bbd2553
+     - ``abf``
+     - whole ``signoff`` run on top-route-19, ``--release``
+     - +0.079
+     - 0.00
+     - +0.031 (fast)
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF PASS: 31 passed, the record's 18 figures matched; 367.2 mW, IR 9.53 mV, clock-pin slew 55 ps
 
 Records:
 
@@ -1421,3 +1501,4 @@ Records:
 * *Release run of 1.0 from an empty build*
 * *Fifth closure pass: the clock trunk on Metal4 and Metal5, and the engine's skew*
 * *Second release run from an empty build*
+* *Third release run from an empty build*
