@@ -10,15 +10,16 @@ and the same facts for ``abf_engine`` where the top uses them.
 
 Figures are taken from the final layouts of release 1.0 (see *vela-ABF
 release note, version 1.0*):
-the engine of run engine-route-7 and the top of run top-route-11, built by
-the flow of commit 656dfbe and the commits it names, and from the checks run
-on them, and each names its run. The views were written from those layouts by
-``make handoff`` in run handoff-4. A figure that names a run changes when its
-layout is rebuilt.
+the engine of run engine-route-12 and the top of run top-route-19, built from
+a clean clone with an empty build by the flow of commit 19ec750, and from the
+checks run on them, and each names its run. The views were written from those
+layouts by ``make handoff`` in run handoff-7. A figure that names a run
+changes when its layout is rebuilt.
 
-Both levels are signed off: the engine by signoff-engine-12 and the top by
-signoff-top-15, each a ``--release`` run that ended in SIGNOFF PASS. The
-project's own open items are listed under Known limits.
+Both levels are signed off from that empty build. The engine's ``--release``
+run (signoff-engine-18) and the top's (signoff-top-23) ended in SIGNOFF
+PASS. The project's own open items are listed
+under Known limits.
 
 Views
 -----
@@ -82,7 +83,7 @@ the block's registers see it, not from the clock pin.
 
 ``scripts/check_lef_pins.py`` reads each abstract back against its GDS and
 fails when a pin, a pin shape or a label differs, or when an abstract shape
-lies within the kit's spacing of a reserved Metal5 track. In run handoff-4
+lies within the kit's spacing of a reserved Metal5 track. In run handoff-7
 the engine's 146 pins and the top's 788 pins matched, and no abstract shape
 lay on any of the engine's 850 or the top's 1,756 reserved tracks. The check
 was shown to fail on the engine abstract of a6ed556 (run handoff-1) with
@@ -108,11 +109,11 @@ Outline and pins
        (39.84, 39.9), both MY; ``u_engine2`` at (5256.24, 1862.7) and
        ``u_engine3`` at (5256.24, 39.9), both R0
 
-The outlines and places are those of top-route-11 and engine-route-7. The top
+The outlines and places are those of top-route-19 and engine-route-12. The top
 is 2.02:1, with the engines two by two around a north-south spine 3076.56 um
 wide. The channels are 39.84 um wide at the west and east edges, and 39.9 um
 at the north and south edges and between the north and south engines
-(flat-timing-9). Every pin sits at the die edge. The sounding pins lie in the
+(flat-timing-12). Every pin sits at the die edge. The sounding pins lie in the
 mouth of the east channel between the engines. The top's pins by edge are:
 
 .. list-table::
@@ -166,10 +167,10 @@ mouth of the east channel between the engines. The top's pins by edge are:
      - Metal2
      - x 2199.74 to 3617.38
 
-The spans are read from ``abf.lef`` of run handoff-4.
+The spans are read from ``abf.lef`` of run handoff-7.
 
 In R0 every engine pin is on the west edge, so in the top every engine's pins
-face the spine. From south to north, as ``abf_engine.lef`` of run handoff-4
+face the spine. From south to north, as ``abf_engine.lef`` of run handoff-7
 gives them:
 
 .. list-table::
@@ -241,7 +242,7 @@ tree path at an engine's clock pin and gave the top a longest path shorter
 than its shortest.
 
 .. list-table:: Insertion delay of ``clk_core`` from the level's clock pin
-   (run handoff-4)
+   (run handoff-7)
    :header-rows: 1
 
    * - Level
@@ -249,13 +250,13 @@ than its shortest.
      - Typical (ns)
      - Fast (ns)
    * - ``abf_engine``
-     - 1.700 to 2.115
-     - 1.107 to 1.355
-     - 0.786 to 0.950
+     - 1.801 to 2.097
+     - 1.160 to 1.362
+     - 0.815 to 0.955
    * - ``abf``
-     - 3.575 to 4.051
-     - 2.288 to 2.620
-     - 1.597 to 1.850
+     - 3.728 to 4.088
+     - 2.387 to 2.630
+     - 1.653 to 1.851
 
 The arrival window is the spread of ``clk_core`` over every register and
 SRAM clock pin, with the sign-off's 5% derating. At the slow corner it must
@@ -271,45 +272,46 @@ lie within 5.1 ns of insertion and 0.8 ns of skew.
      - Run
    * - ``abf_engine``
      - slow
-     - 1.615
-     - 2.221
-     - handoff-4
+     - 1.711
+     - 2.202
+     - handoff-7
    * - ``abf_engine``
      - typical
-     - 1.052
-     - 1.423
-     - handoff-4
+     - 1.102
+     - 1.430
+     - handoff-7
    * - ``abf_engine``
      - fast
-     - 0.747
-     - 0.998
-     - handoff-4
+     - 0.775
+     - 1.003
+     - handoff-7
    * - ``abf``, flat over both levels
      - slow
-     - 3.815
-     - 4.332
-     - flat-timing-9
+     - 3.980
+     - 4.350
+     - flat-timing-12
    * - ``abf``, flat over both levels
      - fast
-     - 1.699
+     - 1.756
      - 1.969
-     - flat-timing-9
+     - flat-timing-12
    * - ``abf``, engines from their views
      - typical
-     - 2.174
-     - 2.683
-     - handoff-4
+     - 2.268
+     - 2.715
+     - handoff-7
 
 Flat timing over both levels is the figure to trust at the top, and the
-typical corner was not run flat. Flat at slow the latest pins are inside an
-engine and the earliest are the merge unit's filing registers, a skew of
-0.518 ns. ``clk_ring`` reaches the top's registers at 1.496 to 1.695 ns and
-``clk_wc`` at 1.796 to 2.265 ns at the slow corner (handoff-4). Flat at the slow and fast corners,
-the slew at each of the 76,770 clock-tree pins is within its Liberty limit.
-The pin nearest its limit is a snapshot SRAM's clock pin, at 58 ps against
-595 ps at the slow corner (flat-timing-9). At the typical corner, every
-register and SRAM clock pin's slew is within 150 ps: 70 ps at most in the
-engine (signoff-engine-12) and 64 ps at the top (signoff-top-15).
+typical corner was not run flat. Flat at slow the earliest and the latest
+pins are both registers of the merge unit's detection buffers, a skew of
+0.370 ns. ``clk_ring`` reaches the top's registers at 1.371 to 1.569 ns and
+``clk_wc`` at 1.814 to 2.259 ns at the slow corner (handoff-7). Flat at the
+slow and fast corners, the slew at each of the 77,585 clock-tree pins is
+within its Liberty limit. The pin nearest its limit is a snapshot SRAM's
+clock pin, at 61 ps against 595 ps at the slow corner (flat-timing-12). At
+the typical corner, every register and SRAM clock pin's slew is within
+150 ps: 76 ps at most in the engine (signoff-engine-18) and 55 ps at the top
+(signoff-top-23).
 
 Resets
 ------
@@ -358,16 +360,16 @@ grid with TopVia2.
      - Static IR drop, measured
      - Power
    * - ``abf_engine``
-     - 31 ``VDD``, 29 ``VSS`` pieces (handoff-4)
+     - 31 ``VDD``, 29 ``VSS`` pieces (handoff-7)
      - 2.0% of the supply
-     - 1.00 mV, 0.08% (``VDD``, signoff-engine-12)
-     - 74.9 mW (signoff-engine-12)
+     - 0.95 mV, 0.08% (``VSS``, signoff-engine-18)
+     - 74.9 mW (signoff-engine-18)
    * - ``abf``
-     - 324 ``VDD``, 334 ``VSS`` pieces (handoff-4)
+     - 324 ``VDD``, 334 ``VSS`` pieces (handoff-7)
      - 1.0% of the supply
-     - 9.53 mV, 0.79% (``VDD``, signoff-top-15)
-     - 368.1 mW, each engine counted at the 74.9 mW of its own run
-       (signoff-top-15)
+     - 9.53 mV, 0.79% (``VDD``, signoff-top-23)
+     - 367.2 mW (an estimate), each engine counted at the 74.9 mW of its own run
+       (signoff-top-23)
 
 The static drop limit is 3% per rail over both levels, and the two levels'
 shares add, so the chip's own drop to the straps is outside these figures.
@@ -381,8 +383,8 @@ Metal5 runs horizontally on a 0.42 um pitch, with its first track 0.21 um
 above the block's origin. Every fifth track, at y = 0.21 + 2.1 k um, is
 reserved for the chip's own routing, for a wire of the minimum width
 (0.20 um). No block shape lies on it or within the kit's spacing of it
-(0.21 um). The rules report counted 55,703 Metal5 shapes in the engine and
-127,973 in the top, none within that spacing (handoff-4).
+(0.21 um). The rules report counted 56,604 Metal5 shapes in the engine and
+130,414 in the top, none within that spacing (handoff-7).
 
 The abstracts leave 0.31 um free on each side of every reserved track's
 centre, so that your router can use every one of these tracks across the
@@ -480,7 +482,7 @@ between clocks. In shift, every clock input carries the scan clock at
 ``test_mode`` as its test enable, so gated clocks run in shift. Hold
 ``test_mode`` high and ``scan_en`` low to capture, and both low in function.
 
-.. list-table:: Scan chains (flat-timing-9, scan flush on the final netlists)
+.. list-table:: Scan chains (flat-timing-12, scan flush on the final netlists)
    :header-rows: 1
 
    * - Ports
@@ -491,7 +493,7 @@ between clocks. In shift, every clock input carries the scan clock at
      - 2,405 on each
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - ``clk_core``
-     - 2,034, 1,985, 1,984, 2,034
+     - 2,021, 1,998, 2,017, 2,001
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``clk_ring``
      - 175
@@ -507,37 +509,37 @@ Metal fill and density
 
 Neither level has metal fill in its hand-off GDS. For the rules report,
 ``flow/fill.py`` fills a copy of the engine's GDS, and the kit's density deck
-reads that copy. On the engine of run handoff-4 it meets every minimum that
-the block owns, Activ with 0.21% to spare. Activ fill cannot lie inside a
+reads that copy. On the engine of run handoff-7 it meets every minimum that
+the block owns, Activ with 0.20% to spare. Activ fill cannot lie inside a
 row, since every filler cell holds GatPoly and contacts on its rails, so it
 fills the die margin and the SRAM halos only. TopMetal2 is left to the chip.
 
-.. list-table:: Engine density with the fill (handoff-4)
+.. list-table:: Engine density with the fill (handoff-7)
    :header-rows: 1
 
    * - Layer
      - Density
      - Minimum
    * - Activ
-     - 35.21%
+     - 35.20%
      - 35%
    * - GatPoly
-     - 24.92%
+     - 24.93%
      - 15%
    * - Metal1
-     - 45.55%
+     - 45.56%
      - 35%
    * - Metal2
-     - 39.40%
+     - 39.44%
      - 35%
    * - Metal3
-     - 41.41%
+     - 41.50%
      - 35%
    * - Metal4
-     - 50.97%
+     - 51.18%
      - 35%
    * - Metal5
-     - 36.25%
+     - 36.19%
      - 35%
    * - TopMetal1
      - 40.02%
@@ -553,8 +555,8 @@ routing on them is done.
 Antennas
 --------
 
-Neither level has a net over the antenna ratio (signoff-engine-12,
-signoff-top-15). The abstracts carry no antenna figures, so
+Neither level has a net over the antenna ratio (signoff-engine-18,
+signoff-top-23). The abstracts carry no antenna figures, so
 your router cannot count the block's gate area on a net that enters a pin.
 For the same reason, the antenna check of the top's sign-off skipped the
 engines' inputs.
@@ -573,37 +575,15 @@ names its run.
    * - Item
      - Figure
      - Run
-   * - Engine clock skew
-     - 0.41 ns inside the engine at slow against the plan's 0.4 ns. Flat
-       over both levels the skew is met, 0.518 ns against 0.8 ns, and the
-       sinks lie from 3.815 to 4.332 ns, within the window of about 3.6 to
-       4.4 ns.
-     - signoff-engine-12, flat-timing-9
-   * - Engine clock skew, later flow
-     - the flow of closure pass 5 balances the engine's tree on Metal4's
-       figures: 0.311 ns on the engine of the second release run, whose top
-       is not signed off
-     - skew-engine-2
-   * - Trunk layers
-     - 4.8 um of Metal2 and 25.8 um of Metal3 in the engine's 3 trunk nets,
-       at the clock root beside its pin. 57.5 um of Metal2 and 288.8 um of
-       Metal3 in 52 wires of the top's 30 trunk nets, beside the clock ports
-       at the north edge.
-     - rules report on engine-route-7 and top-route-11 (handoff-4)
-   * - Trunk layers, later flow
-     - the flow of closure pass 5 draws the trunk on Metal4 and Metal5 only
-       (no wire off them at either level in the second release run), but
-       the top of that run has three Via4 cut shorts on trunk nets
-     - flat-timing-11, signoff-top-20
    * - DRC
      - no marker from the kit's decks at either level, with the extra rules
        left out as for a release and density not checked. The top reads the
        engines and SRAMs as black boxes.
-     - signoff-engine-12, signoff-top-15
+     - signoff-engine-18, signoff-top-23
    * - LVS
      - both levels pass. The top reads the engines as black boxes, which
        pass at their own level.
-     - signoff-engine-12, signoff-top-15
+     - signoff-engine-18, signoff-top-23
    * - Stale denominators (design review M1)
      - a beam's denominator can be up to eight snapshots old, which
        suppresses a new echo by up to 38.3 dB at its peak (9.4 dB over a
@@ -612,20 +592,22 @@ names its run.
      - ``make precision``, echo-onset section
    * - Metal fill
      - none in either hand-off GDS. The engine's filled copy meets every
-       minimum that the block owns (Activ 35.21%), and the top's density is
+       minimum that the block owns (Activ 35.20%), and the top's density is
        not measured.
-     - handoff-4, ``runs/metal_fill.rst``
-   * - Rebuild from an empty build
-     - the release's commit, built from an empty build, gives other layouts
-       than these (the clock tree stage's mirroring is not repeatable). The
-       engines built so pass their ``--release`` runs; the tops do not (one
-       net over the antenna ratio in the first run; setup by 0.160 ns, one
-       load and three Via4 cut shorts in the second). Take the views of
-       ``handoff/``, which these layouts gave, rather than views rebuilt from
-       an empty build.
-     - signoff-engine-13, signoff-top-19 (``runs/release_1_0.rst``),
-       signoff-engine-17, signoff-top-20 (``runs/release_run_2.rst``)
+     - handoff-7, ``runs/metal_fill.rst``
+
+The engine's clock skew, the trunk layers and the rebuild from an empty
+build are no longer limits on these layouts. The engine's own skew at slow is
+0.311 ns over its 9,623 register and 3 SRAM clock pins, within the 0.4 ns that
+*vela-ABF specification*, section Clocking, sets for an engine (skew-engine-3),
+and signoff-engine-18 reads 0.296 ns. Flat over both levels the skew is
+0.370 ns against 0.8 ns, and the sinks lie from 3.980 to 4.350 ns, within the
+window of about 3.6 to 4.4 ns (flat-timing-12). The rules report of
+flat-timing-12 finds no trunk wire off Metal4 and Metal5 in the engine's
+3 trunk nets or in the top's 30. Both layouts were built from an empty build.
+The ``--release`` runs on them ended in SIGNOFF PASS at both levels
+(signoff-engine-18, signoff-top-23).
 
 Setup and hold are met at both levels, at every corner and in both modes,
-and flat over both levels (signoff-engine-12, signoff-top-15,
-flat-timing-9).
+and flat over both levels (signoff-engine-18, signoff-top-23,
+flat-timing-12).
