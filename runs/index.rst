@@ -1474,6 +1474,16 @@ power, so they are estimates.
      -
      - 0 (kit decks, extra rules left out)
      - SIGNOFF PASS: 31 passed, the record's 18 figures matched; 367.2 mW, IR 9.53 mV, clock-pin slew 55 ps
+   * - signoff-engine-19
+     - f4a9200
+     - ``abf_engine``
+     - ``signoff`` on engine-route-12, ``--record --only lock,design,bench,size,placement,routing,power,slack,exceptions``
+     - +0.040
+     - 0.00
+     - +0.037 (fast)
+     -
+     -
+     - SIGNOFF PARTIAL: the 9 checks pass; 14 figures written to ``runs/signoff.csv`` (the engine's record had come from signoff-engine-10)
 
 Records:
 

@@ -17,16 +17,16 @@ abf,timed_endpoints,39902
 abf,wire_length_um,5.15802e+06
 abf_engine,bench_lanes,2
 abf_engine,bench_snapshot_cycles,1647
-abf_engine,cell_area_um2,1.5609e+06
+abf_engine,cell_area_um2,1.56093e+06
 abf_engine,core_area_um2,3.77653e+06
 abf_engine,die_area_um2,3.81512e+06
 abf_engine,excepted_endpoints,1664
 abf_engine,exceptions,6
-abf_engine,hold_slack_ns,0.034878
+abf_engine,hold_slack_ns,0.037193
 abf_engine,max_delays_ns,8.68
 abf_engine,period_ns,8.68
-abf_engine,power_mw,74.9484
-abf_engine,setup_slack_ns,0.055113
+abf_engine,power_mw,74.9493
+abf_engine,setup_slack_ns,0.040137
 abf_engine,synth_cells,84517
 abf_engine,timed_endpoints,40735
-abf_engine,wire_length_um,4.11432e+06
+abf_engine,wire_length_um,4.11428e+06
