@@ -1475,7 +1475,7 @@ power, so they are estimates.
      - 0 (kit decks, extra rules left out)
      - SIGNOFF PASS: 31 passed, the record's 18 figures matched; 367.2 mW, IR 9.53 mV, clock-pin slew 55 ps
    * - signoff-engine-19
-     - f4a9200
+     - 86316d6
      - ``abf_engine``
      - ``signoff`` on engine-route-12, ``--record --only lock,design,bench,size,placement,routing,power,slack,exceptions``
      - +0.040
