@@ -1484,6 +1484,16 @@ power, so they are estimates.
      -
      -
      - SIGNOFF PARTIAL: the 9 checks pass; 14 figures written to ``runs/signoff.csv`` (the engine's record had come from signoff-engine-10)
+   * - top-density-1
+     - 253529a
+     - ``abf``
+     - the kit's density deck alone on top-route-19's unfilled GDS, four threads
+     -
+     -
+     -
+     -
+     -
+     - stopped after 40 minutes in rule ``M1Fil.h``; no figure printed
 
 Records:
 

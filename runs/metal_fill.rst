@@ -291,7 +291,12 @@ Open
   margin and the SRAM halos, since no row can take Activ fill.
 - Neither the main deck nor its extra rules have run on the whole filled
   engine, only on the two windows.
-- The density deck has not run on the filled top.
+- The density deck has not run on the filled top, nor to its end on the
+  unfilled one. Run top-density-1 (commit 253529a) gave the kit's deck,
+  ``run_drc.py --density_only`` on four threads, top-route-19's unfilled GDS
+  of the third release run. It measured every layer up to Metal5 in 7
+  minutes, then stayed 33 minutes in rule ``M1Fil.h`` without printing a
+  figure, and was stopped.
 - LVS with the fill has not run.
 - The fill goes into a copy of the GDS, ``build/abf_engine/final_filled.gds``,
   which the rules report's density deck reads. ``signoff``'s DRC and LVS read
