@@ -294,7 +294,7 @@ Open
 - The density deck has not run on the filled top, nor to its end on the
   unfilled one. Run top-density-1 (commit 253529a) gave the kit's deck,
   ``run_drc.py --density_only`` on four threads, top-route-19's unfilled GDS
-  of the third release run. It measured every layer up to Metal5 in 7
+  of the third release run. It computed the area of every layer up to Metal5 in 7
   minutes, then stayed 33 minutes in rule ``M1Fil.h`` without printing a
   figure, and was stopped.
 - LVS with the fill has not run.
