@@ -45,16 +45,28 @@ echo "gds: $level technology"
 # The SRAMs' bit-cell kit holds cells that are empty by design.
 export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 echo "gds: $level stream"
-rm -f "$build/final.gds"
+rm -f "$build/final.gds" "$build/final_unfilled.gds"
 klayout -zz -rd design_name="$level" -rd in_def="$build/final.def" -rd in_files="$gds" \
-  -rd seal_file="" -rd out_file="$build/final.gds" -rd tech_file="$build/klayout.lyt" \
+  -rd seal_file="" -rd out_file="$build/final_unfilled.gds" -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="$platform/sg13g2.map" -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$build/gds.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || { echo "gds: stream failed" >&2; rm -f "$build/final.gds"; exit 1; }
+[ "${PIPESTATUS[0]}" -eq 0 ] || { echo "gds: stream failed" >&2; rm -f "$build/final_unfilled.gds"; exit 1; }
 if grep -q "^\[ERROR\]" "$build/gds.log"; then
   echo "gds: stream reported errors" >&2
-  rm -f "$build/final.gds"
+  rm -f "$build/final_unfilled.gds"
   exit 1
 fi
-# Fix the dates that the stream wrote, so that one database gives one file
-"${PYTHON_EXE:-python3}" flow/gds_dates.py "$build/final.gds" || { rm -f "$build/final.gds"; exit 1; }
+
+# Add the fill that the block owns, in the level's top cell
+# The hand-off GDS, and the one that sign-off reads, is the filled one. At the
+# top the engines come with their own fill from the engine's final.gds.
+echo "gds: $level fill"
+set -o pipefail
+"${PYTHON_EXE:-python3}" flow/fill.py "$build/final_unfilled.gds" "$build/final_filled.gds" --top "$level" 2>&1 \
+  | tee "$build/fill.log" || { echo "gds: fill failed" >&2; rm -f "$build/final_filled.gds"; exit 1; }
+
+# Fix the dates that the stream and the fill wrote, so that one database
+# gives one file
+"${PYTHON_EXE:-python3}" flow/gds_dates.py "$build/final_unfilled.gds" || exit 1
+"${PYTHON_EXE:-python3}" flow/gds_dates.py "$build/final_filled.gds" || { rm -f "$build/final_filled.gds"; exit 1; }
+mv "$build/final_filled.gds" "$build/final.gds"
 echo "gds: wrote $build/final.gds"

@@ -60,8 +60,8 @@ def layout_rules(level, options):
 
 
 def density(level, options):
-    """Run the kit's density deck on the level's filled GDS."""
-    gds = Path(f"build/{level}/final_filled.gds")
+    """Run the kit's density deck on the level's GDS, which holds its fill."""
+    gds = Path(f"build/{level}/final.gds")
     if not gds.is_file():
         raise SystemExit(f"density {level}: {gds} is missing")
     deck = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py"

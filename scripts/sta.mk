@@ -40,14 +40,8 @@ outline-top: build/abf/final.odb
 
 outline: outline-engine outline-top
 
-# Fill the engine's GDS for the density deck
-# The fill goes into a copy of the GDS, and sign-off's decks read the
-# unfilled one.
-build/abf_engine/final_filled.gds: build/abf_engine/final.gds flow/fill.py flow/tcl/rules.tcl
-	$(CHECK_PYTHON) flow/fill.py $< $@
-
-# Rules report of each level, with the density deck on the filled engine
-rules-report: build/abf_engine/final.odb build/abf/final.odb build/abf_engine/final_filled.gds
+# Rules report of each level, with the density deck on the engine's GDS
+rules-report: build/abf_engine/final.odb build/abf/final.odb build/abf_engine/final.gds
 	$(CHECK_PYTHON) scripts/rules_report.py abf_engine abf --density abf_engine --out $(RULES_OUT) \
 	  --openroad "taskset -c $(CHECK_CPUS) openroad" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
