@@ -491,9 +491,9 @@ puts "cts: skew before repair"
 report_clock_skew
 
 # Repair setup, then hold at the fast corner
-repair_timing -setup -setup_margin 0.05 -max_passes 50
+repair_timing -setup -setup_margin $setup_band -max_passes 50
 remove_rebuffer_chains
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_band -allow_setup_violations
 puts "cts: timing repaired after [expr {[clock seconds] - $start}] s"
 
 # Legalize the repairs

@@ -108,13 +108,13 @@ if {$eco_round > 1} {
 # up to 332 fF and one slew of 0.61 ns (signoff-top-9): the sounding
 # registers' channel nets came back with over half again their global
 # routes' load, coupling included, so the top keeps 50%.
-set design_margin [expr {$level eq "abf" ? 50 : 10}]
+set design_margin [expr {$level eq "abf" ? 50 : $design_band_percent}]
 set design_margins [expr {$eco_round > 1 ? [list -slew_margin $design_margin -cap_margin $design_margin] : {}}]
 global_route -start_incremental
 repair_design {*}$design_margins
-repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_band -max_passes 50 -skip_pin_swap -skip_gate_cloning
 remove_rebuffer_chains
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_band -allow_setup_violations
 legalize_changed
 global_route -end_incremental
 puts "eco: timing repaired after [expr {[clock seconds] - $start}] s"
@@ -137,8 +137,8 @@ if {$eco_round > 1} {
   split_fanout 8
   # The buffers that this repair adds are timed on their global routes here.
   # The first round follows this repair with no setup repair.
-  repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+  repair_timing -setup -setup_margin $setup_band -max_passes 50 -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_band -allow_setup_violations
 }
 legalize_changed
 global_route -end_incremental

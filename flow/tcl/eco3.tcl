@@ -282,9 +282,9 @@ set gate_areas [read_gate_areas]
 # named only the sounding register at 339.3 fF, and left wire14829
 # (sg13g2_buf_1) at 300.8 fF against 300 on the same extraction
 # (signoff-top-20). The report is sorted by slack, so the 500 worst pins hold
-# every driver within 5% of a limit of 0.3 pF or more, the margin that covers
-# the small changes of this round's own routing.
-set load_margin 0.95
+# every driver within 10% of a limit of 0.3 pF or more. The band covers the
+# small changes of this round's own routing and the fill's coupling.
+set load_margin $load_band
 tee -variable load_report -quiet {report_check_types -max_capacitance -max_count 500 -digits 5 -no_line_splits}
 set load_lines [regexp -all -line {\((VIOLATED|MET)\)\s*$} $load_report]
 set load_pins [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} $load_report]
@@ -318,7 +318,7 @@ proc start_repair_route {} {
 }
 
 start_repair_route
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent
 legalize_changed
 global_route -end_incremental
 
@@ -328,7 +328,7 @@ global_route -end_incremental
 # +0.08 ns by its count, and the extraction of its layout at -0.65 ns
 # (eco3-test-3).
 start_repair_route
-repair_timing -setup -setup_margin 0.05 -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_band -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 report_worst_slack -max
 report_worst_slack -min
 buffer_macro_inputs 0.8
@@ -426,7 +426,7 @@ for {set round 1} {$round <= 5} {incr round} {
     # The resizer stops on a stale global route after a detailed route in the
     # same session on some nets (RSZ-0074 on the engine's net9516, second
     # release run), and the sign-off's load check then judges the loads.
-    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    if {[catch {repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent} message]} {
       puts "eco3: the repair of load and slew stopped: $message"
     }
     set loads_repaired 1

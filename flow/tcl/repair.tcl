@@ -1,5 +1,20 @@
 # Repair helpers
 
+# Guard bands of the repairs
+# The flow repairs past the sign-off bars, so that an empty build passes on
+# its first try. Its final extraction reads the sign-off slack to within a
+# picosecond (+0.040 and +0.079 ns in the third release run of 1.0), so the
+# bands hold no correlation error. They cover what the extraction does not
+# see and what moves from one build to the next: the metal fill, which the
+# stream adds after the last extraction (measured in the fill timing record),
+# and the last faults of the builds before 1.0, which moved by up to 0.16 ns
+# of setup, 0.8 fF of load and 374 of antenna ratio from one flow change to
+# the next.
+set setup_band 0.10
+set hold_band 0.05
+set load_band 0.90
+set design_band_percent 10
+
 # Remove chains of repair buffers
 # repair_timing -setup can string dozens of single-load rebuffer cells in
 # series and then fail on the path through them. The engine's tree stage left
