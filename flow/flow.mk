@@ -135,7 +135,7 @@ build/abf_engine/eco3.odb: build/abf_engine/eco3.hash
 	$(call stage,abf_engine,eco3)
 
 build/abf_engine/final.hash: build/abf_engine/eco3.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/final.tcl flow/tcl/extract.tcl)
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/final.tcl flow/tcl/trunk.tcl flow/tcl/trunk_check.tcl flow/tcl/extract.tcl)
 build/abf_engine/final.odb: build/abf_engine/final.hash
 	$(call stage,abf_engine,final)
 build/abf_engine/final.gds: build/abf_engine/final.odb flow/gds.sh flow/gds_dates.py flow/fill.py flow/tcl/rules.tcl
@@ -238,7 +238,7 @@ build/abf/eco3.odb: build/abf/eco3.hash
 	$(call stage,abf,eco3)
 
 build/abf/final.hash: build/abf/eco3.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/final.tcl flow/tcl/extract.tcl)
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/final.tcl flow/tcl/trunk.tcl flow/tcl/trunk_check.tcl flow/tcl/extract.tcl)
 build/abf/final.odb: build/abf/final.hash
 	$(call stage,abf,final)
 build/abf/final.gds: build/abf/final.odb build/abf_engine/final.gds flow/gds.sh flow/gds_dates.py flow/fill.py flow/tcl/rules.tcl

@@ -7,6 +7,11 @@ read_db $build/eco3.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 
+# Check the trunk's cuts
+source flow/tcl/trunk.tcl
+source flow/tcl/trunk_check.tcl
+check_trunk_cuts [ord::get_db_block] $level
+
 # Write the hand-off files
 # They are written ahead of extraction, because the extractor rebuilds every
 # net's wire without the router's minimum-area patches.
