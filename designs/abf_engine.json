@@ -39,7 +39,8 @@
       "+test=reset_sweep",
       "+test=reset_random",
       "+test=reset_random +seed=7",
-      "+test=bus"
+      "+test=bus",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

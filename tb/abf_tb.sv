@@ -994,6 +994,48 @@ module abf_tb;
     wc_in_data = bus_driven[0][255:0];
   end
 
+  // Check the reset ports just after each reset is asserted
+  // Every port register is reset asynchronously, so its reset value must be
+  // there 0.5 ns into the reset, long before the next edge of its clock. The
+  // checks start once the power-on resets have been released.
+  localparam real ASSERT_CHECK_NS = 0.5;
+  bit assert_checks = 1'b0;
+  int core_assert_checks = 0;
+  int ring_assert_checks = 0;
+  int bus_assert_checks = 0;
+
+  always @(negedge rst_core_n) begin
+    if (assert_checks) begin
+      #(ASSERT_CHECK_NS);
+      if ({snap_ready, snd_valid, snd_last} !== 3'b000) begin
+        fail($sformatf("top ports still active %0.1f ns into the core reset (snap_ready %b, snd_valid %b, snd_last %b)",
+                       ASSERT_CHECK_NS, snap_ready, snd_valid, snd_last));
+      end
+      core_assert_checks++;
+    end
+  end
+
+  always @(negedge rst_ring_n) begin
+    if (assert_checks) begin
+      #(ASSERT_CHECK_NS);
+      if ({ring_out_valid, ring_out_first, ring_out_data} !== 10'd0) begin
+        fail($sformatf("ring_out still active %0.1f ns into the ring reset (valid %b, first %b, data %h)",
+                       ASSERT_CHECK_NS, ring_out_valid, ring_out_first, ring_out_data));
+      end
+      ring_assert_checks++;
+    end
+  end
+
+  always @(negedge rst_wc_n) begin
+    if (assert_checks) begin
+      #(ASSERT_CHECK_NS);
+      if ({wc_out_valid, wc_out_data} !== 257'd0) begin
+        fail($sformatf("bus output still active %0.1f ns into the bus reset (valid %b, data %h)", ASSERT_CHECK_NS, wc_out_valid, wc_out_data));
+      end
+      bus_assert_checks++;
+    end
+  end
+
   // Release the resets of the power-on sequence, one domain after another
   task automatic start_up();
     note($sformatf("test %s, clk_core period %0.3f ns", test_name, core_period));
@@ -1003,6 +1045,7 @@ module abf_tb;
     rst_ring_n = 1'b1;
     #(41.9);
     rst_core_n = 1'b1;
+    assert_checks = 1'b1;
     ring_settle();
   endtask
 
@@ -1710,6 +1753,75 @@ module abf_tb;
     return make_frame(2'd1, $urandom_range(5, 7), 16'($urandom), {32'd0, random_word()});
   endfunction
 
+  // Wait for an edge after which a core port is high, then assert the core reset inside that cycle
+  task automatic core_reset_mid_cycle(bit sounding, string label);
+    longint limit;
+    real offset;
+    limit = core_cycle + 100000;
+    do begin
+      @(posedge clk_core);
+      #(0.1);
+    end while (!(sounding ? (snd_valid === 1'b1 && snd_last === 1'b1) : snap_ready === 1'b1) && core_cycle < limit);
+    if (!(sounding ? (snd_valid === 1'b1 && snd_last === 1'b1) : snap_ready === 1'b1)) begin
+      fail($sformatf("%s: the port was never high, so the core reset has nothing to clear", label));
+      return;
+    end
+
+    // Hold the last sounding at the port, so that it is still there at the reset
+    if (sounding) snd_ready_low = 1'b1;
+    offset = core_period * $urandom_range(10, 60) / 100.0;
+    #(offset - 0.1);
+    note($sformatf("core reset %0.2f ns after the edge, %s", offset, label));
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_LENGTH, null, 0);
+    snd_ready_low = 1'b0;
+    ring_settle();
+  endtask
+
+  // Assert each reset between two edges of its clock, with the ports that it clears high
+  task automatic test_reset_edge();
+    real offset;
+
+    // Idle, with snap_ready high
+    core_reset_mid_cycle(1'b0, "snap_ready high");
+
+    // The last sounding of a zero ping, held at the port
+    queue_zero_ping(1);
+    expect_invalid_ping();
+    core_reset_mid_cycle(1'b1, "last sounding waiting");
+
+    // A frame's first byte on ring_out
+    ring_send(make_frame(2'd1, 0, 16'h0000, 64'd0));
+    do begin
+      @(posedge clk_ring);
+      #(0.1);
+    end while (!(ring_out_valid === 1'b1 && ring_out_first === 1'b1) && (ring_queue.size() > 0 || ring_wire != null || ring_outstanding.size() > 0));
+    if (ring_out_valid !== 1'b1 || ring_out_first !== 1'b1) fail("ring_out never carried a first byte, so the ring reset has nothing to clear");
+    offset = RING_PERIOD * $urandom_range(10, 60) / 100.0;
+    #(offset - 0.1);
+    note($sformatf("ring reset %0.2f ns after the edge, first byte on ring_out", offset));
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_LENGTH, null, 0);
+    ring_settle();
+    ring_wait_all("ring reset");
+
+    // A valid bus word with data on wc_out
+    bus_mode = 1;
+    do begin
+      @(posedge clk_wc);
+      #(0.1);
+    end while (!(wc_out_valid === 1'b1 && wc_out_data !== '0));
+    offset = BUS_PERIOD * $urandom_range(10, 60) / 100.0;
+    #(offset - 0.1);
+    note($sformatf("bus reset %0.2f ns after the edge, valid word on wc_out", offset));
+    pulse_resets(1'b0, 1'b0, 1'b1, RESET_LENGTH, null, 0);
+
+    // Run a whole zero ping after the resets
+    queue_zero_ping(1);
+    expect_invalid_ping();
+    wait_soundings("zero ping after the resets", 60000);
+    note($sformatf("ports checked after %0d core, %0d ring and %0d bus resets", core_assert_checks, ring_assert_checks, bus_assert_checks));
+    if (core_assert_checks != 2 || ring_assert_checks != 1 || bus_assert_checks != 1) fail("not every reset of the run was checked");
+  endtask
+
   // Send walking ones and random words, and reset the bus in mid-traffic
   task automatic test_bus();
     bus_mode = 2;
@@ -1766,6 +1878,7 @@ module abf_tb;
       "registers", "reset_core": watchdog_ns = 4.0e6;
       "reset_ring", "reset_sweep", "reset_random": watchdog_ns = 3.0e6;
       "bus": watchdog_ns = 1.0e6;
+      "reset_edge": watchdog_ns = 1.0e6;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (count > 0) test_cases(names, count, measured);
@@ -1779,6 +1892,7 @@ module abf_tb;
     else if (test_name == "reset_sweep") test_reset_sweep();
     else if (test_name == "reset_random") test_reset_random();
     else if (test_name == "bus") test_bus();
+    else if (test_name == "reset_edge") test_reset_edge();
     finish_run();
   end
 
