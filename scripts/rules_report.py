@@ -19,6 +19,14 @@ LIMIT = re.compile(r"(Min|Max) = ([0-9.]+)%")
 # only to its maximum density there.
 CHIP_MINIMUM = {"TopMetal2": "TM2.c"}
 
+# Fill layers of the GDS (layer, datatype)
+METAL5_FILL = (67, 22)
+TOPMETAL2 = [(134, 0), (134, 2), (134, 22)]
+
+# Space from Metal5 fill to a minimum-width wire on a reserved track
+# Fill boxes are at least 1 um wide, so the kit's space for wide metal holds.
+FILL_TRACK_SPACE = 0.24
+
 
 def run(command, environment, timeout, prefix, keep=lambda line: True):
     """Run a tool, print its lines as they come, and return them."""
@@ -117,6 +125,59 @@ def density(level, options):
     return failures
 
 
+def fill_rules(level, options):
+    """Check the fill of the level's GDS: Metal5 fill off the reserved tracks, nothing on TopMetal2."""
+    import klayout.db as db
+
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+    from fill import read_reserved_grid
+
+    gds = Path(f"build/{level}/final.gds")
+    if not gds.is_file():
+        raise SystemExit(f"fill {level}: {gds} is missing")
+    tracks = read_reserved_grid("flow/tcl/rules.tcl")
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.cell(level)
+    if top is None:
+        raise SystemExit(f"fill {level}: no cell {level} in {gds}")
+    dbu = layout.dbu
+
+    # Mark each reserved track with the fill's space on both sides
+    die = top.bbox()
+    step = tracks["m5_pitch"] * tracks["reserved_every"]
+    reach = tracks["reserved_width"] / 2.0 + FILL_TRACK_SPACE
+    bands = db.Region()
+    y = tracks["m5_offset"]
+    while y < die.top * dbu:
+        bands.insert(db.Box(die.left, int(round((y - reach) / dbu)) + 1, die.right, int(round((y + reach) / dbu)) - 1))
+        y += step
+
+    # The level's own Metal5 fill lies in its top cell
+    fill = db.Region(top.shapes(layout.layer(*METAL5_FILL)))
+    close = fill.interacting(bands)
+    topmetal2 = 0
+    for key in TOPMETAL2:
+        index = layout.find_layer(*key)
+        if index is not None:
+            topmetal2 += db.Region(top.begin_shapes_rec(index)).count()
+    report = [f"fill {level}: {gds}",
+              f"metal5 fill: {fill.count()} boxes, {close.count()} within {FILL_TRACK_SPACE} um of one of "
+              f"{bands.count()} reserved tracks",
+              f"topmetal2: {topmetal2} shapes"]
+    for box in list(close.each())[:10]:
+        report.append(f"  near a reserved track: {box.bbox().to_dtype(dbu)}")
+    print("\n".join(report), flush=True)
+    with open(options.out / f"rules_{level}.rpt", "a") as handle:
+        handle.write("\n".join(report) + "\n")
+    failures = []
+    if fill.is_empty() or close.count():
+        failures.append("fill_tracks")
+    if topmetal2:
+        failures.append("fill_topmetal2")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="*", default=LEVELS)
@@ -133,6 +194,7 @@ def main():
     for level in options.levels:
         try:
             failed[level] = layout_rules(level, options)
+            failed[level] += fill_rules(level, options)
             if level in options.density:
                 failed[level] += density(level, options)
         except SystemExit as error:

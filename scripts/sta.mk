@@ -40,8 +40,8 @@ outline-top: build/abf/final.odb
 
 outline: outline-engine outline-top
 
-# Rules report of each level, with the density deck on the engine's GDS
-rules-report: build/abf_engine/final.odb build/abf/final.odb build/abf_engine/final.gds
+# Rules report of each level, with the fill's checks and the density deck on the engine's GDS
+rules-report: build/abf_engine/final.odb build/abf/final.odb build/abf_engine/final.gds build/abf/final.gds
 	$(CHECK_PYTHON) scripts/rules_report.py abf_engine abf --density abf_engine --out $(RULES_OUT) \
 	  --openroad "taskset -c $(CHECK_CPUS) openroad" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
