@@ -8,7 +8,7 @@ FLAT_OUT ?= build/sta/flat
 RULES_OUT ?= build/rules
 CHECK_OPENROAD = taskset -c $(CHECK_CPUS) openroad -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: flat-timing clock-tree clock-slew outline outline-engine outline-top rules-report sta-checks
+.PHONY: flat-timing clock-tree clock-slew outline outline-engine outline-top rules-report sta-checks fill-timing
 
 FLAT_INPUTS = $(foreach level,abf abf_engine,build/$(level)/final.v $(foreach corner,slow fast,build/$(level)/final_$(corner).spef))
 FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/flat_timing.py scripts/clock_tree.tcl scripts/clock_slew.tcl flow/tcl/setup.tcl
@@ -40,10 +40,20 @@ outline-top: build/abf/final.odb
 
 outline: outline-engine outline-top
 
-# Rules report of each level, with the fill's checks and the density deck on the engine's GDS
+# Rules report of each level, with the fill's checks and the kit's density deck
+# The density deck takes about an hour on the filled top with three threads,
+# so the report gets a time-out of its own.
+RULES_TIMEOUT ?= 7200
 rules-report: build/abf_engine/final.odb build/abf/final.odb build/abf_engine/final.gds build/abf/final.gds
-	$(CHECK_PYTHON) scripts/rules_report.py abf_engine abf --density abf_engine --out $(RULES_OUT) \
-	  --openroad "taskset -c $(CHECK_CPUS) openroad" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+	$(CHECK_PYTHON) scripts/rules_report.py abf_engine abf --density abf_engine abf --out $(RULES_OUT) \
+	  --openroad "taskset -c $(CHECK_CPUS) openroad" --threads $(CHECK_THREADS) --timeout $(RULES_TIMEOUT)
+
+# Engine timing with its fill extracted as grounded metal
+# It measures and has no limit, so it is not among the checks.
+FILL_TIMING_OUT ?= build/fill_timing
+fill-timing: build/abf_engine/final.gds build/abf_engine/final.odb flow/fill_timing.py flow/tcl/fill_timing.tcl
+	$(CHECK_PYTHON) flow/fill_timing.py --out $(FILL_TIMING_OUT) --threads $(CHECK_THREADS) \
+	  --cpus $(CHECK_CPUS) --timeout $(CHECK_TIMEOUT)
 
 # Every check, run on with make -k to see all of them
 sta-checks: flat-timing clock-tree clock-slew outline rules-report

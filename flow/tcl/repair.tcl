@@ -4,12 +4,12 @@
 # The flow repairs past the sign-off bars, so that an empty build passes on
 # its first try. Its final extraction reads the sign-off slack to within a
 # picosecond (+0.040 and +0.079 ns in the third release run of 1.0), so the
-# bands hold no correlation error. They cover what the extraction does not
-# see and what moves from one build to the next: the metal fill, which the
-# stream adds after the last extraction (measured in the fill timing record),
-# and the last faults of the builds before 1.0, which moved by up to 0.16 ns
-# of setup, 0.8 fF of load and 374 of antenna ratio from one flow change to
-# the next.
+# bands hold no correlation error. They cover the spread from one build to
+# the next, where the last faults of the builds before 1.0 missed by up to
+# 0.16 ns of setup and 0.8 fF of load. They do not cover the metal fill,
+# which the stream adds after the last extraction: taken as grounded metal,
+# its upper bound, it cost the engine of 1.0 up to 0.58 ns of setup and 23%
+# of a load limit (run fill-timing-1).
 set setup_band 0.10
 set hold_band 0.05
 set load_band 0.90
