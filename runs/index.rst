@@ -1494,6 +1494,56 @@ power, so they are estimates.
      -
      -
      - stopped after 40 minutes in rule ``M1Fil.h``; no figure printed
+   * - signoff-engine-20
+     - 9bd6a64 with 6e118f2's GDS step
+     - ``abf_engine``
+     - ``signoff --only drc,lvs`` with ``decks.density = true`` on engine-route-12 streamed with its fill
+     -
+     -
+     -
+     -
+     - TM2.c (TopMetal2's global minimum, the chip's); no other marker
+     - SIGNOFF FAIL on drc: every density rule of the block met; LVS passes with the fill (1,710 s)
+   * - signoff-engine-21
+     - 9bd6a64 with 6e118f2's GDS step
+     - ``abf_engine``
+     - ``signoff --only drc,lvs`` on engine-route-12 streamed with its fill
+     -
+     -
+     -
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF PARTIAL: drc (1,299 s) and lvs (1,645 s) pass with the fill
+   * - engine-density-2
+     - 9bd6a64 with 6e118f2's GDS step
+     - ``abf_engine``
+     - the kit's density deck alone on engine-route-12 with its fill, two threads
+     -
+     -
+     -
+     -
+     - TM2.c only
+     - every minimum that the block owns met, Activ 35.20%; 9.4 minutes
+   * - top-density-2
+     - 9bd6a64 with 6e118f2's GDS step
+     - ``abf``
+     - the kit's density deck alone on top-route-19 with its fill and the engines', two threads
+     -
+     -
+     -
+     -
+     - AFil.g and TM2.c
+     - Activ 33.22% against 35%; every metal met; no window marker; 34.5 minutes
+   * - fill-timing-1
+     - 9bd6a64
+     - ``abf_engine``
+     - engine-route-12 extracted with its fill as grounded metal
+     - -0.542 (slow)
+     - -41.14
+     - +0.042 (fast)
+     -
+     -
+     - wire capacitance +15.3%; one load at 103.9% of its limit; the upper bound of the fill's effect
 
 Records:
 
@@ -1522,3 +1572,5 @@ Records:
 * *Fifth closure pass: the clock trunk on Metal4 and Metal5, and the engine's skew*
 * *Second release run from an empty build*
 * *Third release run from an empty build*
+* *Density deck at both levels*
+* *Metal fill in the engine's timing*

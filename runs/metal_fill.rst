@@ -287,18 +287,17 @@ reports the space to GatPoly, Cont and NWell on the south-west window.
 Open
 ----
 
-- Activ passes with little margin (35.21% against 35%). It rests on the die
-  margin and the SRAM halos, since no row can take Activ fill.
-- Neither the main deck nor its extra rules have run on the whole filled
-  engine, only on the two windows.
-- The density deck has not run on the filled top, nor to its end on the
-  unfilled one. Run top-density-1 (commit 253529a) gave the kit's deck,
-  ``run_drc.py --density_only`` on four threads, top-route-19's unfilled GDS
-  of the third release run. It computed the area of every layer up to Metal5 in 7
-  minutes, then stayed 33 minutes in rule ``M1Fil.h`` without printing a
-  figure, and was stopped.
-- LVS with the fill has not run.
-- The fill goes into a copy of the GDS, ``build/abf_engine/final_filled.gds``,
-  which the rules report's density deck reads. ``signoff``'s DRC and LVS read
-  the unfilled ``final.gds``, so the fill is not part of the signed-off
-  layout yet, and the top's GDS carries no fill.
+- Activ passes on the engine with little margin (35.21% against 35%). It
+  rests on the die margin and the SRAM halos, since no row can take Activ
+  fill. At the top, whose rows are mostly filler, Activ reaches 33.22%
+  against 35% (top-density-2, *Density deck at both levels*).
+- The main deck's extra rules have not run on the whole filled engine, only
+  on the two windows.
+
+Since commit 6e118f2 the fill is in the GDS that ``signoff`` reads and
+``make handoff`` publishes: ``flow/gds.sh`` streams each level to
+``final_unfilled.gds`` and fills it into ``final.gds``. On the third release
+run's engine, streamed and filled that way, ``signoff``'s DRC and LVS pass
+(signoff-engine-21). The density of both filled levels is recorded in
+*Density deck at both levels*, and the fill's effect on the engine's timing
+in *Metal fill in the engine's timing*.

@@ -41,7 +41,7 @@ outline-top: build/abf/final.odb
 outline: outline-engine outline-top
 
 # Rules report of each level, with the fill's checks and the kit's density deck
-# The density deck takes about an hour on the filled top with three threads,
+# The density deck took 35 minutes on the filled top with two threads,
 # so the report gets a time-out of its own.
 RULES_TIMEOUT ?= 7200
 rules-report: build/abf_engine/final.odb build/abf/final.odb build/abf_engine/final.gds build/abf/final.gds
