@@ -78,15 +78,17 @@ build/abf_engine/pdn.odb: build/abf_engine/pdn.hash
 engine-pdn: build/abf_engine/pdn.odb
 
 build/abf_engine/place.hash: build/abf_engine/pdn.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/place.tcl flow/tcl/scan.tcl)
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/place.tcl flow/tcl/scan.tcl flow/tcl/mirror.tcl flow/tcl/place_mirror.tcl)
 build/abf_engine/place.odb: build/abf_engine/place.hash
 	$(call stage,abf_engine,place)
+	$(call stage,abf_engine,place_mirror)
 engine-place: build/abf_engine/place.odb
 
 build/abf_engine/cts.hash: build/abf_engine/place.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/cts.tcl flow/tcl/trunk.tcl flow/abf_engine/clock.tcl)
+	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/cts.tcl flow/tcl/trunk.tcl flow/abf_engine/clock.tcl flow/tcl/mirror.tcl flow/tcl/cts_mirror.tcl)
 build/abf_engine/cts.odb: build/abf_engine/cts.hash
 	$(call stage,abf_engine,cts)
+	$(call stage,abf_engine,cts_mirror)
 engine-cts: build/abf_engine/cts.odb
 
 build/abf_engine/groute.hash: build/abf_engine/cts.odb FORCE
@@ -182,15 +184,17 @@ build/abf/pdn.odb: build/abf/pdn.hash
 top-pdn: build/abf/pdn.odb
 
 build/abf/place.hash: build/abf/pdn.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/place.tcl flow/tcl/scan.tcl)
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/place.tcl flow/tcl/scan.tcl flow/tcl/mirror.tcl flow/tcl/place_mirror.tcl)
 build/abf/place.odb: build/abf/place.hash
 	$(call stage,abf,place)
+	$(call stage,abf,place_mirror)
 top-place: build/abf/place.odb
 
 build/abf/cts.hash: build/abf/place.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/cts.tcl flow/tcl/trunk.tcl flow/abf/clock.tcl flow/abf/channels.tcl)
+	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/cts.tcl flow/tcl/trunk.tcl flow/abf/clock.tcl flow/abf/channels.tcl flow/tcl/mirror.tcl flow/tcl/cts_mirror.tcl)
 build/abf/cts.odb: build/abf/cts.hash
 	$(call stage,abf,cts)
+	$(call stage,abf,cts_mirror)
 top-cts: build/abf/cts.odb
 
 build/abf/groute.hash: build/abf/cts.odb FORCE

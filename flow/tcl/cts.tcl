@@ -500,7 +500,6 @@ puts "cts: timing repaired after [expr {[clock seconds] - $start}] s"
 global_connect
 rules_padding
 detailed_placement
-optimize_mirroring
 
 # Keep the trunk's buffers off the Metal4 straps
 # The trunk is drawn on Metal4 and Metal5 from a via stack inside each buffer
@@ -633,5 +632,6 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-write_db $build/cts.odb
+# Leave the mirroring to a session of its own
+write_db $build/cts_legal.odb
 puts "cts: done in [expr {[clock seconds] - $start}] s"

@@ -103,7 +103,6 @@ puts "place: timing repaired after [expr {[clock seconds] - $start}] s"
 # Legalize
 rules_padding
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 puts "place: legal after [expr {[clock seconds] - $start}] s"
 
@@ -122,5 +121,6 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end
 
-write_db $build/place.odb
+# Leave the mirroring to a session of its own
+write_db $build/place_legal.odb
 puts "place: done in [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,4 @@
+# Mirroring after placement
+
+set mirror_stage place
+source flow/tcl/mirror.tcl
