@@ -4,7 +4,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 LEVELS := abf_engine abf
 
-.PHONY: all model precision lock function function-engine function-top early ci clean signoff signoff-engine signoff-top
+.PHONY: all model precision lock function function-engine function-top early ci clean signoff signoff-engine signoff-top proofs
 
 all: engine-final engine-views top-final
 
@@ -43,6 +43,10 @@ signoff-top: build/abf/final.gds
 
 signoff: build/abf_engine/final.gds build/abf/final.gds
 	$(MAKE) -k signoff-engine signoff-top sim-checks sta-checks
+
+# Unit proofs of mutants that no port can observe
+proofs:
+	bash proofs/run.sh build/proofs
 
 clean:
 	rm -rf build/*

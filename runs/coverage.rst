@@ -520,6 +520,223 @@ check leaves the other arm of that condition out. No port can show the
 mutant in the two-lane build, so it stays on the list as a miss. No test was
 written for it in this pass.
 
+Reset assertion and unit proofs at 9bd6a64
+------------------------------------------
+
+The release draws (signoff-engine-18, signoff-top-23) left the survivors listed
+above. This pass is based on commit 9bd6a64, whose RTL is that of the release,
+and the RTL was not changed.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+Every port register is reset asynchronously, so a port that a reset clears
+must read its reset value as soon as the reset falls, not at the next edge of
+its clock. The testbench now checks this in every run. Once the power-on
+resets have been released, it reads the ports 0.5 ns after each fall of a
+reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports that must be low
+   * - ``rst_core_n``
+     - ``snap_ready``, ``snd_valid``, ``snd_last``
+   * - ``rst_ring_n``
+     - ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``
+   * - ``rst_wc_n``
+     - ``wc_out_valid``, ``wc_out_data``
+
+The new run ``+test=reset_edge`` asserts each reset between 10% and 60% of a
+period after an edge of its clock at which the port is high: the core reset
+with ``snap_ready`` high while idle, and again with the last sounding of a zero
+ping held at the port by ``snd_ready`` low, the ring reset with a first byte on
+``ring_out``, and the bus reset with a valid word on ``wc_out``. It then runs a
+whole zero ping, and fails unless all four resets were checked. The run takes
+70.6 us of simulated time and 0.3 s. Both design files list it, so the bench
+has eleven runs.
+
+The check was seen to fail on copies of the RTL, outside the repository, in
+which one reset synchronizer has no reset on its second stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer without reset on stage 2
+     - ``reset_edge`` on the copy
+   * - ``u_reset_port``
+     - fails: snap_ready 1 at 0.5 ns
+   * - ``u_reset_sounding``
+     - fails: snd_valid 1, snd_last 1 at 0.5 ns
+   * - ``u_reset_ring``
+     - fails: ring_out_valid 1, ring_out_first 1 at 0.5 ns
+   * - ``u_reset_wc``
+     - fails: wc_out_valid 1 and data at 0.5 ns
+   * - ``u_reset_store``, ``u_reset_crossing``, ``u_reset_node``,
+       ``u_reset_merge``, ``g_link_reset``, the engine's ``u_reset_sync``
+     - passes
+
+::
+
+   BENCH FAIL at 5282.695 ns: top ports still active 0.5 ns into the core reset (snap_ready 1, snd_valid 0, snd_last 0)
+   BENCH FAIL at 23977.245 ns: top ports still active 0.5 ns into the core reset (snap_ready 0, snd_valid 1, snd_last 1)
+   BENCH FAIL at 25070.610 ns: ring_out still active 0.5 ns into the ring reset (valid 1, first 1, data 40)
+
+No port is driven from the regions that pass, so the run cannot see them.
+Whether their lag of one edge reaches a port later was not traced. A first version of the run also read
+the engines' ports at ``dut.u_engine0`` to ``dut.u_engine3``, and it caught the
+engine's synchronizer mutant and the link's. The sign-off design check rejects
+a bench that reaches inside the design, though:
+
+::
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/inside: 20 places where the bench reaches inside the design: tb/abf_tb.sv:998 dut.u_engine3, ...
+
+Those reads were taken out. The engine's mutant (number 26 of its draw) is
+therefore still caught only by ``abf_engine_reset_tb``, which a release does
+not count.
+
+Mutant draws
+~~~~~~~~~~~~
+
+Both runs were made on an export of 9bd6a64 with the changed testbench and
+design files, with no lock folder beside it, pinned to two CPU threads, one
+after the other (mutants-engine-6, mutants-top-4):
+
+::
+
+   signoff run signoff/abf_engine.toml -j 2 --only design,bench,mutants
+   signoff run signoff/abf.toml -j 2 --only design,bench,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Release run
+     - After
+     - Survivors after
+   * - ``abf_engine``
+     - 30 over all modules
+     - 27 (signoff-engine-18)
+     - 28, and 27 with the design's bench alone (mutants-engine-6)
+     - walk round bit 2, sequencer ``beams_finished``
+   * - ``abf_engine``
+     - 20 in control logic
+     - 15 (signoff-engine-18)
+     - 15 (mutants-engine-6)
+     - update ``words_loaded`` match, update ``q_round`` load, update read
+       column bit 0, update ``sum_real`` write enable, steering ring grant
+   * - ``abf``
+     - 30 over all modules
+     - 27 (signoff-top-23)
+     - 28 (mutants-top-4)
+     - sequencer gain count bit 1, detection cross product busy flag
+   * - ``abf``
+     - 20 in control logic
+     - 20 (signoff-top-23)
+     - 20 (mutants-top-4)
+     - none
+
+The engine's draw is that of the release, and its counts did not change. The
+top's draw differs from the release's in one place: mutant 11, the walk's
+``!load_lane_valid`` in engine 2, was replaced by a mutant of a CORDIC unit's
+free flag. That mutant stops the soundings, so ``reset_random`` fails on it
+too and the ``workload`` run hangs, although ``reset_edge`` was the run that
+caught it first. The top's extra catch comes from the draw, not from the new
+run, and why the draw moved was not traced. Neither
+draw holds a reset synchronizer mutant of the top. The mutant checks took
+2,056 s and 2,725 s, and the bench checks 139 s and 242 s, with the proofs
+below running on the same two threads. Run alone, the bench's RTL simulation
+took 33.4 s through the engine configuration and 37.7 s through the top's,
+against 40 s.
+
+Unit proofs
+~~~~~~~~~~~
+
+For six survivors the change stays inside one module, and ``proofs/`` now
+proves at that module, with free inputs, that it never reaches an output
+(run proofs-1). Three are miters of the module against a
+mutated copy. The update's multipliers kept its miters from finishing (no
+verdict within 20 minutes for ``sum_real``, 10 minutes for the word count and
+15 minutes for the read column), so its three proofs check the design alone against the
+mutated register's reads instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Proof
+     - Result
+   * - walk round bit 2 stuck at 0
+     - ``abf_walk_round``, miter
+     - pass, 41 s
+   * - walk ``!load_lane_valid`` (top's release draw)
+     - ``abf_walk_load_pair``, miter
+     - pass, 80 s
+   * - sequencer gain count bit 1
+     - ``abf_sequencer_gain_count``, miter
+     - pass, 2 s
+   * - update read column bit 0
+     - ``abf_update_read_column``, check
+     - pass, 1 s
+   * - update ``words_loaded`` match
+     - ``abf_update_words_loaded``, check
+     - pass, 14 s
+   * - update ``sum_real`` write enable
+     - ``abf_update_sum_real``, check
+     - pass, 8 s
+
+The whole script ended in ``proofs: PASS`` after 152 s, pinned to two CPU
+threads:
+
+::
+
+   proofs/run.sh build/proofs
+
+Each kind of proof was seen to fail on a bad input: the
+sequencer miter on bit 0 of the gain count inverted, the column check with the
+mutant's column held instead of flipped, and the sum check with each of its
+four read conditions asserted the other way (which also shows that each read
+is reached). Two bad inputs for the word count (the mutant's clear left out,
+and an assertion that the count never reaches 78) gave no verdict within 15
+minutes each, so that check was not seen to fail.
+
+These proofs do not change the draws' counts, because ``signoff`` replaces a
+mutant only on a proof of its own. The survivors stay listed, now with their
+proofs. The other survivors cannot be proved equal at their module:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why it stays
+   * - sequencer ``beams_finished`` kept one cycle
+     - the sequencer miter fails in 2 s on a trace in which ``update_done``
+       comes after ``beams_done``. With two lanes the beams always take longer
+       than pass 2, so the engine never gives that order
+   * - update ``q_round`` load inverted
+     - it relies on the reciprocal unit holding its exponent until the last
+       q product, which an input of the update does not promise
+   * - detection cross product busy flag
+     - it relies on the order in which the beams of a pair reach the
+       detection unit
+   * - steering ring grant stuck at 1
+     - the extra reads change ``read_data`` at the steering port's outputs
+       while ``read_tag`` is 0, which no unit takes
+   * - engine reset synchronizer, stage 2 without reset
+     - seen only at the engine's ports, which the design's bench cannot read
+
+Not run
+~~~~~~~
+
+Coverage and gate-level simulation were not run with the new run. The
+``reset_edge`` run has not run on a netlist. The three update checks rest on
+the reading that the mutated register reaches the outputs only through the
+reads that they check, which was traced in the RTL and not proved.
+
 Covariance loop check
 ---------------------
 
