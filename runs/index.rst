@@ -1544,6 +1544,36 @@ power, so they are estimates.
      -
      -
      - wire capacitance +15.3%; one load at 103.9% of its limit; the upper bound of the fill's effect
+   * - mutants-engine-6
+     - 8ac5049 (bench of that commit on the RTL of 9bd6a64)
+     - ``abf_engine``
+     - ``signoff --only design,bench,mutants`` with run ``reset_edge``
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 (27 without the extra benches) and 15 of 20; survivors as before
+   * - mutants-top-4
+     - 8ac5049 (bench of that commit on the RTL of 9bd6a64)
+     - ``abf``
+     - ``signoff --only design,bench,mutants`` with run ``reset_edge``
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 20 of 20; the draw moved at mutant 11
+   * - proofs-1
+     - 808f791 (RTL of 9bd6a64)
+     - units
+     - ``make proofs``: six unit proofs of surviving mutants
+     -
+     -
+     -
+     -
+     -
+     - all six pass in 152 s
 
 Records:
 
