@@ -331,3 +331,416 @@ Not checked
   extracted fill was not checked against a field solver.
 - The fill inside the SRAMs, and Activ and GatPoly fill, were not added.
 - The ``shift`` mode and the typical corner were not timed with fill.
+
+Floating fill
+-------------
+
+Every fill box is an isolated conductor, so the charge that a wire puts on
+a box reaches ground only through the box's own capacitance to the metal
+around it, and part of it returns. Run fill-timing-2 estimates what the fill
+costs as it is built. It reads the same layout, extractions and sessions as
+fill-timing-1 and changes only the capacitance that each net gains from the
+fill.
+
+The extractor cannot give the couplings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 16 um Metal2 wire under one 2 x 2 um Metal3 box was extracted with the
+flow's extractor and the kit's rules, with the box in four forms:
+
+.. list-table:: One wire and one fill box, nominal extraction
+   :header-rows: 1
+
+   * - Box
+     - Wire (fF)
+     - Box (fF)
+     - Couplings
+   * - none
+     - 1.3211
+     -
+     -
+   * - special wire of a ground net, as in fill-timing-1
+     - 1.3968
+     -
+     -
+   * - routed wire of its own signal net, 2 um wide
+     - 1.3968
+     - 0.3214
+     - none
+   * - special wire of its own signal net
+     - 1.3211
+     - not extracted
+     -
+   * - rectangle in a routed wire
+     - OpenROAD aborted
+     -
+     -
+
+With a net of its own the box is extracted, but the part of the wire's
+capacitance that faces the box goes to ground in both nets, even at a
+``-coupling_threshold`` of 0.00001 fF. For Metal1 to Metal5 with no
+TopMetal2 above, the kit's rules hold a coupling between two wires of one
+layer only at their minimum space (0.21 um on Metal2) and lump wider
+spaces and crossings into ground capacitance. Fill
+keeps 0.42 um from drawn metal, so no extraction can give the couplings
+that a floating model needs, and ``flow/fill_float.py`` builds them from
+the geometry.
+
+Method
+~~~~~~
+
+The script reads the fill boxes and every drawn and pin shape of Metal1 to
+TopMetal1 (cells and SRAMs included) from the filled GDS, and each signal
+net's routed wires from the database (``flow/tcl/fill_float.tcl``). It
+couples them with plate formulas.
+
+.. list-table:: Capacitance model
+   :header-rows: 1
+
+   * - Pair
+     - Capacitance
+   * - Shapes that overlap on adjacent layers
+     - ε A / g, with g the dielectric between them (0.55 um up to Metal5, 0.83 um to TopMetal1)
+   * - Facing edges on one layer, at most 1.0 um apart
+     - ε t L / d, with t the metal thickness, L the common length and d the space
+   * - Area of a fill box that no shape covers on the adjacent layer
+     - ε A / g to the layer two off, taken as ground (the substrate below Metal1 and Metal2, nothing above Metal5 and TopMetal1)
+
+The permittivity ε of each layer is its area capacitance in the technology
+LEF times its height (3.25e-5 to 3.48e-5 pF/um, a relative permittivity of
+3.7 to 3.9). The 1,654,804 fill boxes have 4,250,609 couplings among them.
+The median box has 0.49 fF, of which 34% goes to other metal, the
+substrate and the layers two off, and the rest to other fill.
+
+Each net's own shapes are merged layer by layer before they are coupled.
+Where a box still couples more to the nets' wires than to all the metal
+around it in the GDS (40 boxes, at patches and pins that the two sources
+draw differently), its ground capacitance is raised to match.
+
+For each signal net, the net is at 1 V, every other net and supply at 0 V,
+and the fill floats. The fill voltages v solve C\ :sub:`ff` v = c, where
+C\ :sub:`ff` is the capacitance matrix of the fill and c holds the net's
+couplings to each box, and the net gains Σc − c·v (a Kron reduction). With
+v set to c / C\ :sub:`f` box by box, every other box grounded, this is the
+series bound Σ c (C\ :sub:`f` − c) / C\ :sub:`f`. Conjugate gradients solve
+for the fill within three fill-to-fill steps of the net. Fill further away
+is held at 0 V, which can only raise the result, and five steps instead of
+three change the share of the 200 nets with the most fill by at most 0.001.
+
+The model's absolute values are not used. Each net's floating share, its
+gain with floating fill over its gain with the same boxes grounded, scales
+the extractor's own grounded gain node by node. Every node keeps the
+couplings of the grounded extraction and gets the ground capacitance
+C\ :sub:`g` − (1 − s)(C\ :sub:`with` − C\ :sub:`without`), where C\ :sub:`g`
+is its ground capacitance with grounded fill, s the net's share, and
+C\ :sub:`with` and C\ :sub:`without` the node's totals in the two
+extractions of fill-timing-1. The 3,736 nets that the model finds no fill
+beside keep their grounded figures. The resulting SPEF is timed by
+``flow/tcl/fill_float.tcl``, which runs the session script of fill-timing-1
+with its extraction replaced by a copy of the file. The corner scaling and
+every measurement are therefore those of fill-timing-1.
+
+.. code-block:: console
+
+   $ $PYTHON_EXE flow/fill_float.py --grounded build/fill_timing --out build/fill_float --threads 2
+
+``--grounded`` names the output folder of ``flow/fill_timing.py`` on the
+same layout, whose four extractions and sessions the script reads. The GDS
+and the database are given with ``--gds`` and ``--odb`` as for
+fill-timing-1. ``--reuse`` takes the shares of an earlier run in the same
+folder and only writes and times the SPEF, and ``--report-only`` compares
+the sessions again. The run took 19 minutes and 2.7 GB, of which 13
+minutes went to the estimate on one thread. The results are in
+``build/fill_float/summary.txt``.
+
+Validation
+~~~~~~~~~~
+
+Before every run the script builds three small layouts and compares its
+figures with hand calculations from the same formulas: the Metal2 wire
+under one Metal3 box with only the layers two off as ground, then a second
+box 0.45 um east of the first, then a Metal3 branch of the net 0.5 um west
+of the first box. The first case is the series formula, and the others are
+the reduction of two floating boxes solved by hand.
+
+.. list-table:: Hand checks
+   :header-rows: 1
+
+   * - Case
+     - Script (fF)
+     - By hand (fF)
+   * - One box: wire to box
+     - 0.024941
+     - 0.024941
+   * - One box: box total
+     - 0.194397
+     - 0.194397
+   * - One box: floating gain
+     - 0.021741
+     - 0.021741
+   * - Two boxes: floating gain
+     - 0.022394
+     - 0.022394
+   * - Two boxes: series bound
+     - 0.022580
+     - 0.022580
+   * - Two boxes and the branch: floating gain
+     - 0.062363
+     - 0.062363
+
+The script stops when a figure differs by more than one part in a million.
+With the reach cut to 0.4 um, so that the second box was missed, three
+figures differed and the script stopped. It also stops when the wires and
+the GDS give different dies, a line does not parse, the two extractions
+hold different nets or nodes, a fill voltage leaves 0 to 1 V, the solver
+does not converge, or a session fails or does not report that it read the
+floating SPEF in place of an extraction. A short line in a reused share file
+was seen to stop it, and so were two faults of the script in its first
+full runs. Coupling lines that name the other net's node first stopped it with
+``net _000011_ has different nodes in the two extractions``, and the script
+now finds the net's own end of each coupling. With the layers two off left
+out, a fill voltage of 1.0393 V stopped it, because the nets' unmerged wire
+shapes coupled more to some boxes than the merged metal of the GDS. The
+script now merges each net's shapes and raises such boxes as described
+above.
+
+The model tracks the extractor's grounded gain closely but misses the
+fringe fields that the kit's rules include. For the 18,675 nets that gain
+1 fF or more with grounded fill, the extractor adds 76.32 pF and the model
+52.80 pF, with a correlation of 0.959 between nets. The model's gain per
+net is a median 0.72 of the extractor's (0.51 to 0.92 from the 10% to the
+90% quantile).
+
+Results
+~~~~~~~
+
+.. list-table:: Floating share of each net's grounded fill capacitance
+   :header-rows: 1
+
+   * - Nets
+     - 1%
+     - 10%
+     - Median
+     - 90%
+     - Weighted by the grounded gain
+   * - Floating fill (101,154 nets)
+     - 0.703
+     - 0.786
+     - 0.866
+     - 0.956
+     - 0.834
+   * - Series bound, other boxes grounded
+     - 0.725
+     - 0.825
+     - 0.892
+     - 0.961
+     - 0.878
+
+.. list-table:: Engine without fill, with grounded fill and with floating fill (estimate)
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - Grounded (fill-timing-1)
+     - Floating (estimate)
+   * - Wire capacitance of all signal nets, nominal
+     - 616.79 pF
+     - 711.38 pF (+15.34%)
+     - 695.71 pF (+12.79%)
+   * - Change per net of 1 fF or more: median, 90%, 99%, largest
+     -
+     - +10.5%, +24.4%, +43.7%, +94.3%
+     - +9.0%, +20.0%, +35.1%, +72.0%
+   * - Setup WNS at slow
+     - +0.0401 ns
+     - -0.5422 ns
+     - -0.4330 ns
+   * - Setup TNS at slow
+     - 0
+     - -41.14 ns
+     - -24.94 ns
+   * - Failing setup endpoints at slow
+     - 0
+     - 268
+     - 209
+   * - Hold WNS at fast
+     - +0.0372 ns
+     - +0.0422 ns
+     - +0.0427 ns
+   * - Hold WNS at slow
+     - +0.0769 ns
+     - +0.1485 ns
+     - +0.1484 ns
+   * - Setup WNS at fast
+     - +3.4587 ns
+     - +3.4465 ns
+     - +3.4482 ns
+   * - Largest load at slow, share of its limit
+     - 88.7%
+     - 103.9%
+     - 101.0% (``_147748_/Y``, 0.3031 pF of 0.3 pF)
+   * - Largest slew at slow, share of its limit
+     - 86.8%
+     - 93.7%
+     - 91.9%
+   * - ``clk_core`` insertion and skew at slow
+     - 2.2596 ns, 0.3108 ns
+     - 2.3338 ns, 0.2936 ns
+     - 2.3215 ns, 0.2938 ns
+   * - ``clk_core`` insertion and skew at fast
+     - 1.0234 ns, 0.1471 ns
+     - 1.0561 ns, 0.1465 ns
+     - 1.0511 ns, 0.1459 ns
+
+Floating fill still costs most of what grounded fill costs. A fill box
+couples to far more metal than to any one wire, so only a small part of a
+wire's charge returns through it, even though two thirds of the median
+box's capacitance goes to other floating fill. For the 370 endpoints under 0.5 ns of slack without fill, the
+floating loss is 0.78 to 0.88 of the grounded loss (median 0.84).
+
+The worst endpoints are those of grounded fill, in nearly the same order.
+The worst is still the steering address, whose ``sg13g2_nand3_1`` drives
+net ``_004736_`` (floating share 0.862). Its load at slow falls from 0.1331
+to 0.1301 pF and the slack from -0.5422 to -0.4330 ns::
+
+   1    0.1301    1.7607    1.4549   10.2374 v _122621_/Y (sg13g2_nand3_1)
+                  1.7615    0.0349   10.2723 v u_steer.port_address[4]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                      -0.4330   slack (VIOLATED)
+
+.. list-table:: Worst setup endpoints at slow with floating fill
+   :header-rows: 1
+
+   * - Endpoint
+     - Without (ns)
+     - Grounded (ns)
+     - Floating (ns)
+   * - ``u_steer.port_address[4]$_DFF_P_/D``
+     - +0.1383
+     - -0.5422
+     - -0.4330
+   * - ``g_lane[0].u_lane.m1_low[34]$_DFF_P_/D``
+     - +0.0974
+     - -0.4900
+     - -0.3990
+   * - ``u_steer.port_address[0]$_DFF_P_/D``
+     - +0.1574
+     - -0.4661
+     - -0.3569
+   * - ``u_update.wide0[22]$_DFF_P_/D``
+     - +0.2354
+     - -0.4309
+     - -0.3343
+   * - ``u_detect.u_tracker.phase[9]$_DFF_P_/D``
+     - +0.2094
+     - -0.4168
+     - -0.3211
+
+The largest loss of any endpoint is 0.8389 ns (0.9956 ns grounded), at the
+capture clock gate's enable, and among the endpoints under 0.5 ns of slack
+it is 0.6127 ns (0.7418 ns grounded). Hold loses at most 0.0162 ns at any
+endpoint and 0.0115 ns among those under 0.5 ns. Only ``_147748_/Y`` stays
+over its load limit, and no slew goes over.
+
+How far the estimate can be trusted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floating figures lie under two firm bounds. The grounded figures of
+fill-timing-1 bound them from above, and so does the series bound of the
+model (0.878 of the grounded gain, weighted), because floating neighbours
+can only take more charge back. Three choices of the model push the
+estimate toward the grounded figures: the layers two off are taken as
+ground although much of them is fill, fill beyond three steps is held at
+0 V, and the 3,736 nets without modelled fill keep their grounded gain. Two
+push it the other way: nothing is placed above Metal5 and TopMetal1,
+where the chip's own TopMetal2 will add ground, and the plate formulas
+leave out fringe fields.
+
+The share depends on how a wire's coupling to a box compares with the
+box's whole capacitance, not on their size, so the part that the model
+misses against the extractor matters only where it falls unevenly. Two
+terms are the least certain, and the script was run again with each
+changed: the coupling to the layers two off left out entirely
+(``--far-scale 0``), and every coupling within one layer doubled
+(``--lateral-scale 2``), which takes the model's grounded gain from 0.72
+to 1.19 of the extractor's at the median.
+
+.. list-table:: Estimate and its sensitivity
+   :header-rows: 1
+
+   * - Figure
+     - Grounded (fill-timing-1)
+     - Floating (estimate)
+     - Layers two off left out
+     - Couplings within a layer doubled
+   * - Share of the grounded gain, weighted
+     - 1
+     - 0.834
+     - 0.757
+     - 0.755
+   * - Wire capacitance, nominal
+     - +15.34%
+     - +12.79%
+     - +11.62%
+     - +11.58%
+   * - Setup WNS at slow
+     - -0.5422 ns
+     - -0.4330 ns
+     - -0.3792 ns
+     - -0.3758 ns
+   * - Setup TNS at slow
+     - -41.14 ns
+     - -24.94 ns
+     - -18.97 ns
+     - -18.62 ns
+   * - Failing setup endpoints at slow
+     - 268
+     - 209
+     - 178
+     - 176
+   * - Largest loss among endpoints under 0.5 ns
+     - 0.7418 ns
+     - 0.6127 ns
+     - 0.5549 ns
+     - 0.5468 ns
+
+Both changes lower the share by about 0.08, so the estimate sits at the
+top of its range. Take the floating fill as costing 0.75 to 0.84 of what
+grounded fill costs in this extraction, and the setup WNS at slow as
+-0.38 to -0.43 ns. The extractor's own grounded gain lies between the
+model's at the two lateral settings (0.72 and 1.19 of it at the median).
+None of these figures was checked against a field solver, and the timer takes every
+coupling to another net as grounded, as in fill-timing-1.
+
+Setup guard band
+~~~~~~~~~~~~~~~~
+
+Floating fill does not change what fill-timing-1 found. The engine fails
+setup at slow by 0.38 to 0.43 ns with the fill as built, where it passes by
+0.040 ns without it. In the estimate, every endpoint that fails with
+floating fill had less than 0.69 ns of slack without it, so a flat setup
+guard band in the flow must exceed 0.69 ns (7.9% of the 8.68 ns period) to
+cover the fill on a layout like this one. The figure is set by the
+steering address bit 1 (``u_steer.port_address[1]$_DFF_P_/D``), at
++0.6853 ns without fill and -0.0196 ns with floating fill, and the same
+endpoint sets it for grounded fill. Most endpoints lose far less: among the
+370 under 0.5 ns of slack without fill, the floating loss is 0.29 ns at the
+median and 0.47 ns at the 90% quantile. The largest
+losses sit on weak cells that drive long wires (the steering address nets
+and the capture clock gate's enable), so a margin on the wire capacitance
+of such nets, or a stronger driver for them, costs less than a flat slack
+margin. With floating fill a net's wire capacitance rises by 9.0% at the
+median, 20.0% at the 90% quantile and 35.1% at the 99% quantile. Grounded
+fill stays a safe and simple view of the fill for sign-off. On this layout
+it overstates the floating WNS by 0.11 to 0.17 ns.
+
+Not checked
+~~~~~~~~~~~
+
+- The capacitance model was checked by hand on small layouts and against
+  the extractor's grounded gain, but not against a field solver, and the
+  kit's own figures for floating fill were not read.
+- Fill is coupled only to shapes on its own and the adjacent layers and to
+  the layers two off. Diagonal neighbours, fill inside the SRAMs, Activ
+  and GatPoly fill, and the chip's metal above the engine were left out.
+- The ``shift`` mode and the typical corner were not timed with floating
+  fill.

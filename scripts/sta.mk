@@ -8,7 +8,7 @@ FLAT_OUT ?= build/sta/flat
 RULES_OUT ?= build/rules
 CHECK_OPENROAD = taskset -c $(CHECK_CPUS) openroad -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: flat-timing clock-tree clock-slew outline outline-engine outline-top rules-report sta-checks fill-timing
+.PHONY: flat-timing clock-tree clock-slew outline outline-engine outline-top rules-report sta-checks fill-timing fill-float
 
 FLAT_INPUTS = $(foreach level,abf abf_engine,build/$(level)/final.v $(foreach corner,slow fast,build/$(level)/final_$(corner).spef))
 FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/flat_timing.py scripts/clock_tree.tcl scripts/clock_slew.tcl flow/tcl/setup.tcl
@@ -54,6 +54,12 @@ FILL_TIMING_OUT ?= build/fill_timing
 fill-timing: build/abf_engine/final.gds build/abf_engine/final.odb flow/fill_timing.py flow/tcl/fill_timing.tcl
 	$(CHECK_PYTHON) flow/fill_timing.py --out $(FILL_TIMING_OUT) --threads $(CHECK_THREADS) \
 	  --cpus $(CHECK_CPUS) --timeout $(CHECK_TIMEOUT)
+
+# The same with the fill floating, estimated from its geometry
+FILL_FLOAT_OUT ?= build/fill_float
+fill-float: fill-timing flow/fill_float.py flow/tcl/fill_float.tcl
+	$(CHECK_PYTHON) flow/fill_float.py --grounded $(FILL_TIMING_OUT) --out $(FILL_FLOAT_OUT) --threads $(CHECK_THREADS) \
+	  --cpus $(CHECK_CPUS)
 
 # Every check, run on with make -k to see all of them
 sta-checks: flat-timing clock-tree clock-slew outline rules-report
