@@ -1574,6 +1574,66 @@ power, so they are estimates.
      -
      -
      - all six pass in 152 s
+   * - signoff-top-24
+     - 9bd6a64 with 6e118f2's GDS step
+     - ``abf``
+     - ``signoff --only drc,lvs`` on top-route-19 streamed with its fill and the engines' (signoff-engine-21)
+     -
+     -
+     -
+     -
+     - 0 (kit decks, extra rules left out)
+     - SIGNOFF PARTIAL: drc (2,881 s) and lvs (3,157 s) pass with the fill, beside other runs
+   * - band-trial-1
+     - bf863b3's repair scripts on 9bd6a64
+     - ``abf``
+     - the three ECO rounds with the guard bands on top-route-19's routed database, four threads
+     - +0.12 (third round's estimate)
+     -
+     - +0.05
+     -
+     -
+     - first and second rounds ran to their end; stopped in the third round's antenna rounds to free cores
+   * - fill-timing-2
+     - b62feb1
+     - ``abf_engine``
+     - engine-route-12 with its fill floating, estimated from a plate model of the fill
+     - -0.433 (slow)
+     - -24.94
+     - +0.043 (fast)
+     -
+     -
+     - floating share 0.834 of the grounded fill's capacitance; -0.38 to -0.43 ns in two sensitivity runs
+   * - repeat-stages-1
+     - f527a93
+     - ``abf_engine``
+     - placement and clock tree twice from the release run's power grid, in two folders
+     -
+     -
+     -
+     -
+     -
+     - equal databases at both stages (place f298b69e, cts 2a00d0c8)
+   * - fill-timing-3
+     - b62feb1
+     - ``abf_engine``
+     - engine-route-13 (release run of 1.0.1) extracted with its fill as grounded metal
+     - -0.547 (slow); +0.103 without fill
+     - -33.21
+     - +0.046 (fast)
+     -
+     -
+     - wire capacitance +15.35%; ``_147748_/Y`` at 103.3% of its limit
+   * - fill-timing-4
+     - b62feb1
+     - ``abf_engine``
+     - engine-route-13 with its fill floating (plate model)
+     - -0.438 (slow)
+     - -18.79
+     - +0.046 (fast)
+     -
+     -
+     - floating share 0.834
 
 Records:
 
@@ -1604,3 +1664,5 @@ Records:
 * *Third release run from an empty build*
 * *Density deck at both levels*
 * *Metal fill in the engine's timing*
+* *Repeat builds*
+* *Release run of 1.0.1*
