@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import re
 import sys
 from pathlib import Path
 
@@ -14,11 +15,19 @@ VIEWS = ["views/abf_engine.lef", "views/abf_engine_slow.lib", "views/abf_engine_
 LEVELS = {"abf_engine": STAGES + VIEWS, "abf": STAGES}
 
 
+# Yosys writes each cell's source path, the checkout's folder included, into
+# the netlist's attributes, and the floorplan reads the netlist without them.
+SOURCE_ATTRIBUTE = re.compile(rb"\(\* src = \"[^\"]*\" \*\)")
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 22), b""):
-            hasher.update(block)
+        if path.suffix == ".v":
+            hasher.update(SOURCE_ATTRIBUTE.sub(b"", handle.read()))
+        else:
+            for block in iter(lambda: handle.read(1 << 22), b""):
+                hasher.update(block)
     return hasher.hexdigest()
 
 
