@@ -170,7 +170,7 @@ the fix, and says plainly where the figure still misses.
        the netlist for 50% after repair, at 1.15 to 1.25:1, and the top
        follows at 2:1 with the engines two by two.
      - ``signoff`` goals ``die_area_um2`` at both levels, and the project's
-       outline script (47% to 53%, 1.15 to 1.25:1). Engine 2139.8 x 1782.9 um, 49.7% (signoff-engine-7); the current top 7435.9 x 3685.5 um, 27.4 mm2, not routed (top-groute-8).
+       outline script (47% to 53%, 1.15 to 1.25:1). Engine 2139.8 x 1782.9 um, 49.7%, and top 7435.9 x 3685.5 um, 27.4 mm2, routed without overflow, in the release run of 1.0.1 (signoff-engine-22, flat-timing-13).
    * - P2
      - medium
      - ABC's area script ends in ``buffer -c``, which gave the engine netlist
@@ -192,7 +192,7 @@ the fix, and says plainly where the figure still misses.
        4.4 ns at the slow corner (trunk 1.5 to 2.0 ns, engine tree 2.0 to
        2.5 ns), with at most 0.4 ns of skew inside the engine.
      - Tree-stage arrivals (``runs/engine_clock_tree.rst``); flat insertion and
-       skew over both levels. Engine skew 0.41 ns at slow (signoff-engine-12), over the 0.4 ns planned. Flat over both levels 0.518 ns of skew and sinks from 3.815 to 4.332 ns, within the window, once the top's tree is balanced on Metal4's wire figures (P18, flat-timing-9).
+       skew over both levels. Engine skew 0.292 ns at slow by ``signoff`` (signoff-engine-22), within the 0.4 ns planned. Flat over both levels 0.385 ns of skew and sinks from 3.975 to 4.359 ns at slow, within the window (P18, flat-timing-13).
    * - P4
      - high
      - Flat over both levels, the top's output registers drove up to 721 fF
@@ -203,7 +203,7 @@ the fix, and says plainly where the figure still misses.
        bus stages at the south and north edges, the ring at the north edge)
        and every steering read register is fixed beside its pin by the
        floorplan script.
-     - ``signoff`` electrical check at both levels. The steering outputs pass (signoff-engine-7); one covariance SRAM output is at 79.8 fF, its registers not yet fixed; the top is not routed.
+     - ``signoff`` electrical check at both levels. No pin over its limit at either level in the release run of 1.0.1 (signoff-engine-22, signoff-top-25); the largest SRAM output load is 46.1 fF against 64.
    * - P5
      - high
      - The update's 17 x 18 multiply in one cycle, the register read of the
@@ -214,13 +214,13 @@ the fix, and says plainly where the figure still misses.
        rounding term seeds the accumulator, and the read select has a copy
        for each byte. The covariance loop stays at 7 cycles.
      - Bench of both levels and the covariance loop check (``make
-       loop-check``), which fails on a loop of 8 cycles. Engine setup -1.15 to -0.69 ns (signoff-engine-7); the top's path not yet measured on a routed top.
+       loop-check``), which fails on a loop of 8 cycles. Engine setup +0.103 ns at slow (signoff-engine-22), flat over both levels +0.103 ns (flat-timing-13), without the fill (P23).
    * - P6
      - high
      - The engine's reset reached its 9,500 flops through ten levels of
        ``sg13g2_buf_1`` and missed recovery by 0.51 ns.
      - The reset trees are sized up after the placement repair.
-     - ``signoff`` slack, recovery at the slow corner. Met (signoff-engine-7).
+     - ``signoff`` slack, recovery at the slow corner. Met, +5.39 ns (signoff-engine-22).
    * - P7
      - high
      - Setup repair after the tree strung up to 40 single-load buffers in
@@ -234,7 +234,7 @@ the fix, and says plainly where the figure still misses.
        left with 644 nets over the ratio.
      - The repair allows congestion, and the ECO stage repairs and reroutes
        the nets that detailed routing leaves, up to twice, at both levels.
-     - ``signoff`` antenna check at both levels. Engine 0 nets (signoff-engine-7); at the top 644 to 2 nets in trials on copies (antenna-6).
+     - ``signoff`` antenna check at both levels. Engine 0 nets (signoff-engine-22). At the top 0 nets in the release run of 1.0 (signoff-top-23), and 1 net in that of 1.0.1, a link register's input from an engine output, which stays open (signoff-top-25).
    * - P9
      - medium
      - The engine's timing views came from the tree with placement
@@ -242,14 +242,14 @@ the fix, and says plainly where the figure still misses.
        scan inputs that flat timing did not see.
      - The views are written from the routed, extracted engine, each corner in
        a session of its own.
-     - ``signoff`` slack at the top against flat timing. On engine-route-7's views the top's hold is +0.034 ns at the fast corner (signoff-top-8), and flat +0.031 ns (flat-timing-3); the link registers needed the margin of P13.
+     - ``signoff`` slack at the top against flat timing. On engine-route-7's views the top's hold is +0.034 ns at the fast corner (signoff-top-8), and flat +0.031 ns (flat-timing-3); the link registers needed the margin of P13. In the release run of 1.0.1 flat hold is +0.043 ns at fast (flat-timing-13).
    * - P10
      - medium
      - A scan chain ended on a detection output register, so one net carried
        ``det_data[53]`` and ``scan_out[3]`` and flat timing annotated it only
        in part.
      - No chain ends on a port register.
-     - Flat timing over both levels, every driver annotated (flat-timing-3 and later).
+     - Flat timing over both levels, every driver annotated (flat-timing-3 and later, flat-timing-13).
    * - P11
      - high
      - On the new top, hold repair after the tree put 2,874 buffers into the
@@ -274,7 +274,8 @@ the fix, and says plainly where the figure still misses.
        fresh global route, margins on slew and load, and setup and hold
        repair after its last repair of slew and load.
      - ``signoff`` slack: engine +0.026 ns (signoff-engine-11), top met at
-       every corner (signoff-top-8 and later).
+       every corner (signoff-top-8 and later); in the release run of 1.0.1
+       engine +0.103 ns (signoff-engine-22).
    * - P13
      - medium
      - The engines' timing views read hold on the paths from the engines'
@@ -283,7 +284,8 @@ the fix, and says plainly where the figure still misses.
      - The top's flow constraints give the link registers' clock pins
        0.12 ns of hold uncertainty, 0.07 ns over sign-off's.
      - Flat timing over both levels: hold +0.031 ns at fast, +0.076 ns at
-       slow (flat-timing-3).
+       slow (flat-timing-3); +0.043 ns and +0.134 ns in the release run of
+       1.0.1 (flat-timing-13).
    * - P14
      - medium
      - At the top, the second round's new buffers left sounding registers
@@ -296,7 +298,8 @@ the fix, and says plainly where the figure still misses.
        farthest loads.
      - ``signoff`` electrical rules at the top: loads and fanout met, two
        SRAM input slews 3% over (top-route-7); the slews were met by P16's
-       third round (signoff-top-12).
+       third round (signoff-top-12), and all are met in the release run of
+       1.0.1 (signoff-top-25).
    * - P15
      - medium
      - The top's antenna repair leaves one net over the ratio after its
@@ -306,7 +309,8 @@ the fix, and says plainly where the figure still misses.
        jumpers.
      - ``signoff`` antenna check at the top: none in top-route-6, one net in
        top-route-7, where the jumper rounds put no jumper; met by P16's third
-       round (signoff-top-12).
+       round (signoff-top-12). In the release run of 1.0.1 one net was left
+       after the third round's five rounds (signoff-top-25, P22's run).
    * - P16
      - medium
      - Two faults appear only on routed nets, which the second round times on
@@ -320,7 +324,8 @@ the fix, and says plainly where the figure still misses.
        gate still over the antenna ratio sized up to a cell whose own gate
        area brings the ratio under the limit.
      - ``signoff`` electrical rules and antenna check at the top: met
-       (signoff-top-12, top-route-8).
+       (signoff-top-12, top-route-8); in the release run of 1.0.1 the
+       electrical rules are met and one antenna net is left (signoff-top-25).
    * - P17
      - medium
      - A level's sign-off report names its GDS by SHA-256, and KLayout wrote
@@ -330,7 +335,8 @@ the fix, and says plainly where the figure still misses.
      - Every date in a streamed GDS is set to one fixed date.
      - Two streams of engine-route-7 equal byte for byte; ``signoff`` LVS and
        DRC at the top with the engines as signed-off blocks
-       (signoff-engine-12, signoff-top-12).
+       (signoff-engine-12, signoff-top-12, and with the fill signoff-engine-22
+       and signoff-top-25).
    * - P18
      - high
      - The top's tree was balanced on the platform's clock wire estimate,
@@ -341,7 +347,9 @@ the fix, and says plainly where the figure still misses.
      - The top's clock script estimates clock wires with Metal4's figures
        before it builds and balances the tree.
      - Flat over both levels: skew 0.518 ns, sinks from 3.815 to 4.332 ns at
-       slow (flat-timing-9); ``signoff`` clocks at the top (signoff-top-15).
+       slow (flat-timing-9); 0.385 ns, 3.975 to 4.359 ns in the release run
+       of 1.0.1 (flat-timing-13); ``signoff`` clocks at the top (signoff-top-15,
+       signoff-top-25).
    * - P19
      - high
      - The release run from an empty build gave the top other layouts than
@@ -399,3 +407,71 @@ the fix, and says plainly where the figure still misses.
        +0.032 ns, the read select not among the worst five endpoints); the
        third release run's ``--release`` runs (signoff-engine-18 and
        signoff-top-23, both SIGNOFF PASS).
+   * - P22
+     - high
+     - Neither hand-off GDS held fill, so the GDS that ``signoff`` read was
+       not the one that a chip would build, and the top's density had never
+       been measured: the kit's density deck spent 33 minutes in M1Fil.h on
+       the unfilled top without a figure (top-density-1).
+     - ``flow/gds.sh`` fills each level's stream (``flow/fill.py``) into
+       ``final.gds``, which ``signoff`` and the hand-off read. The rules
+       report checks that the level's Metal5 fill keeps clear of the reserved
+       tracks and that no cell draws on TopMetal2, and runs the kit's density
+       deck on both levels. The deck's stall was its report of each window
+       under the limit on the unfilled top, over a minute a window.
+     - ``signoff`` DRC and LVS with the fill (signoff-engine-21, and the
+       release run of 1.0.1); density of both filled levels (engine-density-2,
+       top-density-2). The top misses Activ at 33.22% against 35%, which stays
+       open: its rows are mostly filler, which takes no Activ fill.
+   * - P23
+     - high
+     - The release figures of 1.0 passed by thin margins (engine setup
+       +0.040 ns, top +0.079 ns, hold +0.031 ns, loads at 97.6% of a limit),
+       and three empty builds had been needed because each flow change moved
+       the last faults. The flow's timing never sees the fill.
+     - The repairs keep guard bands beyond the sign-off bars (setup +0.10 ns,
+       hold +0.05 ns, loads and slews at 90%, ``flow/tcl/repair.tcl``), and
+       the final stage stops on a doubled or crowded cut of a trunk net
+       before the stream. The fill's effect was measured on the engine with
+       the fill in the extraction.
+     - Run fill-timing-1: as grounded metal, the upper bound, the fill takes
+       the engine's setup from +0.040 to -0.542 ns at slow and brings one
+       load to 103.9% of its limit; the bands do not cover that bound, which
+       stays open. The release run of 1.0.1 gives the figures with the bands.
+   * - P24
+     - medium
+     - Mutants survived without better tests. The reset synchronizer's
+       second stage without its reset can be seen at a port: with a reset
+       asserted between two clock edges, the outputs must reach their reset
+       values before the next edge.
+     - Every bench run checks the ports that each reset clears 0.5 ns after
+       it falls, and run ``reset_edge`` asserts each reset between two edges
+       with those ports high. Survivors that no port can reach in the
+       two-lane build get unit proofs in ``proofs/``.
+     - Bench of both levels; the top's port, sounding, ring and bus
+       synchronizer mutants fail the new run. The engine's own synchronizer
+       mutant is not seen at the top's ports, so at a release it survives.
+       Results by survivor in *Coverage and mutant survivors*.
+   * - P25
+     - medium
+     - The records said that layouts do not repeat from build to build, but
+       no record compared two empty builds of one commit.
+     - Two empty builds of one commit were compared stage by stage
+       (``scripts/compare_builds.py``). They first differ at the engine's
+       placement, whose last step, ``optimize_mirroring``, settles ties in
+       an order that follows the objects in memory. The placement and clock
+       tree stages now mirror in a session that reads their database.
+     - *Repeat builds*: the twin builds of bf863b3 differ from the engine's
+       placement on; the engine's placement and clock tree of f527a93 repeat
+       in two folders (repeat-stages-1). Two whole builds at the fix are left
+       for the next release run.
+   * - P26
+     - low
+     - With ``decks.density`` on, ``signoff``'s drc check fails on TM2.c,
+       the global minimum of TopMetal2, which the requirements give to the
+       chip (signoff-engine-20), so no release could pass with the deck on.
+     - The deck stays off in the sign-off configurations, a ``tool:`` row in
+       ``signoff/pending`` says why, and the rules report runs the kit's deck
+       on both levels with TopMetal2's minimum left to the chip.
+     - signoff-engine-20 (every density rule of the engine met but TM2.c);
+       the rules report of the release run of 1.0.1.

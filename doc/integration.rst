@@ -507,50 +507,106 @@ The chains hold 47,208 flops, and the longest chain sets the shift length at
 Metal fill and density
 ----------------------
 
-Neither level has metal fill in its hand-off GDS. For the rules report,
-``flow/fill.py`` fills a copy of the engine's GDS, and the kit's density deck
-reads that copy. On the engine of run handoff-7 it meets every minimum that
-the block owns, Activ with 0.20% to spare. Activ fill cannot lie inside a
-row, since every filler cell holds GatPoly and contacts on its rails, so it
-fills the die margin and the SRAM halos only. TopMetal2 is left to the chip.
+From release 1.0.1 both levels' GDS carry the fill that the block owns; the
+GDS of release 1.0, which the rest of this guide describes, holds none.
+``flow/fill.py`` adds it after the stream, as plain boxes on the kit's fill datatype (22) in the
+level's top cell: Activ and GatPoly outside every instance outline, and
+Metal1 to Metal5 and TopMetal1 outside the macros and their halos. Metal5
+fill keeps 0.42 um from every reserved track, so your routing on those tracks
+needs no fill removed. Nothing is drawn on TopMetal2. At the top each engine
+brings its own fill in the engine cell. The rules report checks the Metal5
+fill against the reserved tracks and TopMetal2, and runs the kit's density
+deck on both levels.
 
-.. list-table:: Engine density with the fill (handoff-7)
+.. list-table:: Global density with the fill, release run of 1.0.1 (flat-timing-13)
    :header-rows: 1
 
    * - Layer
-     - Density
      - Minimum
+     - Engine
+     - Top
    * - Activ
+     - 35%
      - 35.20%
-     - 35%
+     - 33.23%
    * - GatPoly
-     - 24.93%
      - 15%
+     - 24.93%
+     - 28.54%
    * - Metal1
+     - 35%
      - 45.56%
-     - 35%
+     - 48.44%
    * - Metal2
-     - 39.44%
      - 35%
+     - 39.42%
+     - 46.01%
    * - Metal3
-     - 41.50%
      - 35%
+     - 41.56%
+     - 48.12%
    * - Metal4
-     - 51.18%
      - 35%
+     - 51.15%
+     - 54.36%
    * - Metal5
-     - 36.19%
      - 35%
+     - 36.21%
+     - 38.29%
    * - TopMetal1
-     - 40.02%
      - 25%
+     - 40.02%
+     - 40.89%
+   * - TopMetal2
+     - the chip's
+     - 0%
+     - 0%
 
-The density of the current engine without fill was not measured. On the
-engine of a6ed556 without fill, every metal up to TopMetal1 was under its
-minimum (Metal5 at 7.5%, flat-timing-1). The top's density has not been
-measured, with or without fill. Fill both levels with the chip, or take the
-engine's filled copy. Keep Metal5 fill off the reserved tracks until your
-routing on them is done.
+Activ fill fits in no row, since every filler cell holds GatPoly and
+contacts on its rails. The engine reaches the minimum through its die margin
+and SRAM halos, but the top's rows are mostly filler, so its Activ stays
+under 35%. Your chip's fill or a wider margin around the block must make up
+the difference if the chip's own Activ is to meet the global minimum.
+TopMetal2's minimum is yours.
+
+The timing views, the SPEF files and every timing figure in this guide come
+from the routed database, which holds no fill, so none of them counts the
+fill's capacitance. The fill's effect was measured on the engine of 1.0
+(engine-route-12) with the fill added to the extraction:
+
+.. list-table:: The engine's timing at slow with its fill (runs fill-timing-1 and fill-timing-2)
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - Fill as grounded metal
+     - Fill floating (estimate)
+   * - Setup WNS
+     - +0.040 ns
+     - -0.542 ns
+     - -0.433 ns
+   * - Setup TNS
+     - 0
+     - -41.14 ns
+     - -24.94 ns
+   * - Hold WNS at fast
+     - +0.037 ns
+     - +0.042 ns
+     - +0.043 ns
+   * - Largest load
+     - 88.7% of its limit
+     - 103.9%
+     - 101.0%
+
+Grounded fill is the upper bound. The floating figures rest on a plate model
+of the fill, scaled against the extractor's grounded figures, and two
+sensitivity runs put the setup WNS between -0.38 and -0.43 ns. The loss falls
+on weak cells that drive long wires. On the release engine of 1.0.1, repaired to +0.103 ns without fill, the
+same measurements give -0.547 ns grounded and -0.438 ns floating (runs
+fill-timing-3 and fill-timing-4). The flow's setup band of
+0.10 ns does not cover it, so the engine's setup at the slow corner with its
+fill is an open limit of this release. Time the engine with the fill in your
+extraction before you sign the chip off at the slow corner.
 
 Antennas
 --------
@@ -591,10 +647,13 @@ names its run.
        requirements'
      - ``make precision``, echo-onset section
    * - Metal fill
-     - none in either hand-off GDS. The engine's filled copy meets every
-       minimum that the block owns (Activ 35.20%), and the top's density is
-       not measured.
-     - handoff-7, ``runs/metal_fill.rst``
+     - none in the GDS of release 1.0. From release 1.0.1 both GDS carry the
+       fill; the top's Activ density is then 33.23% against 35%.
+     - handoff-7, flat-timing-13
+   * - Setup with the fill
+     - no timing figure counts the fill; with it the engine reads about
+       -0.44 ns at slow (floating, estimate) and -0.55 ns (grounded)
+     - fill-timing-2 to fill-timing-4
 
 The engine's clock skew, the trunk layers and the rebuild from an empty
 build are no longer limits on these layouts. The engine's own skew at slow is

@@ -1,13 +1,134 @@
-vela-ABF release note, version 1.0
-==================================
+vela-ABF release note, version 1.0.1
+====================================
+
+Release 1.0.1 brings the fill that the block owns into both GDS, guard
+bands into the flow's repairs, a bench run that asserts every reset between
+clock edges, unit proofs of surviving mutants and a record of whether a build
+repeats. The RTL is that of 1.0. The release run of 1.0.1, made from a clean
+clone of commit bf863b3 with an empty build (``runs/release_1_0_1.rst``),
+signed off the engine but not the top, whose ``--release`` run failed on one
+antenna net. Release 1.0, on its layouts without fill, stays signed off at
+both levels.
+
+Release 1.0.1
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.0.1
+   * - Release commit
+     - bf863b3, the commit of the release run's clone; later commits change
+       the mirroring of the placement and clock tree stages (f527a93), which
+       no layout of 1.0.1 was built with, and documents, proofs and records
+   * - Engine layout
+     - engine-route-13, with its fill
+   * - Top layout
+     - top-route-20, with its fill and the engines'
+   * - Engine ``--release`` run
+     - signoff-engine-22: **SIGNOFF PASS**, 30 checks passed, the record's
+       17 figures matched
+   * - Top ``--release`` run
+     - signoff-top-25: **SIGNOFF FAIL** on the antenna check alone, one net
+       over the ratio; every other check passed but the record, where ``excepted_endpoints`` read 3,710 against the 3,730 recorded
+   * - Project's own checks
+     - flat-timing-13: flat timing, clock tree, clock slew, outlines, scan
+       flush, four-state and covariance loop pass; the rules report passes
+       its three rules and the fill's checks at both levels and the density
+       deck at the engine, and fails the top's Activ density (33.23%)
+   * - Hand-off views
+     - handoff-8 at commit bf863b3, listed in ``handoff/manifest.csv``
+   * - Repeat
+     - the twin build of bf863b3 differs from the engine's placement on
+       (*Repeat builds*)
+
+Changes since 1.0
+-----------------
+
+* Fill in the hand-off GDS (commit 6e118f2). ``flow/gds.sh`` streams each
+  level to ``final_unfilled.gds`` and adds the fill of ``flow/fill.py``
+  (Activ, GatPoly, Metal1 to Metal5 and TopMetal1, Metal5 off the reserved
+  tracks, nothing on TopMetal2) into ``final.gds``, which ``signoff`` and
+  ``make handoff`` read. At the top the engines bring their own fill.
+* Guard bands in the repairs (commit 98cc83e): setup +0.10 ns, hold
+  +0.05 ns, loads and slews at 90% of their limits, set once in
+  ``flow/tcl/repair.tcl``.
+* A check of the trunk's cuts before the stream (commit b19fe42).
+* The rules report checks the fill against the reserved tracks and
+  TopMetal2 and runs the kit's density deck on both levels (commits 981f442
+  and bf863b3).
+* The bench checks the ports 0.5 ns after each reset is asserted, and run
+  ``reset_edge`` asserts each reset between two clock edges (commit 8ac5049).
+
+How the release run was made
+----------------------------
+
+The release run (``runs/release_1_0_1.rst``) started on 2026-12-27 at
+00:12 UTC from a clean clone of bf863b3 with ``build/`` an empty folder, on
+six flow threads, and nothing was pulled during it:
+
+* ``make engine-final engine-views`` built the engine in 1 h 30 min.
+* ``make all`` built the top beside the engine's ``signoff run
+  signoff/abf_engine.toml --release`` (signoff-engine-22).
+* The top's ``signoff run signoff/abf.toml --release`` (signoff-top-25) ran
+  beside the rules report and the project's other scripts (flat-timing-13),
+  and ``make handoff`` (handoff-8) followed.
+
+A twin clone of the same commit was built beside it in another folder for
+the repeat record (*Repeat builds*).
+
+Open at release 1.0.1
+---------------------
+
+Release 1.0.1 is not signed off at the top on its first build: the top's
+``--release`` run failed on one antenna net. Open are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Top antenna
+     - ``u_link0.engine_det_data[30]`` at 247.71 against 200 on Metal2, after
+       the third ECO round's five rounds
+     - signoff-top-25
+   * - Fill and setup
+     - the engine's setup at slow with its fill: -0.547 ns grounded, about
+       -0.44 ns floating (estimate), against +0.103 ns without; the 0.10 ns
+       band does not cover it
+     - fill-timing-3, fill-timing-4
+   * - Top Activ density
+     - 33.23% against 35%; every metal and the engine meet the
+       minimums
+     - flat-timing-13
+   * - Surviving mutants
+     - at a release the engine's reset synchronizer mutant survives; six
+       survivors have unit proofs, four have reasons only
+     - signoff-engine-22, signoff-top-25, proofs-1
+   * - Repeatability
+     - the release layouts do not repeat; fixed for the placement and clock
+       tree stages after the release (f527a93), not yet shown on two whole
+       builds
+     - *Repeat builds*, repeat-stages-1
+   * - Design review M1 (stale denominators)
+     - a new echo suppressed by up to 38.3 dB for up to eight snapshots; the
+       refresh every eight snapshots is the requirements'
+     - ``make precision``
+
+Release 1.0
+-----------
 
 This note records release 1.0 of vela-ABF: the commits, what the release
 holds, the verdict of each level's ``--release`` run and what is still open.
 The release rests on the third release run, made from a clean clone with an
 empty build, in which both levels' ``--release`` runs ended in SIGNOFF PASS.
 
-Release
--------
+Summary
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +160,7 @@ Release
        ``handoff/manifest.csv``
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * RTL of both levels (``rtl/``), frozen but for the changes that quote their
   report paths in the README's status.
@@ -57,7 +178,7 @@ What the release holds
   note (``doc/``), and the run records (``runs/``).
 
 How the release run was made
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run (``runs/release_run_3.rst``) started on 2026-12-26 from a
 clean clone with ``build/`` an empty folder, on six flow threads:
@@ -77,7 +198,7 @@ clean clone with ``build/`` an empty folder, on six flow threads:
   (signoff-top-23) ended in SIGNOFF PASS.
 
 Earlier records of 1.0
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 was first recorded on the layouts of the fourth closure pass
 (engine-route-7 and top-route-11), built stage by stage in worktrees with
@@ -106,7 +227,7 @@ under clock gates, the third ECO round's load check with a margin, and the
 trunk stage's shared stretches written once.
 
 Open at release
----------------
+~~~~~~~~~~~~~~~
 
 Nothing is open in ``signoff``'s checks at either level. Open are the
 project's own items:

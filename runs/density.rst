@@ -220,9 +220,11 @@ report will fail the top on AFil.g until its Activ is met.
 Not checked
 -----------
 
-- No ``signoff`` run with ``decks.density`` is part of this record, so the
-  deck's threads and time-out inside ``signoff`` are not known from a run.
+- No ``signoff`` run with ``decks.density`` at the top is part of this
+  record. At the engine, signoff-engine-20 ran the deck inside ``signoff``
+  in 953 s beside other runs, and failed only on TM2.c.
 - The unfilled top was not run to the end by the deck, and its column above
   comes from the script.
 - How the report's booleans scale with threads was not measured.
-- The main deck and LVS on the filled top have not run.
+- The main deck and LVS on the filled top ran later, in signoff-top-24 and
+  in the release run of 1.0.1 (signoff-top-25), and pass.

@@ -1634,6 +1634,76 @@ power, so they are estimates.
      -
      -
      - floating share 0.834
+   * - engine-route-13
+     - bf863b3
+     - ``abf_engine``
+     - release run of 1.0.1 from an empty build, through the stream with fill and the views
+     - +0.10 (final stage)
+     - 0.00
+     -
+     -
+     - 0 router violations
+     - 1 h 30 min; the trunk check found 27 cuts and no fault
+   * - signoff-engine-22
+     - bf863b3
+     - ``abf_engine``
+     - whole ``signoff`` run on engine-route-13, ``--release``
+     - +0.103
+     - 0.00
+     - +0.051 (fast)
+     -
+     - 0 (kit decks on the filled GDS, extra rules left out)
+     - SIGNOFF PASS: 30 passed, the record's 17 figures matched; 74.95 mW, IR 0.95 mV, skew 0.292 ns
+   * - top-route-20
+     - bf863b3
+     - ``abf``
+     - release run of 1.0.1, through the stream with fill
+     - +0.15 (third round's estimate)
+     -
+     - +0.04
+     - none
+     - 0 router violations
+     - the third ECO round left 1 antenna net after its five rounds; the trunk check found 242 cuts and no fault
+   * - signoff-top-25
+     - bf863b3
+     - ``abf``
+     - whole ``signoff`` run on top-route-20, ``--release``
+     - +0.147
+     - 0.00
+     - +0.043 (fast)
+     -
+     - 0 (kit decks on the filled GDS, extra rules left out)
+     - SIGNOFF FAIL: antenna (``u_link0.engine_det_data[30]`` at 247.71 against 200 on Metal2) and record (``excepted_endpoints`` 3,710 against 3,730 recorded); 29 passed; 367.2 mW, IR 9.53 mV, clock-pin slew 70 ps; mutants 28 of 30 and 20 of 20
+   * - flat-timing-13
+     - bf863b3
+     - both
+     - the project's own scripts on engine-route-13 and top-route-20
+     - +0.103 (slow)
+     - 0.00
+     - +0.043 (fast)
+     -
+     -
+     - flat clock 3.975 to 4.359 ns, skew 0.385 ns; rules report: three rules and the fill's checks pass at both levels, density met at the engine, top Activ 33.23% against 35% (AFil.g)
+   * - handoff-8
+     - bf863b3
+     - both
+     - ``make handoff`` on the layouts of the release run of 1.0.1
+     -
+     -
+     -
+     -
+     -
+     - 34 views; 146 and 788 pins match the GDS, which carries the fill; not published to ``handoff/``, which keeps release 1.0's views
+   * - engine-route-14, top-route-21
+     - bf863b3
+     - both
+     - twin of the release run of 1.0.1, another clone and folder, cores 6 to 11
+     -
+     -
+     -
+     -
+     -
+     - GDS differ from the release run's; first difference at the engine's placement (``scripts/compare_builds.py``)
 
 Records:
 

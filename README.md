@@ -10,7 +10,7 @@ IHP SG13G2 at 115.2 MHz.
 
 ![Routed top](runs/top_layout.png)
 
-The routed top of release 1.0 (run top-route-19): the four engines (slate)
+The routed top of release 1.0.1 (run top-route-20): the four engines (slate)
 two by two around the spine, the merge unit (orange) beside the soundings
 SRAM at the south of the spine and its detection buffers beside the engines'
 pins, the snapshot store (yellow) between its two SRAMs west of the bus lane,
@@ -18,52 +18,62 @@ the bus's flop stages (green) at the south and north edges, the ring
 interface (sky blue) and the engine links (pink, lavender, light green,
 salmon). Light grey is logic that neither kept a name nor sits among one
 unit's cells. The engine's own picture is `runs/engine_route.png`
-(engine-route-12).
+(engine-route-13).
 
 ## Status
 
-**Release 1.0 is signed off from an empty build at both levels**
-(`doc/release.rst`, `runs/release_run_3.rst`). The third release run started
-from a clean clone with an empty build and built both levels with the flow
-of commit 19ec750. The engine's `--release` run ended in SIGNOFF PASS
-(signoff-engine-18, commit 19ec750), and so did the top's (signoff-top-23,
-commit bbd2553, which differs from 19ec750 only in the top's crossing list,
-its record and documents). On the same layouts the project's own scripts
-pass: flat timing over both levels, clock insertion and skew, clock slew,
-outlines, scan flush, four-state, the covariance loop and the rules report
-with all three rules met (flat-timing-12). The hand-off views are those of
-run handoff-7.
+**Release 1.0.1 is signed off at the engine, and its top failed its
+`--release` run on one antenna net and one record figure**
+(`doc/release.rst`, `runs/release_1_0_1.rst`). The release run started from
+a clean clone of commit bf863b3 with an empty build. Both GDS now carry the
+fill that the block owns, and the flow repairs to guard bands beyond the
+sign-off bars. The engine's `--release` run ended in SIGNOFF PASS
+(signoff-engine-22). The top's ended in SIGNOFF FAIL (signoff-top-25): one
+net from an engine output to a link register is over the antenna ratio, and
+`excepted_endpoints` read 3,710 against the 3,730 recorded; its other 29
+checks passed, DRC and LVS on the filled GDS included. On the same layouts
+the project's own scripts pass but for the top's Activ density, 33.23%
+against 35% (flat-timing-13). The views of this run are handoff-8.
+
+Release 1.0 (commit bbd2553, the third release run, layouts without fill)
+stays signed off at both levels, and `handoff/` keeps its views
+(handoff-7).
 
 The RTL was frozen at commit 642696f; later RTL changes quote the report
 path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
-da74e96, 3d2ffe7). The table's figures come from the third release run;
-each names its run in [runs/index.rst](runs/index.rst), where each run gives
-its commit. Later commits change only documents and records.
+da74e96, 3d2ffe7). The table's figures come from the release run of 1.0.1
+at commit bf863b3; each names its run in [runs/index.rst](runs/index.rst),
+where each run gives its commit. Later commits change the mirroring of the
+placement and clock tree stages (f527a93), which no released layout was
+built with, and add measurements, proofs, documents and records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-18, signoff-top-23 |
-| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-18, signoff-top-23 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 of 30 and 15 of 20, top 27 of 30 and 20 of 20 | signoff-engine-18, signoff-top-23 |
-| Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-18 |
-| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-18, flat-timing-12 (outline) |
-| Engine setup and hold, routed | no negative slack | setup +0.040 ns (slow), hold +0.037 ns (fast); recovery and output hold met | signoff-engine-18 |
-| Engine electrical rules | slew, load and fanout within the limits | met | signoff-engine-18 |
-| Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.07 ns, skew 0.30 ns (0.311 ns by the project's script), slew 76 ps | signoff-engine-18, skew-engine-3 |
-| Engine IR drop and power | as the limits | 0.95 mV (0.08%), 74.9 mW | signoff-engine-18 |
-| Engine routing, antennas, DRC, LVS | clean | all pass (extra rules left out, as at a release) | signoff-engine-18 |
-| Top cells | about 37,000 of its own (size check: at most 111,000) | 30,408 after synthesis | signoff-top-23 |
-| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2, channels 39.9 um | flat-timing-12 (outline) |
-| Top global route | no overflow | no overflow | top-route-19 |
-| Top setup and hold, routed | no negative slack | setup +0.079 ns (slow), hold +0.031 ns (fast); met at every corner in both modes | signoff-top-23 |
-| Top electrical rules | slew, load and fanout within the limits | met | signoff-top-23 |
-| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 55 ps, all clock checks pass | signoff-top-23 |
-| Top IR drop and power | as the limits | 9.53 mV (0.79%), 367.2 mW with each engine at its own run's 74.9 mW (estimates) | signoff-top-23 |
-| Top routing, antennas, DRC, LVS | clean | all pass (extra rules left out, as at a release; engines as signed-off blocks) | signoff-top-23 |
-| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.980 to 4.350 ns, skew 0.370 ns (slow) | flat-timing-12 |
-| Flat timing over both levels | no negative slack | setup +0.040 ns (slow, inside the engine), hold +0.031 ns (fast) and +0.077 ns (slow); every driver annotated | flat-timing-12 |
-| Three rules (trunk layers, padding, reserved tracks) | met at both levels | met; no trunk wire off Metal4 and Metal5 (3 engine and 30 top trunk nets) | flat-timing-12 |
-| Release run from an empty build | both levels pass their `--release` runs | engine SIGNOFF PASS, top SIGNOFF PASS | signoff-engine-18, signoff-top-23 |
+| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-22, signoff-top-25 |
+| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-22, signoff-top-25 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | signoff-engine-22, signoff-top-25 |
+| Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-22 |
+| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-22, flat-timing-13 (outline) |
+| Engine setup and hold, routed | no negative slack | setup +0.103 ns (slow), hold +0.051 ns (fast), without the fill; recovery and output hold met | signoff-engine-22 |
+| Engine setup with its fill | no negative slack | -0.547 ns grounded, about -0.44 ns floating (estimate) | fill-timing-3, fill-timing-4 |
+| Engine electrical rules | slew, load and fanout within the limits | met | signoff-engine-22 |
+| Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.06 ns, skew 0.29 ns, slew 76 ps | signoff-engine-22 |
+| Engine IR drop and power | as the limits | 0.95 mV (0.08%), 74.95 mW | signoff-engine-22 |
+| Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS (extra rules left out, as at a release) | signoff-engine-22 |
+| Engine density | the kit's minimums | every one met, Activ 35.20% | flat-timing-13 |
+| Top cells | about 37,000 of its own (size check: at most 111,000) | 30,408 after synthesis | signoff-top-25 |
+| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2 | flat-timing-13 (outline) |
+| Top setup and hold, routed | no negative slack | setup +0.147 ns (slow), hold +0.043 ns (fast), without the fill; met at every corner in both modes | signoff-top-25 |
+| Top electrical rules | slew, load and fanout within the limits | met | signoff-top-25 |
+| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 70 ps, all clock checks pass | signoff-top-25 |
+| Top IR drop and power | as the limits | 9.53 mV (0.79%), 367.2 mW with each engine at its own run's power (estimates) | signoff-top-25 |
+| Top routing, DRC, LVS | clean | all pass on the filled GDS (extra rules left out; engines as signed-off blocks) | signoff-top-25 |
+| Top antennas | clean | **1 net over the ratio** (247.71 against 200) | signoff-top-25 |
+| Top density | the kit's minimums | **Activ 33.23%** against 35%; every metal met | flat-timing-13 |
+| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.975 to 4.359 ns, skew 0.385 ns (slow) | flat-timing-13 |
+| Flat timing over both levels | no negative slack | setup +0.103 ns (slow, inside the engine), hold +0.043 ns (fast) and +0.134 ns (slow); every driver annotated | flat-timing-13 |
+| Three rules (trunk layers, padding, reserved tracks) and the fill's checks | met at both levels | met | flat-timing-13 |
+| Release run from an empty build | both levels pass their `--release` runs | engine SIGNOFF PASS, **top SIGNOFF FAIL** (antenna, record) | signoff-engine-22, signoff-top-25 |
 
 ## Closed and open
 
@@ -73,71 +83,94 @@ Closed:
   sizes, outlines and clock window.
 - Reference model with its cases and the precision checks (`make model`,
   `make precision`).
-- Full RTL of both levels, bit-exact with the model on every case. The bench's
-  ten runs, the engine's reset and records benches, the mutant draws and
-  coverage pass `signoff` at both levels and run in CI, with the covariance
-  loop check (`make loop-check`).
+- Full RTL of both levels, bit-exact with the model on every case. The
+  bench's eleven runs, the engine's reset and records benches, the mutant
+  draws and coverage pass `signoff` at both levels and run in CI, with the
+  covariance loop check (`make loop-check`). Every bench run checks the
+  ports that a reset clears 0.5 ns after it is asserted, and run
+  `reset_edge` asserts each reset between two clock edges.
+- Unit proofs of six mutants that no port sees in the two-lane build
+  (`make proofs`, `proofs/`).
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
-- **Both levels are signed off from an empty build:** every `signoff`
-  check passes with the release bars at the engine (signoff-engine-18) and
-  at the top (signoff-top-23) of the third release run, antennas,
-  electrical rules, DRC and LVS included. The layouts of the fourth closure
-  pass, built stage by stage, had passed before (signoff-engine-12,
-  signoff-top-15).
+- **The engine is signed off from an empty build with its fill**: every
+  `signoff` check passes with the release bars (signoff-engine-22, the
+  record's 17 figures matched). Release 1.0's layouts, without fill, passed
+  at both levels (signoff-engine-18, signoff-top-23).
+- Both GDS carry the fill that the block owns (`flow/fill.py`, added by
+  `flow/gds.sh` after the stream), and `signoff`'s DRC and LVS read the
+  filled GDS. The rules report checks that Metal5 fill keeps clear of the
+  reserved tracks and that nothing is drawn on TopMetal2, and runs the kit's
+  density deck on both levels.
+- The flow repairs to guard bands beyond the sign-off bars (setup +0.10 ns,
+  hold +0.05 ns, loads and slews at 90%, `flow/tcl/repair.tcl`), and checks
+  the trunk's cuts before the stream.
 - The clock trunk is drawn on Metal4 and Metal5 by script
-  (`flow/trunk_route.py`), writing a stretch that two legs of a net share
-  once, and the ECO rounds keep it; the engine's tree is balanced on
-  Metal4's figures. On the release layouts the rules report passes all
-  three rules at both levels (no trunk wire off Metal4 and Metal5), and the
-  engine's own skew is 0.311 ns at slow (skew-engine-3), within the plan's
-  0.4 ns.
-- The merge buffer rotates each byte's read select under a clock gate, so
-  the filing's pop no longer fans out to 112 register enables across the
-  die (the path that the second release run missed by 0.160 ns).
-- The flow's repairs on routed layouts read the extraction with sign-off's
-  capacitance scaling. A second ECO round repairs on the first round's own
-  extraction (`flow/tcl/eco2.tcl`), and a third round at both levels
-  (`flow/tcl/eco3.tcl`) sizes every driver above 95% of its load limit,
-  repairs setup by sizing on the global routes of its own buffers, buffers
-  macro inputs near their slew limit, sizes or buffers gates over the
-  antenna ratio (clock cells get diodes), repairs loads in a round of its
-  own, and stops on a net left without a wire.
+  (`flow/trunk_route.py`), and the ECO rounds keep it. The clock trees of
+  both levels are built by script.
+- Three ECO rounds repair the routed layouts on their own extraction with
+  sign-off's capacitance scaling (`flow/tcl/eco.tcl`, `eco2.tcl`,
+  `eco3.tcl`).
 - Each level's GDS is streamed with fixed dates, so one database gives one
-  file and a level's sign-off keeps covering it.
-- The clock trees of both levels are built by script. Flat over both levels
-  the core clock reaches its sinks from 3.980 to 4.350 ns at slow, a skew
-  of 0.370 ns, and setup and hold are met at the slow and fast corners in
-  both modes with every driver annotated (flat-timing-12).
+  file. The placement and clock tree stages mirror cells in a session of
+  their own (commit f527a93), so that those stages repeat
+  (`runs/repeat_builds.rst`).
 - The project's own scripts: scan flush, four-state, covariance loop, flat
-  timing, clock insertion and skew, clock slew, outline and the rules report
-  with the density deck on a filled copy of the engine's GDS
-  (`runs/metal_fill.rst`). The engine's filled copy meets every minimum
-  that the block owns (Activ 35.20%, flat-timing-12).
+  timing, clock insertion and skew, clock slew, outline, the rules report,
+  the fill's timing (`make fill-timing`, `make fill-float`) and the
+  comparison of two builds (`scripts/compare_builds.py`).
 - Hand-off views by `make handoff`, with the LEF abstract held to the GDS's
-  pins, and the integration notes (`doc/integration.rst`), rebuilt on the
-  release layouts (handoff-7, 34 views; the small views are in `handoff/`).
+  pins, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The fill is not in the GDS that `signoff` reads, and the top has none; the
-  top's density has not been measured.
-- Surviving mutants: three engine mutants over all modules and five in
-  control logic, and three top mutants, each listed with what was traced in
-  `runs/coverage.rst`; those that no port can reach in the two-lane build
-  have no better test.
-- The layouts do not repeat byte for byte from run to run (the clock tree
-  stage's mirroring), so each empty build brings its own last faults; three
-  release runs were needed before both levels passed.
+- **The top's `--release` run failed on one antenna net**
+  (signoff-top-25): `u_link0.engine_det_data[30]`, from an engine's output
+  pin to a link register, reaches 247.71 against 200 on Metal2. The third
+  ECO round used all five of its rounds; each reroute of the wires that it
+  takes up brought another engine output's net over the ratio
+  (`runs/release_1_0_1.rst`). The same run's record check failed on
+  `excepted_endpoints`, 3,710 against the 3,730 recorded for the layout of
+  1.0. Release 1.0.1 is therefore not signed off at the top on its first
+  build.
+- **The fill costs the engine setup at the slow corner.** No timing figure
+  of the flow or of `signoff` counts the fill, since both extract the routed
+  database. With its fill extracted, the release engine (engine-route-13,
+  +0.103 ns without fill) reads -0.547 ns with the fill as grounded metal,
+  the upper bound (fill-timing-3), and about -0.44 ns with it floating, an
+  estimate from a plate model of the fill (fill-timing-4). The loss falls on
+  weak cells driving long wires, and a flat setup band would need over
+  0.69 ns. One load, 88.2% of its limit without fill, reaches 101% to 103%
+  with it. The flow's 0.10 ns band does not cover this; the repairs need the
+  fill, or a capacitance band of about 15%, in their extraction.
+- **The top's Activ density is under the kit's minimum** (33.23%
+  against 35%, flat-timing-13): its rows are mostly filler, which takes no
+  Activ fill. Every metal layer and the engine's Activ meet their minimums.
+- Surviving mutants: at a release the engine's own reset synchronizer mutant
+  survives, since only the engine's reset bench sees it and a release counts
+  the design's own bench alone; the top's new run catches the top's
+  synchronizer mutants. Six survivors that no port sees have unit proofs
+  (`proofs/`, proofs-1); four others (the sequencer's `beams_finished`, the
+  update's `q_round` load, the detection's busy flag and the steering ring
+  grant) have reasons only, in `runs/coverage.rst`. The `words_loaded`
+  proof was not seen to fail on a bad input.
+- Repeatability: the release layouts do not repeat. The twin build of
+  bf863b3 first differed at the engine's placement (`runs/repeat_builds.rst`).
+  The mirroring now runs in a session of its own (f527a93), and those
+  stages repeat (repeat-stages-1), but two whole builds at that commit have
+  not been run, and no layout of 1.0.1 was built with it.
 - The third ECO round's load repair, after a detailed route in the same
-  session, can stop on a stale global route (RSZ-0074 at the engine in the
-  second release run); the round logs it and goes on, and the cause is not
-  known.
+  session, can stop on a stale global route (RSZ-0074); the round logs it
+  and goes on, and the cause is not known.
 - Design review finding M1: stale denominators suppress a new echo by up to
   38 dB for up to eight snapshots. The refresh rate is the requirements'.
 
-`signoff/pending` lists each open item with its figure. Where `signoff`
-does not measure a target, the row is the project's own and has no colon.
+`signoff/pending` holds one row, the project's own, with a `tool:` reason:
+with `decks.density` on, `signoff`'s drc check fails on TM2.c, the global
+minimum of TopMetal2, which the requirements give to the chip
+(signoff-engine-20). The density deck therefore stays off in the sign-off
+configurations, and the rules report stands in for it: it runs the same
+deck on both levels and leaves TopMetal2's minimum to the chip.
 
 ## Building
 
@@ -157,16 +190,20 @@ part of this repository.
 | `make signoff` | builds both levels and runs `signoff` on each, then the project's own scripts; `SIGNOFF_FLAGS=--release` makes the two runs release verdicts |
 | `make sim-checks`, `make -k sta-checks` | the project's own scripts alone |
 | `make handoff` | every hand-off view of both levels, with a manifest, into `build/handoff/` |
+| `make proofs` | unit proofs of the mutants that no port sees (about 3 minutes) |
+| `make fill-timing`, `make fill-float` | the engine's timing with its fill, grounded and floating (about 35 minutes) |
 | `bash .ci/run` | the CI test: function checks, covariance loop check, engine placement, `--early` checks |
 
 A stage is redone only when the content of its inputs changes. `FLOW_THREADS`
 (6 unless given) pins each flow stage to that many cores; the released layouts
-were built with 6, and another count gives other layouts. Even at one count
-the layouts do not repeat byte for byte: the clock tree stage's mirroring
-differed by one cell between two runs on equal inputs (`runs/release_1_0.rst`).
+were built with 6, and another count gives other layouts. At commit bf863b3,
+which built release 1.0.1, two empty builds at one count first differed at
+the engine's placement, whose mirroring settled one tie the other way; later
+commits mirror in a session of their own, and that stage then repeats
+(`runs/repeat_builds.rst`).
 Long runs are best started in the background, for example
 `nohup make signoff SIGNOFF_FLAGS=--release > build/signoff.log 2>&1 &`; from
-an empty build `make all` takes about 3 hours and the sign-off runs about
+an empty build `make all` takes about 3.5 hours and the sign-off runs about
 1.5 hours more. Run `make handoff` after `make signoff`, whose rules report it
 reads, and never run two makes on one build folder at once: they race on the
 stage stamps. Run no other DRC beside a sign-off run: each of the kit deck's
@@ -178,5 +215,5 @@ KLayout processes takes up to 15 GB.
 - `doc/interface.rst`: ports and registers.
 - `doc/design_review.rst`: the review table and the tests that cover it.
 - `doc/integration.rst`: what chip integration needs from the hand-off views.
-- `doc/release.rst`: the release note of 1.0.
+- `doc/release.rst`: the release notes of 1.0.1 and 1.0.
 - `runs/`: run records.
