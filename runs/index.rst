@@ -1704,6 +1704,16 @@ power, so they are estimates.
      -
      -
      - GDS differ from the release run's; first difference at the engine's placement (``scripts/compare_builds.py``)
+   * - signoff-top-26
+     - bf863b3
+     - ``abf``
+     - ``signoff --record --only exceptions`` on top-route-20
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PARTIAL: exceptions pass; ``excepted_endpoints`` 3,710 written to ``runs/signoff.csv`` (was 3,730, from the layout of 1.0)
 
 Records:
 

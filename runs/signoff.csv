@@ -4,7 +4,7 @@ abf,bench_snapshot_cycles,1647
 abf,cell_area_um2,1.03726e+06
 abf,core_area_um2,2.73127e+07
 abf,die_area_um2,2.74051e+07
-abf,excepted_endpoints,3730
+abf,excepted_endpoints,3710
 abf,exceptions,12
 abf,hold_slack_ns,0.030819
 abf,max_delays_ns,58.68
