@@ -131,8 +131,8 @@ Open:
   takes up brought another engine output's net over the ratio
   (`runs/release_1_0_1.rst`). The same run's record check failed on
   `excepted_endpoints`, 3,710 against the 3,730 recorded for the layout of
-  1.0. Release 1.0.1 is therefore not signed off at the top on its first
-  build.
+  1.0; the record was renewed on the new layout afterwards (signoff-top-26).
+  Release 1.0.1 is therefore not signed off at the top on its first build.
 - **The fill costs the engine setup at the slow corner.** No timing figure
   of the flow or of `signoff` counts the fill, since both extract the routed
   database. With its fill extracted, the release engine (engine-route-13,
