@@ -4,7 +4,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 LEVELS := abf_engine abf
 
-.PHONY: all model precision lock function function-engine function-top early ci clean signoff signoff-engine signoff-top proofs
+.PHONY: all model precision lock function function-engine function-top early ci clean signoff signoff-engine signoff-top proofs proofs-bad
 
 all: engine-final engine-views top-final
 
@@ -47,6 +47,10 @@ signoff: build/abf_engine/final.gds build/abf/final.gds
 # Unit proofs of mutants that no port can observe
 proofs:
 	bash proofs/run.sh build/proofs
+
+# Unit proofs, each on a bad input that it must reject
+proofs-bad:
+	bash proofs/run.sh build/proofs-bad --bad
 
 clean:
 	rm -rf build/*

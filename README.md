@@ -192,7 +192,7 @@ part of this repository.
 | `make handoff` | every hand-off view of both levels, with a manifest, into `build/handoff/` |
 | `make proofs` | unit proofs of the mutants that no port sees (about 3 minutes) |
 | `make fill-timing`, `make fill-float` | the engine's timing with its fill, grounded and floating (about 35 minutes) |
-| `bash .ci/run` | the CI test: function checks, covariance loop check, engine placement, `--early` checks |
+| `bash .ci/run` | the CI test: function checks, covariance loop check, engine placement, `--early` checks, unit proofs and their bad inputs |
 
 A stage is redone only when the content of its inputs changes. `FLOW_THREADS`
 (6 unless given) pins each flow stage to that many cores; the released layouts
