@@ -39,6 +39,19 @@ report_worst_slack -max
 report_worst_slack -min
 puts "eco3: extracted after [expr {[clock seconds] - $start}] s"
 
+# Read the antenna ratios of the second round's wires
+# Every detailed route below draws the wires with extended points afresh, and
+# each such route of the release run of 1.0.1 took another net over its ratio
+# (top-route-20). The gates whose ratio was within 15% of a limit on the
+# wires of the second round are sized or buffered to 1.6 times the area that
+# their ratio needs before this round routes. On the top of top-route-20, 158
+# pins stood over 80% of a limit and 84 over 90%. The same margin serves the
+# pins over a limit in the rounds below: a sg13g2_buf_4 put beside a scan
+# input at 1.05 times the limit with a margin of 1.25 stood at 1.24 times
+# after the next route (eco3-test-9).
+check_antennas -verbose -report_file $build/eco3_antenna_near.rpt
+set antenna_near 0.85
+
 remove_fillers
 note_instances
 keep_trunk
@@ -140,28 +153,52 @@ proc read_gate_areas {} {
 
 # The pins of an antenna report over a rule, each with its worst ratio over
 # the required ratio
-proc antenna_pins {report} {
+# With a threshold, the pins of a verbose report over that share of a rule,
+# except those that an engine drives, whose gates get buffers of their own.
+proc antenna_pins {report {threshold ""}} {
   set pins [dict create]
   set handle [open $report]
   set pin ""
   set ratio ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+  while {[gets $handle line] >= 0} {
+    if {[string first "ratio:" $line] < 0} {
+      regexp {^\s*Pin:\s+(\S+)} $line -> pin
       continue
     }
-    if {[regexp {^\s*Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
-      if {$pin eq "" || $ratio eq "" || $required <= 0} {
-        error "eco3: can't read the violation at \"$line\" in $report"
+    if {[regexp {^\s*Required ratio:\s+([0-9.]+)(.*)$} $line -> required rest]} {
+      if {$threshold eq ""} {
+        if {![string match "*(VIOLATED)*" $rest]} {
+          continue
+        }
+        if {$pin eq "" || $ratio eq "" || $required <= 0} {
+          error "eco3: can't read the violation at \"$line\" in $report"
+        }
+      } elseif {$required <= 0 || $ratio eq ""} {
+        continue
       }
       set factor [expr {$ratio / $required}]
+      if {$threshold ne "" && $factor <= $threshold} {
+        continue
+      }
       if {![dict exists $pins $pin] || [dict get $pins $pin] < $factor} {
         dict set pins $pin $factor
       }
-    } elseif {![string match "*Required*" $line] && [regexp {ratio:\s+([0-9.]+)} $line -> value]} {
+    } elseif {[regexp {ratio:\s+([0-9.]+)} $line -> value]} {
       set ratio $value
     }
   }
   close $handle
+  if {$threshold ne ""} {
+    set block [ord::get_db_block]
+    foreach pin_name [dict keys $pins] {
+      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin_name]] getNet]}]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "abf_engine"} {
+        dict unset pins $pin_name
+      }
+    }
+  }
   return $pins
 }
 
@@ -212,11 +249,11 @@ proc upsize_instance {inst why} {
 # The gate takes the smallest cell of its family (the same name up to the
 # drive strength, with the same pins) whose gate area on that pin brings the
 # ratio to the limit over the margin. Returns the pins that no cell serves.
-proc size_antenna_gates {report margin} {
+proc size_antenna_gates {report margin {threshold ""}} {
   global gate_areas
   set block [ord::get_db_block]
   set left {}
-  dict for {pin_name factor} [antenna_pins $report] {
+  dict for {pin_name factor} [antenna_pins $report $threshold] {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set mterm_name [file tail $pin_name]
     set inst [$block findInst $inst_name]
@@ -281,19 +318,20 @@ set gate_areas [read_gate_areas]
 # The report lists one pin unless given a count: with -violators alone it
 # named only the sounding register at 339.3 fF, and left wire14829
 # (sg13g2_buf_1) at 300.8 fF against 300 on the same extraction
-# (signoff-top-20). The report is sorted by slack, so the 500 worst pins hold
-# every driver within 10% of a limit of 0.3 pF or more. The band covers the
-# small changes of this round's own routing and the fill's coupling.
+# (signoff-top-20). The report is sorted by slack, so the 2000 worst pins hold
+# every driver within 10% of a limit of 0.3 pF or more. The count was 500
+# until the capacitance band raised every load at the slow corner by 15%.
+# The band covers the small changes of this round's own routing.
 set load_margin $load_band
-tee -variable load_report -quiet {report_check_types -max_capacitance -max_count 500 -digits 5 -no_line_splits}
+tee -variable load_report -quiet {report_check_types -max_capacitance -max_count 2000 -digits 5 -no_line_splits}
 set load_lines [regexp -all -line {\((VIOLATED|MET)\)\s*$} $load_report]
 set load_pins [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} $load_report]
 if {$load_lines == 0 || [llength $load_pins] != 5 * $load_lines} {
   error "eco3: [expr {[llength $load_pins] / 5}] of $load_lines lines of the load report read"
 }
 # The last pin listed must lie outside the margin of the largest limit
-if {$load_lines == 500 && [lindex $load_pins end] <= (1 - $load_margin) * 0.3} {
-  error "eco3: the 500 worst load pins end at a slack of [lindex $load_pins end] pF; raise the count"
+if {$load_lines == 2000 && [lindex $load_pins end] <= (1 - $load_margin) * 0.3} {
+  error "eco3: the 2000 worst load pins end at a slack of [lindex $load_pins end] pF; raise the count"
 }
 foreach {match pin_name limit load slack} $load_pins {
   if {$load <= $load_margin * $limit} {
@@ -307,42 +345,64 @@ foreach {match pin_name limit load slack} $load_pins {
   }
   upsize_instance $inst "is at [format %.1f [expr {1000 * $load}]] fF against [format %.0f [expr {1000 * $limit}]] at $pin_name"
 }
-# Open an incremental global route on fresh global routes
-# An incremental route opened after another had ended kept stale routes of
-# nets whose cells the legalizer had moved, and repair_design stopped on them
-# (RSZ-0074 on net9516, the engine's third round in the second release run),
-# so each repair starts from a whole global route.
-proc start_repair_route {} {
-  global_route -allow_congestion -congestion_iterations 10
-  global_route -start_incremental
+# Buffer every gate that an engine's output drives, beside the gate
+# An engine's output pin is on Metal3 and the abstract gives it no diffusion,
+# and in the process the Metal2 of a net from an engine to a link register
+# meets the driver's diffusion only once Metal3 is drawn. Every detailed
+# route takes up and draws again the 2,221 wires with extended points, the
+# engines' nets among them, and in the release run of 1.0.1 each of the five
+# antenna rounds left another such net over the ratio on Metal2, the last
+# u_link0.engine_det_data[30] at 247.71 against 200 (top-route-20,
+# signoff-top-25). A sg13g2_buf_16 beside the gate carries 6.4 times the
+# gate area of a sg13g2_sdfrbpq_1 data input, and the net from the buffer to
+# the register is a few microns long. The largest gate area that such a
+# net has needed is 1.04 um2 (eco3-test-7), and a sg13g2_buf_8 (0.73 um2)
+# left two nets over the ratio (eco3-test-8). A gate with as much gate area
+# as the buffer is left alone, since buffering the buffers that earlier
+# repairs put on the links' neighbour nets raised their ratios (eco3-test-7).
+proc buffer_engine_outputs {} {
+  global gate_areas
+  set block [ord::get_db_block]
+  set buffer_area [dict get $gate_areas sg13g2_buf_16 A]
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "abf_engine"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        set mterm_name [[$sink getMTerm] getName]
+        if {[$sink isInputSignal] && ![$master isBlock] && [dict exists $gate_areas [$master getName] $mterm_name]
+            && [dict get $gate_areas [$master getName] $mterm_name] < $buffer_area} {
+          lappend sinks [list [$net getName] [$sink getInst] $mterm_name [$sink getBBox]]
+        }
+      }
+    }
+  }
+  set inserted 0
+  foreach sink $sinks {
+    lassign $sink net_name inst mterm_name box
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set pin [get_pins "[$inst getName]/$mterm_name"]
+    if {[llength $pin] != 1} {
+      error "eco3: [$inst getName]/$mterm_name names [llength $pin] pins"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins $pin -location $location \
+      -buffer_name engine_output$inserted -net_name engine_output_net$inserted
+    incr inserted
+  }
+  if {$inserted == 0 && $::level eq "abf"} {
+    error "eco3: no gate found on the engines' outputs"
+  }
+  puts "eco3: $inserted gates on the engines' outputs buffered"
 }
 
-start_repair_route
-repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent
-legalize_changed
-global_route -end_incremental
-
-# Repair setup on the global routes of the buffers that repair_design added
-# Timed in the same incremental route, their nets read short: a sg13g2_buf_1
-# that it put on 8 loads of the merge unit's read select left the round at
-# +0.08 ns by its count, and the extraction of its layout at -0.65 ns
-# (eco3-test-3).
-start_repair_route
-repair_timing -setup -setup_margin $setup_band -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-report_worst_slack -max
-report_worst_slack -min
-buffer_macro_inputs 0.8
-legalize_changed
-global_route -end_incremental
-puts "eco3: took up the wires of [take_up_changed] nets"
-take_up_extended
-file delete $build/eco3_drc.rpt
-restore_trunk
-detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Size up the gates still over the antenna ratio
-# Diodes go only to pins that no cell of the gate's family serves. At most
-# five rounds, each routing the changed nets afresh.
 # A pin that no larger cell of its family serves gets a buffer beside it
 # whose input's gate area brings the ratio to the limit over the margin, so
 # that the long wire ends at that gate. Diodes go only where no buffer is
@@ -350,9 +410,9 @@ detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
 # left a flop's scan input at a ratio of 300 against 200 on Metal2, the
 # diodes joined on Metal3 as in top-route-7, and each round loaded the net
 # again.
-proc buffer_antenna_pins {pins report margin} {
+proc buffer_antenna_pins {pins report margin {threshold ""}} {
   global gate_areas antenna_buffers
-  set factors [antenna_pins $report]
+  set factors [antenna_pins $report $threshold]
   set buffers [lsort -command {apply {{a b} {
     expr {[dict get $::gate_areas $a A] < [dict get $::gate_areas $b A] ? -1 : 1}
   }}} [lmap master [dict keys $gate_areas] {expr {[regexp {^sg13g2_buf_[0-9]+$} $master] ? $master : [continue]}}]]
@@ -391,8 +451,50 @@ proc buffer_antenna_pins {pins report margin} {
   return $left
 }
 
-set gate_areas [read_gate_areas]
 set antenna_buffers 0
+
+# Open an incremental global route on fresh global routes
+# An incremental route opened after another had ended kept stale routes of
+# nets whose cells the legalizer had moved, and repair_design stopped on them
+# (RSZ-0074 on net9516, the engine's third round in the second release run),
+# so each repair starts from a whole global route.
+proc start_repair_route {} {
+  global_route -allow_congestion -congestion_iterations 10
+  global_route -start_incremental
+}
+
+start_repair_route
+repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent
+legalize_changed
+global_route -end_incremental
+
+# Repair setup on the global routes of the buffers that repair_design added
+# Timed in the same incremental route, their nets read short: a sg13g2_buf_1
+# that it put on 8 loads of the merge unit's read select left the round at
+# +0.08 ns by its count, and the extraction of its layout at -0.65 ns
+# (eco3-test-3).
+start_repair_route
+set near [size_antenna_gates $build/eco3_antenna_near.rpt 1.6 $antenna_near]
+if {[llength $near]} {
+  set near [buffer_antenna_pins $near $build/eco3_antenna_near.rpt 1.6 $antenna_near]
+}
+puts "eco3: [llength $near] gates near the antenna ratio left as they are"
+buffer_engine_outputs
+repair_timing -setup -setup_margin $setup_band -max_passes 50 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+report_worst_slack -max
+report_worst_slack -min
+buffer_macro_inputs 0.8
+legalize_changed
+global_route -end_incremental
+puts "eco3: took up the wires of [take_up_changed] nets"
+take_up_extended
+file delete $build/eco3_drc.rpt
+restore_trunk
+detailed_route -output_drc $build/eco3_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Size up the gates still over the antenna ratio
+# Diodes go only to pins that no cell of the gate's family serves. At most
+# five rounds, each routing the changed nets afresh.
 # The sizing and the buffers are made within an incremental global route, so
 # that a new buffer's net has a guide: without one the router left the net
 # from such a buffer to a flop's scan input open, and reported no fault
@@ -417,10 +519,15 @@ for {set round 1} {$round <= 5} {incr round} {
   start_repair_route
   set left {}
   if {$antenna_nets > 0} {
-    set left [size_antenna_gates $build/eco3_antenna.rpt 1.25]
+    check_antennas -verbose -report_file $build/eco3_antenna_near.rpt
+    set left [size_antenna_gates $build/eco3_antenna.rpt 1.6]
     if {[llength $left]} {
-      set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.25]
+      set left [buffer_antenna_pins $left $build/eco3_antenna.rpt 1.6]
     }
+
+    # Size the gates near the ratio too, without buffers, since no setup
+    # repair follows
+    size_antenna_gates $build/eco3_antenna_near.rpt 1.6 $antenna_near
     incr antenna_rounds
   } else {
     # The resizer stops on a stale global route after a detailed route in the

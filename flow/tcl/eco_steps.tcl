@@ -154,7 +154,14 @@ proc antenna_nets {report} {
 # every net's wire without the router's minimum-area patches.
 proc finish_eco {output start} {
   global build level
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+  # Fill the rows with decaps where they fit
+  # The kit's sg13g2_fill_8 holds 37% Activ and sg13g2_decap_8 holds 50%, and
+  # with fill cells alone the top's rows left its Activ at 33.22% against the
+  # kit's minimum of 35% (top-density-2). Placed after the detailed route,
+  # the decaps passed the kit's FEOL, Metal1 and Via1 rules on the engine
+  # (decap-1).
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
 

@@ -16,9 +16,16 @@ proc set_via_resistance {} {
 # capacitance unit, and the flow's repairs must see the same loads: on the
 # nominal extraction the engine's ECO read -0.15 ns where sign-off read
 # -0.69 ns.
+# A stage that sets capacitance_band (the ECO rounds, through repair.tcl)
+# times the slow corner's capacitance by it as well, and writes that copy
+# under its own name, so that no later stage reads banded wires by mistake.
 proc corner_spef {spef corner} {
   set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
   set copy [file rootname $spef]_$corner.spef
+  if {$corner eq "slow" && [info exists ::capacitance_band] && $::capacitance_band != 1} {
+    set scale [format %.4f [expr {$scale * $::capacitance_band}]]
+    set copy [file rootname $spef]_${corner}_band.spef
+  }
   set input [open $spef]
   set lines {}
   while {[gets $input line] >= 0} {
