@@ -702,7 +702,19 @@ mutant's column held instead of flipped, and the sum check with each of its
 four read conditions asserted the other way (which also shows that each read
 is reached). Two bad inputs for the word count (the mutant's clear left out,
 and an assertion that the count never reaches 78) gave no verdict within 15
-minutes each, so that check was not seen to fail.
+minutes each, so that check was not seen to fail in proofs-1.
+
+``proofs/run.sh OUT --bad`` (``make proofs-bad``, run by CI) now gives every
+proof a bad input that it must reject, and fails if one passes, times out or
+can't run. Run proofs-2 (commit beb92b6) rejected all six in 48 s, and the
+six proofs passed again in 80 s. The word count's bad input makes the
+mutant's count step on the inverted match of a load's last step, which the
+update's second cycle reads (a counterexample at step 62 in 7 s). It changes
+the step of the count and not its clear, because a changed clear shows only
+in the second update, more than 750 cycles after reset. The bad inputs of
+the three checks edit the checker's model of the mutant, so they show that
+each assertion is reached and can fail, and not that the model follows the
+RTL's mutant. The bad inputs are listed in ``proofs/README.rst``.
 
 These proofs do not change the draws' counts, because ``signoff`` replaces a
 mutant only on a proof of its own. The survivors stay listed, now with their

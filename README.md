@@ -44,8 +44,12 @@ path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
 da74e96, 3d2ffe7). The table's figures come from the release run of 1.0.1
 at commit bf863b3; each names its run in [runs/index.rst](runs/index.rst),
 where each run gives its commit. Later commits change the mirroring of the
-placement and clock tree stages (f527a93), which no released layout was
-built with, and add measurements, proofs, documents and records.
+placement and clock tree stages (f527a93) and three flow fixes (42536ac:
+a capacitance band for the fill in the ECO rounds, buffers and sizing against
+the antenna ratio in the third round, and decaps in the rows), which no
+released layout was built with, and add measurements, proofs, documents and
+records. The fixes' trials on the release run's databases are in
+[runs/release_fixes_1_0_1.rst](runs/release_fixes_1_0_1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,7 +94,8 @@ Closed:
   ports that a reset clears 0.5 ns after it is asserted, and run
   `reset_edge` asserts each reset between two clock edges.
 - Unit proofs of six mutants that no port sees in the two-lane build
-  (`make proofs`, `proofs/`).
+  (`make proofs`, `proofs/`), each seen to reject a bad input
+  (`make proofs-bad`, proofs-2); CI runs both.
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
 - **The engine is signed off from an empty build with its fill**: every
@@ -133,6 +138,11 @@ Open:
   `excepted_endpoints`, 3,710 against the 3,730 recorded for the layout of
   1.0; the record was renewed on the new layout afterwards (signoff-top-26).
   Release 1.0.1 is therefore not signed off at the top on its first build.
+  Since 42536ac the third round buffers every small gate that an engine
+  drives with a `sg13g2_buf_16` and sizes or buffers every gate within 15% of
+  an antenna limit before it routes. On the release top's second-round
+  database the round then ended with no net over the ratio after two routes
+  (eco3-test-10); no whole build has shown it yet.
 - **The fill costs the engine setup at the slow corner.** No timing figure
   of the flow or of `signoff` counts the fill, since both extract the routed
   database. With its fill extracted, the release engine (engine-route-13,
@@ -141,19 +151,27 @@ Open:
   estimate from a plate model of the fill (fill-timing-4). The loss falls on
   weak cells driving long wires, and a flat setup band would need over
   0.69 ns. One load, 88.2% of its limit without fill, reaches 101% to 103%
-  with it. The flow's 0.10 ns band does not cover this; the repairs need the
-  fill, or a capacitance band of about 15%, in their extraction.
+  with it. Since 42536ac the ECO rounds read the slow corner with 15% more
+  wire capacitance. On the release engine's routed database that raised the
+  setup WNS to +0.332 ns without fill, -0.168 ns with floating fill
+  (estimate) and -0.264 ns with grounded fill, with every load and slew
+  within its limit (engine-eco-8, fill-timing-5, fill-timing-6). The
+  remaining misses are on the lane multipliers' low words, which the repairs
+  could not bring to the band's target.
 - **The top's Activ density is under the kit's minimum** (33.23%
   against 35%, flat-timing-13): its rows are mostly filler, which takes no
   Activ fill. Every metal layer and the engine's Activ meet their minimums.
+  Since 42536ac the ECO rounds fill the rows with decaps where they fit.
+  With them the released layouts read Activ 41.32% (engine) and 41.77%
+  (top) and every other minimum met (decap-1), for about 1.08 mW more
+  leakage at typical (estimate); no whole build has shown it yet.
 - Surviving mutants: at a release the engine's own reset synchronizer mutant
   survives, since only the engine's reset bench sees it and a release counts
   the design's own bench alone; the top's new run catches the top's
   synchronizer mutants. Six survivors that no port sees have unit proofs
   (`proofs/`, proofs-1); four others (the sequencer's `beams_finished`, the
   update's `q_round` load, the detection's busy flag and the steering ring
-  grant) have reasons only, in `runs/coverage.rst`. The `words_loaded`
-  proof was not seen to fail on a bad input.
+  grant) have reasons only, in `runs/coverage.rst`.
 - Repeatability: the release layouts do not repeat. The twin build of
   bf863b3 first differed at the engine's placement (`runs/repeat_builds.rst`).
   The mirroring now runs in a session of its own (f527a93), and those
