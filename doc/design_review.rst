@@ -310,7 +310,7 @@ the fix, and says plainly where the figure still misses.
      - ``signoff`` antenna check at the top: none in top-route-6, one net in
        top-route-7, where the jumper rounds put no jumper; met by P16's third
        round (signoff-top-12). In the release run of 1.0.1 one net was left
-       after the third round's five rounds (signoff-top-25, P22's run).
+       after the third round's five rounds (signoff-top-25, P22's run); see P27.
    * - P16
      - medium
      - Two faults appear only on routed nets, which the second round times on
@@ -421,8 +421,10 @@ the fix, and says plainly where the figure still misses.
        under the limit on the unfilled top, over a minute a window.
      - ``signoff`` DRC and LVS with the fill (signoff-engine-21, and the
        release run of 1.0.1); density of both filled levels (engine-density-2,
-       top-density-2). The top misses Activ at 33.22% against 35%, which stays
-       open: its rows are mostly filler, which takes no Activ fill.
+       top-density-2). The top missed Activ at 33.22% against 35%, since its
+       rows are mostly fill cells. Since 42536ac the ECO rounds fill the rows
+       with decaps where they fit, and the released layouts refilled that way
+       read 41.32% and 41.77% (decap-1); no whole build has shown it yet.
    * - P23
      - high
      - The release figures of 1.0 passed by thin margins (engine setup
@@ -436,8 +438,12 @@ the fix, and says plainly where the figure still misses.
        the fill in the extraction.
      - Run fill-timing-1: as grounded metal, the upper bound, the fill takes
        the engine's setup from +0.040 to -0.542 ns at slow and brings one
-       load to 103.9% of its limit; the bands do not cover that bound, which
-       stays open. The release run of 1.0.1 gives the figures with the bands.
+       load to 103.9% of its limit; the bands do not cover that bound. Since
+       42536ac the ECO rounds read the slow corner with 15% more wire
+       capacitance. On the release engine of 1.0.1 that gave +0.332 ns
+       without fill and -0.168 ns with floating fill (estimate), every load
+       and slew within its limit (engine-eco-8, fill-timing-6). The lane
+       multipliers' low words still miss, which stays open.
    * - P24
      - medium
      - Mutants survived without better tests. The reset synchronizer's
@@ -475,3 +481,19 @@ the fix, and says plainly where the figure still misses.
        on both levels with TopMetal2's minimum left to the chip.
      - signoff-engine-20 (every density rule of the engine met but TM2.c);
        the rules report of the release run of 1.0.1.
+   * - P27
+     - high
+     - The third ECO round takes up and draws again every wire with extended
+       points, about 2,200 nets at the top, in each of its routes, and the
+       earlier repairs leave many gates just under an antenna limit (84 pins
+       over 90% on top-route-20). Each route took another net over the ratio,
+       four of five times a net from an engine's Metal3 output pin to a link
+       register, and the top's ``--release`` run failed on one
+       (signoff-top-25).
+     - Before it routes, the round puts a ``sg13g2_buf_16`` beside every
+       gate with less gate area that an engine's output drives, and sizes or
+       buffers every gate within 15% of a limit to 1.6 times the gate area
+       that it needs. The antenna rounds use the same margin.
+     - *Fixes after the first release run of 1.0.1*: on top-route-20's
+       second-round database the round ended with no net over the ratio
+       after two routes (eco3-test-10). No whole build has shown it yet.
