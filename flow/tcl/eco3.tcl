@@ -453,6 +453,30 @@ proc buffer_antenna_pins {pins report margin {threshold ""}} {
 
 set antenna_buffers 0
 
+# Repair slew, load and fanout, and size up the buffers that the repair adds
+# Nothing times the round's new buffers on routed wires before sign-off. A
+# sg13g2_buf_1 that the load round put on a net of two registers and six
+# diodes drove 310.4 fF against its 300 fF once routed (eco3-test-10), so
+# each new sg13g2_buf_1 or sg13g2_buf_2 becomes a sg13g2_buf_4, whose limit
+# is 1.2 pF.
+proc repair_design_sized {} {
+  global design_band_percent
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set status [catch {repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent} message]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before [$inst getName]] && $master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      puts "eco3: [$inst getName], new from the repair, sized from $master to sg13g2_buf_4"
+    }
+  }
+  return -code $status $message
+}
+
 # Open an incremental global route on fresh global routes
 # An incremental route opened after another had ended kept stale routes of
 # nets whose cells the legalizer had moved, and repair_design stopped on them
@@ -464,7 +488,7 @@ proc start_repair_route {} {
 }
 
 start_repair_route
-repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent
+repair_design_sized
 legalize_changed
 global_route -end_incremental
 
@@ -533,7 +557,7 @@ for {set round 1} {$round <= 5} {incr round} {
     # The resizer stops on a stale global route after a detailed route in the
     # same session on some nets (RSZ-0074 on the engine's net9516, second
     # release run), and the sign-off's load check then judges the loads.
-    if {[catch {repair_design -slew_margin $design_band_percent -cap_margin $design_band_percent} message]} {
+    if {[catch {repair_design_sized} message]} {
       puts "eco3: the repair of load and slew stopped: $message"
     }
     set loads_repaired 1
