@@ -58,6 +58,16 @@ ACTIV_TO_GATPOLY = 1.1
 # Passes of one box size, each with its own pattern origin
 PASSES = 4
 
+# Metal layers from bottom to top, for the keep-out on adjacent layers
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+# Margin beyond the critical wires of the adjacent layers, by fill layer
+# Metal5 fill takes no keep-out from the adjacent layers, because Metal5 has
+# the least density to spare (36.2% against the kit's 35% with the plain
+# fill on the engine), and keeping its fill off the critical Metal4 wires
+# alone left it at 34.5%.
+KEEPOUT_MARGIN = {"Metal1": 0.5, "Metal2": 0.5, "Metal3": 0.5, "Metal4": 0.5, "Metal5": None, "TopMetal1": 0.5}
+
 # Drawing grid
 # Fill boxes are placed on any database unit and then snapped to this grid,
 # which moves them by up to 2 nm, so every keep-out grows by one grid step.
@@ -77,6 +87,33 @@ def read_reserved_grid(path):
     return values
 
 
+def read_keepout(path, die, dbu):
+    """Read the wire shapes of the critical nets, in um, into a region per layer."""
+    regions = {name: db.Region() for name in METALS}
+    nets = set()
+    with open(path) as handle:
+        header = handle.readline().split()
+        expected = [die.left, die.bottom, die.right, die.top]
+        if len(header) != 5 or header[0] != "die":
+            raise SystemExit(f"fill: {path} does not begin with the die")
+        if [int(round(float(value) / dbu)) for value in header[1:]] != expected:
+            raise SystemExit(f"fill: {path} gives die {' '.join(header[1:])}, the layout has "
+                             f"{' '.join(f'{value * dbu:.3f}' for value in expected)}")
+        for number, line in enumerate(handle, 2):
+            match = re.match(r"^(\S+) (\w+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$", line.rstrip("\n"))
+            if not match:
+                raise SystemExit(f"fill: {path} line {number} does not parse: {line.rstrip()}")
+            net, name = match.group(1), match.group(2)
+            if name not in regions:
+                raise SystemExit(f"fill: {path} line {number} names no fill layer: {name}")
+            x1, y1, x2, y2 = (int(round(float(value) / dbu)) for value in match.groups()[2:])
+            regions[name].insert(db.Box(x1, y1, x2, y2))
+            nets.add(net)
+    for region in regions.values():
+        region.merge()
+    return regions, len(nets)
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("input", help="streamed GDS of the level")
@@ -87,6 +124,9 @@ def parse_arguments():
     parser.add_argument("--tile", type=float, default=200.0, help="tile size in um")
     parser.add_argument("--layers", nargs="*", default=list(LAYERS), choices=list(LAYERS))
     parser.add_argument("--rules", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "tcl/rules.tcl"))
+    parser.add_argument("--keepout", help="wire shapes of the critical nets, from flow/tcl/fill_keepout.tcl")
+    parser.add_argument("--keepout-space", type=float, default=1.5,
+                        help="space in um from fill to the critical wires of its own layer")
     return parser.parse_args()
 
 
@@ -210,6 +250,25 @@ def main():
             cells.append((cell.cell_index(), box))
         patterns[name] = (target, cells)
 
+    # Keep metal fill away from the critical nets
+    # Their wires keep a wider space from fill on their own layer, and no fill
+    # lies over or under them on the adjacent layers within a margin.
+    critical = {}
+    if options.keepout:
+        wires, count = read_keepout(options.keepout, die, dbu)
+        for index, name in enumerate(METALS):
+            region = wires[name].sized(um(options.keepout_space) + grid)
+            margin = KEEPOUT_MARGIN[name]
+            if margin is not None:
+                for other in METALS[max(0, index - 1):index] + METALS[index + 1:index + 2]:
+                    region += wires[other].sized(um(margin) + grid)
+            critical[name] = region.merged()
+            adjacent = "none" if margin is None else f"{margin} um"
+            print(f"fill: {name} keeps out {critical[name].area() * dbu * dbu:.0f} um2, {options.keepout_space} um "
+                  f"from {wires[name].count()} critical wires, margin beyond those of the adjacent layers "
+                  f"{adjacent}", flush=True)
+        print(f"fill: keep-out of {count} critical nets from {options.keepout}", flush=True)
+
     # Mark the reserved Metal5 tracks
     # Each track stands for a minimum-width wire of the chip, from the layout
     # origin as the floorplan places them.
@@ -258,6 +317,8 @@ def main():
                     keepout = drawn([(spec["layer"], DRAWING), (spec["layer"], PIN)], search).sized(um(spec["drawn"]) + grid)
                     keepout += drawn([TRANS], search).sized(um(4.9 if name == "TopMetal1" else 1.0) + grid)
                     keepout += drawn([(spec["layer"], NOFILL), (spec["layer"], SLIT), NO_METAL_FILL], search)
+                    if name in critical:
+                        keepout += critical[name] & db.Region(search)
                     area -= keepout
                 # Give sized() its mode, or (0, dy) is read as a size of 0 in mode dy
                 if name == "Metal5":

@@ -140,8 +140,8 @@ build/abf_engine/final.hash: build/abf_engine/eco3.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) $(ENGINE_SDC) flow/tcl/final.tcl flow/tcl/trunk.tcl flow/tcl/trunk_check.tcl flow/tcl/extract.tcl)
 build/abf_engine/final.odb: build/abf_engine/final.hash
 	$(call stage,abf_engine,final)
-build/abf_engine/final.gds: build/abf_engine/final.odb flow/gds.sh flow/gds_dates.py flow/fill.py flow/tcl/rules.tcl
-	flow/gds.sh abf_engine
+build/abf_engine/final.gds: build/abf_engine/final.odb flow/gds.sh flow/gds_dates.py flow/fill.py flow/tcl/rules.tcl flow/tcl/fill_keepout.tcl $(STAGE_SCRIPTS) $(ENGINE_SDC)
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_CPUS=$(FLOW_CPUS) OPENROAD=$(OPENROAD) flow/gds.sh abf_engine
 engine-final: build/abf_engine/final.gds
 
 # Views from the routed, extracted engine
@@ -245,8 +245,8 @@ build/abf/final.hash: build/abf/eco3.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/final.tcl flow/tcl/trunk.tcl flow/tcl/trunk_check.tcl flow/tcl/extract.tcl)
 build/abf/final.odb: build/abf/final.hash
 	$(call stage,abf,final)
-build/abf/final.gds: build/abf/final.odb build/abf_engine/final.gds flow/gds.sh flow/gds_dates.py flow/fill.py flow/tcl/rules.tcl
-	flow/gds.sh abf
+build/abf/final.gds: build/abf/final.odb build/abf_engine/final.gds $(ENGINE_VIEWS) flow/gds.sh flow/gds_dates.py flow/fill.py flow/tcl/rules.tcl flow/tcl/fill_keepout.tcl $(STAGE_SCRIPTS) $(TOP_SDC)
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_CPUS=$(FLOW_CPUS) OPENROAD=$(OPENROAD) flow/gds.sh abf
 top-final: build/abf/final.gds
 
 top-check: build/abf/place.odb

@@ -56,12 +56,25 @@ if grep -q "^\[ERROR\]" "$build/gds.log"; then
   exit 1
 fi
 
+# List the wires of the nets with little setup slack at slow
+# The fill keeps further from them, because no timing of the flow or of
+# sign-off counts the fill. On the engine, grounded fill took up to 0.63 ns
+# from paths under 0.8 ns, where the flow's setup band is 0.10 ns.
+echo "gds: $level fill keep-out"
+threads=${FLOW_THREADS:-6}
+rm -f "$build/fill_keepout.txt"
+LEVEL=$level CORNER=slow taskset -c "${FLOW_CPUS:-0-$((threads - 1))}" "${OPENROAD:-openroad}" -no_init \
+  -threads "$threads" -exit flow/tcl/fill_keepout.tcl 2>&1 | tee "$build/fill_keepout.log" \
+  || { echo "gds: fill keep-out failed" >&2; rm -f "$build/fill_keepout.txt"; exit 1; }
+[ -f "$build/fill_keepout.txt" ] || { echo "gds: fill keep-out wrote no $build/fill_keepout.txt" >&2; exit 1; }
+
 # Add the fill that the block owns, in the level's top cell
 # The hand-off GDS, and the one that sign-off reads, is the filled one. At the
 # top the engines come with their own fill from the engine's final.gds.
 echo "gds: $level fill"
 set -o pipefail
-"${PYTHON_EXE:-python3}" flow/fill.py "$build/final_unfilled.gds" "$build/final_filled.gds" --top "$level" 2>&1 \
+"${PYTHON_EXE:-python3}" flow/fill.py "$build/final_unfilled.gds" "$build/final_filled.gds" --top "$level" \
+  --keepout "$build/fill_keepout.txt" 2>&1 \
   | tee "$build/fill.log" || { echo "gds: fill failed" >&2; rm -f "$build/final_filled.gds"; exit 1; }
 
 # Fix the dates that the stream and the fill wrote, so that one database

@@ -744,3 +744,306 @@ Not checked
   and GatPoly fill, and the chip's metal above the engine were left out.
 - The ``shift`` mode and the typical corner were not timed with floating
   fill.
+
+Fill kept off the critical nets
+-------------------------------
+
+With the capacitance band of 1.15 in its ECO rounds, the engine of
+engine-eco-8 reads +0.332 ns of setup slack at slow without fill, -0.264 ns
+with its fill grounded (fill-timing-5) and -0.168 ns with the fill floating
+(fill-timing-6, an estimate). Only a few endpoints fail, on the low words of
+the lane multipliers (``g_lane[0].u_lane.m1_low[34]`` and others) and one
+cross-phase sum, where the ECO rounds ran out of repairs. The GDS step now
+keeps the fill away from the wires of every net with little setup slack at
+slow, so that those nets gain little capacitance, and fills the rest of the
+die as before. Run fill-keepout-1 measured this on the layout of
+engine-eco-8.
+
+Method
+~~~~~~
+
+``flow/tcl/fill_keepout.tcl`` reads ``final.odb`` with ``func.sdc`` and the
+final stage's ``final_slow.spef``, which carries sign-off's capacitance
+scaling, and takes every net whose driver has less than 0.8 ns of setup
+slack at slow. A driver's slack is that of the worst path through it, so the
+nets of every path under the threshold are taken, not only those of each
+endpoint's worst path. The step writes the routed wire shapes of those nets
+in um, vias left out, to ``build/LEVEL/fill_keepout.txt``. With ``--keepout``
+that file, ``flow/fill.py`` keeps the metal fill further from those wires.
+Every other shape keeps the plain fill's 0.42 um.
+
+.. list-table:: Keep-out around the critical wires
+   :header-rows: 1
+
+   * - Fill layer
+     - Space to critical wires of its own layer
+     - Margin beyond critical wires of the adjacent layers
+   * - Metal1 to Metal4, TopMetal1
+     - 1.5 um
+     - 0.5 um
+   * - Metal5
+     - 1.5 um
+     - none
+
+The space comes from the kit's extraction rules, which give a wire's
+capacitance against the space to the next metal of its layer up to 2.52 um.
+For a 0.2 um Metal2 wire with other metal at that space beside it
+(``Metal 2 OVER 0``):
+
+.. list-table:: Capacitance of a Metal2 wire against the space to its neighbours
+   :header-rows: 1
+
+   * - Space (um)
+     - 0.42
+     - 1.05
+     - 1.26
+     - 1.5
+     - 1.68
+     - 2.1
+     - 2.52
+   * - aF/um
+     - 84.3
+     - 52.3
+     - 48.8
+     - 46.4 (interpolated)
+     - 44.7
+     - 42.3
+     - 40.8
+
+At 1.5 um a wire keeps 5.6 aF/um over its value at 2.52 um, against
+43.5 aF/um at 0.42 um, so about seven eighths of the coupling to the fill
+beside it is gone. A space of 2.0 um would remove little more, but it keeps
+3.0% of the die out of the plain Metal3 fill instead of 2.2%. The rules'
+diagonal tables are zero, so the extraction counts no coupling to a box on an
+adjacent layer that does not overlap the wire. The margin of 0.5 um, about
+the 0.55 um of dielectric between two metal layers, covers the fringe field
+that the rules leave out.
+
+Metal5 fill takes no margin from the adjacent layers, because Metal5 has the
+least density to spare: 36.23% with the plain fill against the kit's 35%.
+With a margin of 1.0 um on every layer, Metal5 fill fell from 29.76% to
+27.20% of the die, and with only the overlap of the critical Metal4 wires
+kept out, to 28.07%, which leaves about 34.5%. Without the margin it is
+28.79%.
+
+.. code-block:: console
+
+   $ LEVEL=abf_engine CORNER=slow openroad -no_init -exit flow/tcl/fill_keepout.tcl
+   $ $PYTHON_EXE flow/fill.py build/abf_engine/final_unfilled.gds build/abf_engine/final.gds --top abf_engine --keepout build/abf_engine/fill_keepout.txt
+
+``flow/gds.sh`` runs both at each level. ``KEEPOUT_SLACK`` changes the
+threshold, and ``KEEPOUT_ODB``, ``KEEPOUT_SPEF`` and ``KEEPOUT_OUT`` name
+other files. ``--keepout-space`` changes the space. Without ``--keepout`` the
+fill is that of the plain fill to the byte (checked on engine-eco-8 after the
+dates were fixed).
+
+On engine-eco-8 the step took 48 to 64 s on one thread::
+
+   fill keepout:   39 s 317 setup endpoints under 0.8 ns, 2871 nets on their worst paths
+   fill keepout:   46 s 105526 drivers read, 14193 nets under 0.8 ns
+   fill keepout:   48 s wrote 88138 wire shapes of 14193 nets to build/abf_engine/fill_keepout.txt, 0 nets without a routed signal wire
+
+The 14,193 nets are 13.5% of the signal nets. Their wires are on Metal2
+(54,666 shapes), Metal3 (28,497), Metal4 (3,956) and Metal5 (1,019).
+
+The step stops when the database has no routed signal net, the SPEF is
+missing or does not parse, more than 2% of the routed nets' drivers lack
+parasitics, no setup path is constrained, a net on an endpoint's worst path
+has no driver under the threshold, or the nets have no wire shapes. The
+first four were seen on bad inputs: the placement database, a missing file,
+the SPEF cut at 40 MB, and its first 20,000 nets (85,526 drivers without
+parasitics). ``flow/gds.sh`` then stops without a GDS, as it did when
+``final_slow.spef`` was missing. ``flow/fill.py`` stops when the file's die differs from the
+GDS's, a line does not parse or names no fill layer, and each was seen: a die
+1 um short, a line without its last coordinate, and a wire on TopMetal2.
+
+Results
+~~~~~~~
+
+The layout was filled with the two commands above in a copy of the build of
+engine-eco-8 and measured with ``flow/fill_timing.py`` and
+``flow/fill_float.py`` as in fill-timing-5 and fill-timing-6. In the same
+copy ``flow/gds.sh`` streamed the layout exactly as before and, after its
+date fix, wrote the same GDS, on which the density deck and the DRC tables
+ran. The critical nets' capacitance is the sum
+over the 13,741 of the 14,193 nets whose names match in the SPEF.
+
+.. list-table:: Engine-eco-8 with the plain fill and with the keep-out
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - Plain fill
+     - Keep-out fill (fill-keepout-1)
+   * - Setup WNS at slow, grounded
+     - +0.3319 ns
+     - -0.2638 ns
+     - **+0.0884 ns**
+   * - Setup TNS at slow, grounded
+     - 0
+     - -0.48 ns
+     - 0
+   * - Setup WNS at slow, floating (estimate)
+     -
+     - -0.1675 ns
+     - **+0.1966 ns**
+   * - Setup TNS at slow, floating (estimate)
+     -
+     - -0.17 ns
+     - 0
+   * - Hold WNS at fast, grounded
+     - +0.0504 ns
+     - +0.0465 ns
+     - +0.0452 ns
+   * - Hold WNS at slow, grounded
+     - +0.1323 ns
+     - +0.1435 ns
+     - +0.1530 ns
+   * - Setup WNS at fast, grounded
+     - +3.4651 ns
+     - +3.4510 ns
+     - +3.4563 ns
+   * - Wire capacitance of all signal nets, nominal
+     - 617.87 pF
+     - 712.53 pF (+15.32%)
+     - 694.42 pF (+12.39%)
+   * - Wire capacitance of the critical nets, nominal
+     - 75.07 pF
+     - 86.88 pF (+15.73%)
+     - 78.58 pF (+4.67%)
+   * - Change per critical net of 1 fF or more: median, 90%, 99%
+     -
+     - +11.0%, +24.9%, +44.1%
+     - +1.9%, +6.7%, +17.6%
+   * - Largest load at slow, share of its limit, grounded
+     - 76.8%
+     - 91.1%
+     - 88.8%
+   * - Largest slew at slow, share of its limit, grounded
+     - 78.8%
+     - 93.6%
+     - 92.4%
+   * - ``clk_core`` insertion and skew at slow, grounded
+     - 2.2562 ns, 0.3084 ns
+     - 2.3321 ns, 0.2938 ns
+     - 2.3058 ns, 0.3046 ns
+
+The 317 endpoints under 0.8 ns now lose at most 0.25 ns to grounded fill,
+where they lost up to 0.63 ns. With grounded fill the worst endpoint is no
+longer a lane multiplier but the walk's state register, just above the
+threshold, and then the walk's shift register and the capture clock gate's
+enable, which has the largest loss of any endpoint:
+
+.. list-table:: Worst setup endpoints at slow with the keep-out fill, grounded
+   :header-rows: 1
+
+   * - Endpoint
+     - Without fill (ns)
+     - Plain fill (ns)
+     - Keep-out fill (ns)
+   * - ``u_walk.state[0]$_DFF_PN1_/D``
+     - +0.8394
+     - +0.0430
+     - +0.0884
+   * - ``g_lane[0].u_lane.m1_low[34]$_DFF_P_/D``
+     - +0.3616
+     - -0.2638
+     - +0.1908
+   * - ``u_walk.shift[2]$_DFFE_PN0P_/D``
+     - +0.8626
+     - +0.1513
+     - +0.1922
+   * - ``g_lane[0].u_lane.m0_low[34]$_DFF_P_/D``
+     - +0.3319
+     - -0.0658
+     - +0.2221
+   * - ``u_capture.u_gate_a.u_cell/GATE``
+     - +1.1772
+     - +0.1625
+     - +0.2385
+
+With the fill floating the worst endpoint is again
+``g_lane[0].u_lane.m1_low[34]``, at +0.1966 ns, and no endpoint fails. The
+estimate now lies close to the grounded figures on the critical paths: the
+endpoints under 0.5 ns lose 0.975 of their grounded loss at the median,
+against 0.84 with the plain fill, because 21,638 nets have no fill within the
+model's reach and keep their grounded gain. The largest load and slew at
+slow with floating fill are 86.8% and 90.4% of their limits (87.7% and 91.3%
+with the plain fill), and hold at fast is +0.0463 ns.
+
+The walk's and the clock gate's nets were not kept clear, so they lose
+nearly what they lost with the plain fill: 0.75 against 0.80 ns at the
+walk's state register and 0.94 against 1.01 ns at the clock gate's enable.
+A threshold of 1.0 ns would take them in (523 endpoints, 21,132 nets), but
+it took Metal5 fill to 28.51% of the die, which leaves Metal5 at about
+34.98%, under the kit's minimum. The threshold
+therefore stays at 0.8 ns, and no second setting was timed. The grounded WNS
+of +0.088 ns is under the flow's setup band of 0.10 ns, which the fill does
+not count.
+
+.. list-table:: Density of the engine, the kit's deck alone
+   :header-rows: 1
+
+   * - Layer
+     - Kit's limits (%)
+     - Plain fill (%)
+     - Keep-out fill (%)
+   * - Activ
+     - 35 to 55
+     - 35.22
+     - 35.22
+   * - GatPoly
+     - at least 15
+     - 24.93
+     - 24.93
+   * - Metal1
+     - 35 to 60
+     - 45.55
+     - 44.73
+   * - Metal2
+     - 35 to 60
+     - 39.39
+     - 36.71
+   * - Metal3
+     - 35 to 60
+     - 41.51
+     - 38.22
+   * - Metal4
+     - 35 to 60
+     - 51.24
+     - 46.05
+   * - Metal5
+     - 35 to 60
+     - 36.23
+     - 35.26
+   * - TopMetal1
+     - 25 to 70
+     - 40.02
+     - 37.06
+
+Both runs of the deck end in ``Violated rules are : {'TM2.c'}``, the chip's
+TopMetal2 minimum, and no window of 800 um is marked. The kit's DRC tables
+for the fill (``metal1``, ``metaln``, ``metalnfiller``, ``topmetal1``,
+``topmetal1filler``, ``activfiller``, density left out) ran 49 rules on the
+new GDS in 765 s and 2.8 GB and wrote no marker.
+
+Not checked
+~~~~~~~~~~~
+
+- The top was not measured. The step ran on the top of release 1.0.1 (233
+  endpoints under 0.8 ns, 2,252 nets, 35 s), and with the keep-out the top's
+  own fill lost at most 0.17 points of the die on any layer (Metal4, 22.59%
+  to 22.42%). With the engines' smaller fill, Metal5 at the top comes to
+  about 37.7% from the 38.26% of top-density-2, but the deck was not run on
+  it, and the top's timing with fill was never measured.
+- Metal5 keeps 0.26 points over its minimum, so a layout with more critical
+  Metal5 wires can fail the density. The rules report's density deck would
+  show it.
+- The margin on the adjacent layers is not seen by the extraction, and its
+  effect was not measured. The critical nets' vias and cell pins keep only
+  the plain fill's space, and fill two layers off is not kept away.
+- The nets are chosen on the timing without fill. A net whose slack is over
+  0.8 ns keeps the plain fill, and on this layout an endpoint over 0.8 ns
+  lost up to 0.94 ns.
+- The ``shift`` mode and the typical corner were not timed with the fill, and
+  neither ``signoff`` nor LVS ran on the new GDS.
