@@ -170,6 +170,14 @@ target, since the third round ended at -0.06 ns on its own banded
 extraction. A larger band would not move them further. Keeping the fill away
 from such nets is the next step.
 
+The GDS step now does so (*Metal fill in the engine's timing*, section Fill
+kept off the critical nets). It keeps the metal fill 1.5 um from the wires of
+every net under 0.8 ns of setup slack at slow, and 0.5 um beyond them on the
+adjacent layers. On the layout of engine-eco-8 the setup at slow then reads
++0.088 ns with grounded fill and +0.197 ns with floating fill (estimate),
+hold +0.045 ns at fast, and every density minimum is met, Metal5 by the
+least margin at 35.26% (fill-keepout-1).
+
 Decaps in the rows
 ------------------
 

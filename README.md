@@ -44,9 +44,10 @@ path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
 da74e96, 3d2ffe7). The table's figures come from the release run of 1.0.1
 at commit bf863b3; each names its run in [runs/index.rst](runs/index.rst),
 where each run gives its commit. Later commits change the mirroring of the
-placement and clock tree stages (f527a93) and three flow fixes (42536ac:
-a capacitance band for the fill in the ECO rounds, buffers and sizing against
-the antenna ratio in the third round, and decaps in the rows), which no
+placement and clock tree stages (f527a93) and the flow fixes of 42536ac,
+29dcc58 and acd5e3b (a capacitance band for the fill in the ECO rounds,
+buffers and sizing against the antenna ratio in the third round, decaps in
+the rows, and fill kept off the nets with little setup slack), which no
 released layout was built with, and add measurements, proofs, documents and
 records. The fixes' trials on the release run's databases are in
 [runs/release_fixes_1_0_1.rst](runs/release_fixes_1_0_1.rst).
@@ -156,8 +157,13 @@ Open:
   setup WNS to +0.332 ns without fill, -0.168 ns with floating fill
   (estimate) and -0.264 ns with grounded fill, with every load and slew
   within its limit (engine-eco-8, fill-timing-5, fill-timing-6). The
-  remaining misses are on the lane multipliers' low words, which the repairs
-  could not bring to the band's target.
+  remaining misses were on the lane multipliers' low words, which the
+  repairs could not bring to the band's target. Since acd5e3b the GDS step
+  keeps the fill 1.5 um off every net under 0.8 ns of setup slack. On the
+  same engine setup then reads +0.088 ns with grounded fill and +0.197 ns
+  with floating fill (estimate), and every density minimum holds, Metal5
+  at 35.26% against 35% (fill-keepout-1). No whole build has shown it yet,
+  and the top's timing with its fill was never measured.
 - **The top's Activ density is under the kit's minimum** (33.23%
   against 35%, flat-timing-13): its rows are mostly filler, which takes no
   Activ fill. Every metal layer and the engine's Activ meet their minimums.
