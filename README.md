@@ -96,7 +96,9 @@ Closed:
   `reset_edge` asserts each reset between two clock edges.
 - Unit proofs of six mutants that no port sees in the two-lane build
   (`make proofs`, `proofs/`), each seen to reject a bad input
-  (`make proofs-bad`, proofs-2); CI runs both.
+  (`make proofs-bad`, proofs-2), which CI runs. The proofs themselves are
+  left out of CI, because `abc pdr` took from 32 to 485 s on one of them
+  from run to run.
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
 - **The engine is signed off from an empty build with its fill**: every
@@ -214,9 +216,10 @@ part of this repository.
 | `make signoff` | builds both levels and runs `signoff` on each, then the project's own scripts; `SIGNOFF_FLAGS=--release` makes the two runs release verdicts |
 | `make sim-checks`, `make -k sta-checks` | the project's own scripts alone |
 | `make handoff` | every hand-off view of both levels, with a manifest, into `build/handoff/` |
-| `make proofs` | unit proofs of the mutants that no port sees (about 3 minutes) |
+| `make proofs` | unit proofs of the mutants that no port sees (2 to 12 minutes) |
+| `make proofs-bad` | each unit proof on a bad input that it must reject (about 2 minutes) |
 | `make fill-timing`, `make fill-float` | the engine's timing with its fill, grounded and floating (about 35 minutes) |
-| `bash .ci/run` | the CI test: function checks, covariance loop check, engine placement, `--early` checks, unit proofs and their bad inputs |
+| `bash .ci/run` | the CI test: function checks, covariance loop check, engine placement, `--early` checks, the unit proofs' bad inputs |
 
 A stage is redone only when the content of its inputs changes. `FLOW_THREADS`
 (6 unless given) pins each flow stage to that many cores; the released layouts
