@@ -95,6 +95,17 @@ violation, setup +0.09 ns at slow on its banded extraction and hold
 +0.04 ns, in 38 minutes on four threads. eco3-test-10 still used a margin of
 1.25 for the nets over a limit in the antenna rounds; 42536ac uses 1.6.
 
+The layout of eco3-test-10 was taken through the final stage and the GDS
+step (decaps in its rows, the engines of engine-route-13) and checked by
+``signoff --only antenna,routing,slack,electrical,parasitics,drc,lvs``
+(signoff-top-27). Antenna, parasitics and slack passed, and no net is over
+the ratio. The electrical check failed on one load: ``fanout15195``, a
+``sg13g2_buf_1`` that the load round had put on a net of two registers and
+seven diodes over the fanout limit, drove 310.4 fF against 300 once routed.
+The round now sizes every buffer that its repairs add to ``sg13g2_buf_4``
+(29dcc58). The run was stopped by the kernel for want of memory during its
+DRC and LVS, beside an engine build and other runs, so they have no result.
+
 Capacitance band for the fill
 -----------------------------
 
@@ -237,14 +248,15 @@ own Metal1 leaves less room for fill than the fill cells' rails did.
 The first flow placed decaps before routing and found that their Metal1
 broke a spacing rule beside some cells. Placed after the detailed route, they
 passed the kit's Activ, GatPoly, pSD, NWell, Cont, Metal1 and Via1 tables on
-the whole engine (19 minutes, no marker). The decaps add leakage: at the
+the whole engine (19 minutes, no marker), and on the whole top of
+signoff-top-27, whose decaps the flow placed (decap-2, 63 minutes on four
+threads, no marker). The decaps add leakage: at the
 typical corner 0.11 mW for each engine and 0.66 mW for the top's own rows,
 1.08 mW in all, from the Liberty's figures and the cell counts of decap-1.
 
 Not checked
 -----------
 
-- The kit's full DRC and LVS were not run on the decap-1 layouts, and the
-  top's DRC tables were not run on them.
+- The kit's full DRC and LVS were not run on a layout with decaps.
 - The top's setup with its fill was never measured.
 - The band was tried on the engine only. The top's ECO rounds take it too.

@@ -145,7 +145,8 @@ Open:
   drives with a `sg13g2_buf_16` and sizes or buffers every gate within 15% of
   an antenna limit before it routes. On the release top's second-round
   database the round then ended with no net over the ratio after two routes
-  (eco3-test-10); no whole build has shown it yet.
+  (eco3-test-10), and `signoff`'s antenna check passed on that layout
+  (signoff-top-27); no whole build has shown it yet.
 - **The fill costs the engine setup at the slow corner.** No timing figure
   of the flow or of `signoff` counts the fill, since both extract the routed
   database. With its fill extracted, the release engine (engine-route-13,
@@ -172,7 +173,9 @@ Open:
   Since 42536ac the ECO rounds fill the rows with decaps where they fit.
   With them the released layouts read Activ 41.32% (engine) and 41.77%
   (top) and every other minimum met (decap-1), for about 1.08 mW more
-  leakage at typical (estimate); no whole build has shown it yet.
+  leakage at typical (estimate). The kit's FEOL, Metal1 and Via1 tables
+  found no marker on either level with decaps (decap-1, decap-2); no whole
+  build has shown them yet.
 - Surviving mutants: at a release the engine's own reset synchronizer mutant
   survives, since only the engine's reset bench sees it and a release counts
   the design's own bench alone; the top's new run catches the top's
