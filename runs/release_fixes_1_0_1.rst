@@ -246,13 +246,15 @@ Metal3, Metal4 and TopMetal1 did not change. Metal1 falls because the decaps'
 own Metal1 leaves less room for fill than the fill cells' rails did.
 
 The first flow placed decaps before routing and found that their Metal1
-broke a spacing rule beside some cells. Placed after the detailed route, they
-passed the kit's Activ, GatPoly, pSD, NWell, Cont, Metal1 and Via1 tables on
-the whole engine (19 minutes, no marker), and on the whole top of
-signoff-top-27, whose decaps the flow placed (decap-2, 63 minutes on four
-threads, no marker). The decaps add leakage: at the
-typical corner 0.11 mW for each engine and 0.66 mW for the top's own rows,
-1.08 mW in all, from the Liberty's figures and the cell counts of decap-1.
+broke a spacing rule beside some cells, and ``signoff help decks`` warns
+that decap cells can break M1.b on this kit. Placed after the detailed
+route, they passed the kit's Activ, GatPoly, pSD, NWell, Cont, Metal1 and
+Via1 tables, M1.b among them, on the whole engine (19 minutes, no marker)
+and on the whole top of signoff-top-27, whose decaps the flow placed
+(decap-2, 63 minutes on four threads, no marker). The decaps add leakage:
+at the typical corner 0.11 mW for each engine and 0.66 mW for the top's own
+rows, 1.08 mW in all, from the Liberty's figures and the cell counts of
+decap-1.
 
 Not checked
 -----------
