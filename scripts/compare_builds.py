@@ -19,12 +19,17 @@ LEVELS = {"abf_engine": STAGES + VIEWS, "abf": STAGES}
 # the netlist's attributes, and the floorplan reads the netlist without them.
 SOURCE_ATTRIBUTE = re.compile(rb"\(\* src = \"[^\"]*\" \*\)")
 
+# The extractor writes the time of day into each SPEF's header.
+SPEF_DATE = re.compile(rb"^\*DATE \"[^\"]*\"$", re.MULTILINE)
+
 
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
         if path.suffix == ".v":
             hasher.update(SOURCE_ATTRIBUTE.sub(b"", handle.read()))
+        elif path.suffix == ".spef":
+            hasher.update(SPEF_DATE.sub(b"", handle.read(), count=1))
         else:
             for block in iter(lambda: handle.read(1 << 22), b""):
                 hasher.update(block)
