@@ -256,6 +256,63 @@ at the typical corner 0.11 mW for each engine and 0.66 mW for the top's own
 rows, 1.08 mW in all, from the Liberty's figures and the cell counts of
 decap-1.
 
+Trial build of 42536ac
+----------------------
+
+A clean clone of 42536ac was built from an empty build folder at six threads
+(engine-route-15), and its twin in another clone beside it
+(engine-route-16). This commit has the band, the third round's antenna
+changes and the decaps, but not the sizing of the third round's new buffers
+(29dcc58) or the fill's keep-out (acd5e3b). The engine took 1 hour
+39 minutes, its final stage read +0.27 ns of setup at slow, and the third
+round left no antenna net and no router violation. Every stage of the twin's
+engine, its filled GDS and its views are equal to the first build's
+(*Repeat builds*).
+
+The engine's ``--release`` run (signoff-engine-23) passed 29 checks, DRC and
+LVS with the decaps among them, and failed only the record, whose setup
+slack and excepted endpoints were those of the layout of 1.0:
+
+::
+
+   FAIL  record       15 of 17 items passed
+           fail excepted_endpoints: 1672, recorded as 1664 (within 0.02)
+           fail setup_slack_ns: 0.27093, recorded as 0.040137 (within 0.174)
+
+.. list-table:: The engine at release bars before and after the fixes
+   :header-rows: 1
+
+   * - Figure
+     - signoff-engine-22 (bf863b3)
+     - signoff-engine-23 (42536ac)
+   * - Setup WNS at slow
+     - +0.103 ns
+     - +0.271 ns
+   * - Hold WNS at fast
+     - +0.051 ns
+     - +0.050 ns
+   * - Power at typical
+     - 74.95 mW
+     - 75.16 mW
+   * - Leakage
+     - not read
+     - 0.128 mW
+   * - IR drop
+     - 0.95 mV
+     - 1.24 mV
+   * - Clock skew
+     - 0.292 ns
+     - 0.300 ns
+   * - Mutants, all and control
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+   * - DRC and LVS
+     - pass
+     - pass, with decaps
+
+The top of the trial build (top-route-22) and of its twin had not reached
+their GDS when the runs were stopped at the end of the session.
+
 Not checked
 -----------
 

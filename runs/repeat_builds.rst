@@ -112,3 +112,34 @@ happened to give the same flips.
 The fix changes the layouts, so it is not part of release 1.0.1, whose
 layouts were built by bf863b3. Two empty builds at the fix's commit, compared
 the same way, are left for the next release run.
+
+Twin builds of 42536ac
+----------------------
+
+Two clean clones of commit 42536ac, which carries the mirroring fix, were
+built from empty build folders at six threads: the trial build (``rel5``,
+cores 0 to 5, engine-route-15) and its twin (``rel5b``, cores 6 to 11,
+started 87 minutes later, engine-route-16). ``scripts/compare_builds.py``
+compared the engine's every stage, from the synthesized netlist to the
+filled GDS and the three timing views, and found them all equal. The script
+now leaves the date in each SPEF's header out of the digest, since the first
+comparison flagged ``route.spef`` on that line alone.
+
+.. list-table:: The engine's last stages in both builds
+   :header-rows: 1
+
+   * - File
+     - Digest in both
+   * - ``eco3.odb``
+     - e77c9de87509f2e3
+   * - ``final_slow.spef``
+     - 3b23cdb3bea2c3a2
+   * - ``final_unfilled.gds``
+     - e2c683fb3532bd6d
+   * - ``final.gds``
+     - fe16e35a8a9b3600 (SHA-256 fe16e35a...20de63c4c)
+
+The top of both builds had not reached its GDS when the runs were stopped,
+so the top's repeat is not shown. Commit acd5e3b, after 42536ac, adds the
+fill's keep-out to the GDS step, so the GDS of a later commit differs from
+these by design.

@@ -185,9 +185,17 @@ Open:
   grant) have reasons only, in `runs/coverage.rst`.
 - Repeatability: the release layouts do not repeat. The twin build of
   bf863b3 first differed at the engine's placement (`runs/repeat_builds.rst`).
-  The mirroring now runs in a session of its own (f527a93), and those
-  stages repeat (repeat-stages-1), but two whole builds at that commit have
-  not been run, and no layout of 1.0.1 was built with it.
+  The mirroring now runs in a session of its own (f527a93). Two empty builds
+  of 42536ac gave equal engines at every stage, the filled GDS and the views
+  included (engine-route-15, engine-route-16); their tops were stopped
+  before their GDS, so the top's repeat is not shown.
+- **No release run has used the fixes yet.** The trial build of 42536ac
+  (the band, the third round's antenna changes and the decaps) gave an
+  engine whose `--release` run passed every check but the record, whose
+  setup slack and excepted endpoints were still those of 1.0: setup
+  +0.271 ns, hold +0.050 ns, 75.16 mW, DRC and LVS with decaps
+  (signoff-engine-23). Its top was stopped in its ECO rounds. The release
+  of 1.0.1 needs one more empty build at the current commit, with its twin.
 - The third ECO round's load repair, after a detailed route in the same
   session, can stop on a stale global route (RSZ-0074); the round logs it
   and goes on, and the cause is not known.
