@@ -310,8 +310,11 @@ slack and excepted endpoints were those of the layout of 1.0:
      - pass
      - pass, with decaps
 
-The top of the trial build (top-route-22) and of its twin had not reached
-their GDS when the runs were stopped at the end of the session.
+The engine's record was then renewed on this layout by
+``signoff --record --only slack,exceptions`` (signoff-engine-24): setup
++0.271 ns, hold +0.050 ns and 1,672 excepted endpoints. The top of the trial
+build (top-route-22) and of its twin had not reached their GDS when the runs
+were stopped at the end of the session.
 
 Not checked
 -----------
