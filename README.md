@@ -194,7 +194,8 @@ Open:
   engine whose `--release` run passed every check but the record, whose
   setup slack and excepted endpoints were still those of 1.0: setup
   +0.271 ns, hold +0.050 ns, 75.16 mW, DRC and LVS with decaps
-  (signoff-engine-23). Its top was stopped in its ECO rounds. The release
+  (signoff-engine-23). The engine's record was renewed on that layout
+  (signoff-engine-24). Its top was stopped in its ECO rounds. The release
   of 1.0.1 needs one more empty build at the current commit, with its twin.
 - The third ECO round's load repair, after a detailed route in the same
   session, can stop on a stale global route (RSZ-0074); the round logs it
