@@ -45,11 +45,13 @@ def main():
     failed = False
     for level, names in LEVELS.items():
         first_difference = None
+        missing_stages = 0
         for name in names:
             paths = [options.first / level / name, options.second / level / name]
             missing = [str(path) for path in paths if not path.is_file()]
             if missing:
                 print(f"compare: {level} {name}: missing {', '.join(missing)}", flush=True)
+                missing_stages += 1
                 failed = True
                 continue
             sums = [digest(path) for path in paths]
@@ -57,7 +59,10 @@ def main():
             print(f"compare: {level} {name:28} {'equal' if same else 'DIFFERS'} {sums[0][:16]} {sums[1][:16]}", flush=True)
             if not same and first_difference is None:
                 first_difference = name
-        if first_difference is None:
+        if missing_stages:
+            first = f", first difference in {first_difference}" if first_difference else ""
+            print(f"compare: {level}: {missing_stages} of {len(names)} stages missing{first}")
+        elif first_difference is None:
             print(f"compare: {level}: every stage equal")
         else:
             print(f"compare: {level}: first difference in {first_difference}")
