@@ -22,7 +22,7 @@ from fill_timing import METALS, need, read_fill, read_keys, read_limits, read_pa
 # nearest neighbour lies within it.
 REACH = 1.0
 
-VARIANTS = [("without", "fill-timing-1 without fill"), ("with", "fill-timing-1 with grounded fill"),
+VARIANTS = [("without", "without fill"), ("with", "grounded fill"),
             ("float", "floating fill")]
 
 
