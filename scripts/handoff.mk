@@ -72,7 +72,10 @@ $(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib: $(HANDOFF_BUILD)/$(1)/final.odb $(HANDOF
 $(HANDOFF_OUT)/$(1)/$(1).lef: $(HANDOFF_BUILD)/$(1)/final.odb scripts/handoff.tcl flow/tcl/rules.tcl
 	$$(call handoff_step,$(1),lef,,abstract)
 
+# Hand off only a rules report that ran to its end and passed
 $(HANDOFF_OUT)/$(1)/$(1)_rules.rpt: $(HANDOFF_RULES)/rules_$(1).rpt
+	@tail -n 1 $$< | grep -qx 'rules report $(1): PASS' || \
+	  { echo "handoff: $$< does not end in 'rules report $(1): PASS'; run make rules-report again" >&2; exit 1; }
 	$$(call handoff_copy,$(1),rules report,#)
 
 # Read the abstract back against the GDS

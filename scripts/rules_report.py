@@ -201,9 +201,15 @@ def main():
             print(error, flush=True)
             failed[level] = ["could not run"]
 
+    # End each level's report with its verdict, which the hand-off reads
+    # A report cut short by a tool that could not run says so, and no
+    # verdict line stands in a report that this run did not finish.
     print()
     for level, failures in failed.items():
-        print(f"rules: {level} {'FAIL ' + ', '.join(failures) if failures else 'PASS'}, report in {options.out}/rules_{level}.rpt")
+        verdict = f"rules report {level}: {'FAIL ' + ', '.join(failures) if failures else 'PASS'}"
+        with open(options.out / f"rules_{level}.rpt", "a") as handle:
+            handle.write(verdict + "\n")
+        print(f"{verdict}, report in {options.out}/rules_{level}.rpt")
     return 1 if any(failed.values()) else 0
 
 
