@@ -143,3 +143,35 @@ The top of both builds had not reached its GDS when the runs were stopped,
 so the top's repeat is not shown. Commit acd5e3b, after 42536ac, adds the
 fill's keep-out to the GDS step, so the GDS of a later commit differs from
 these by design.
+
+Twin builds of 8d2ffd1
+----------------------
+
+The second release run of 1.0.1 (``rel6``, engine-route-17 and
+top-route-23) and its twin (``rel6b``, engine-route-18 and top-route-24)
+were built from two clean clones of commit 8d2ffd1 with empty build folders,
+at six flow threads, started 20 seconds apart on 2026-12-27 from 11:12 UTC
+and run side by side on cores 0 to 5 and 6 to 11. ``scripts/compare_builds.py``
+compared every stage of both levels, from the synthesized netlist to the
+filled GDS, and the engine's LEF abstract and three timing views, and ended
+in ``compare: PASS`` (exit 0): every file is equal at both levels.
+
+.. list-table:: GDS of both builds of 8d2ffd1
+   :header-rows: 1
+
+   * - Level
+     - ``final.gds`` SHA-256, in both
+   * - ``abf_engine``
+     - ``6d13ed2a46d2c1fdd26d7c92dd6c26ad7ad75186cab49ec210c4f05315f22749``
+   * - ``abf``
+     - ``fbd0b26e11e94a6672c45b956d3c948ea9e747b87d6d3fcee278c678f7ff1b36``
+
+The engine's databases up to ``final.odb`` and its unfilled GDS have the
+digests of the builds of 42536ac above (``eco3.odb`` e77c9de87509f2e3,
+``final_unfilled.gds`` e2c683fb3532bd6d). Commit 29dcc58 added nothing to
+the engine's third round, and acd5e3b changes only the fill, so
+``final.gds`` differs from 42536ac's by the keep-out alone.
+
+The builds repeat at a fixed thread count on this machine. Another count of
+``FLOW_THREADS``, or another build of the tools, was not tried and may give
+other layouts.
