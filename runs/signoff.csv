@@ -4,13 +4,13 @@ abf,bench_snapshot_cycles,1647
 abf,cell_area_um2,1.03726e+06
 abf,core_area_um2,2.73127e+07
 abf,die_area_um2,2.74051e+07
-abf,excepted_endpoints,3710
+abf,excepted_endpoints,3772
 abf,exceptions,12
-abf,hold_slack_ns,0.030819
+abf,hold_slack_ns,0.051033
 abf,max_delays_ns,58.68
 abf,period_ns,8.68
 abf,power_mw,367.165
-abf,setup_slack_ns,0.079065
+abf,setup_slack_ns,0.480663
 abf,snapshot_budget,3047
 abf,synth_cells,30408
 abf,timed_endpoints,39902
