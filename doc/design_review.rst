@@ -170,7 +170,7 @@ the fix, and says plainly where the figure still misses.
        the netlist for 50% after repair, at 1.15 to 1.25:1, and the top
        follows at 2:1 with the engines two by two.
      - ``signoff`` goals ``die_area_um2`` at both levels, and the project's
-       outline script (47% to 53%, 1.15 to 1.25:1). Engine 2139.8 x 1782.9 um, 49.7%, and top 7435.9 x 3685.5 um, 27.4 mm2, routed without overflow, in the release run of 1.0.1 (signoff-engine-22, flat-timing-13).
+       outline script (47% to 53%, 1.15 to 1.25:1). Engine 2139.8 x 1782.9 um, 49.7%, and top 7435.9 x 3685.5 um, 27.4 mm2, routed without overflow, in the release run of 1.0.1 (signoff-engine-26, flat-timing-14).
    * - P2
      - medium
      - ABC's area script ends in ``buffer -c``, which gave the engine netlist
@@ -192,7 +192,7 @@ the fix, and says plainly where the figure still misses.
        4.4 ns at the slow corner (trunk 1.5 to 2.0 ns, engine tree 2.0 to
        2.5 ns), with at most 0.4 ns of skew inside the engine.
      - Tree-stage arrivals (``runs/engine_clock_tree.rst``); flat insertion and
-       skew over both levels. Engine skew 0.292 ns at slow by ``signoff`` (signoff-engine-22), within the 0.4 ns planned. Flat over both levels 0.385 ns of skew and sinks from 3.975 to 4.359 ns at slow, within the window (P18, flat-timing-13).
+       skew over both levels. Engine skew 0.300 ns at slow by ``signoff`` (signoff-engine-26), within the 0.4 ns planned. Flat over both levels 0.420 ns of skew and sinks from 3.973 to 4.393 ns at slow, within the window (P18, flat-timing-14).
    * - P4
      - high
      - Flat over both levels, the top's output registers drove up to 721 fF
@@ -203,7 +203,7 @@ the fix, and says plainly where the figure still misses.
        bus stages at the south and north edges, the ring at the north edge)
        and every steering read register is fixed beside its pin by the
        floorplan script.
-     - ``signoff`` electrical check at both levels. No pin over its limit at either level in the release run of 1.0.1 (signoff-engine-22, signoff-top-25); the largest SRAM output load is 46.1 fF against 64.
+     - ``signoff`` electrical check at both levels. No pin over its limit at either level in the release run of 1.0.1 (signoff-engine-26, signoff-top-31); the largest SRAM output load is 51.2 fF against 64.
    * - P5
      - high
      - The update's 17 x 18 multiply in one cycle, the register read of the
@@ -214,13 +214,13 @@ the fix, and says plainly where the figure still misses.
        rounding term seeds the accumulator, and the read select has a copy
        for each byte. The covariance loop stays at 7 cycles.
      - Bench of both levels and the covariance loop check (``make
-       loop-check``), which fails on a loop of 8 cycles. Engine setup +0.103 ns at slow (signoff-engine-22), flat over both levels +0.103 ns (flat-timing-13), without the fill (P23).
+       loop-check``), which fails on a loop of 8 cycles. Engine setup +0.271 ns at slow (signoff-engine-26), flat over both levels +0.271 ns (flat-timing-14), without the fill, and +0.152 ns with it grounded (P23, fill-timing-7).
    * - P6
      - high
      - The engine's reset reached its 9,500 flops through ten levels of
        ``sg13g2_buf_1`` and missed recovery by 0.51 ns.
      - The reset trees are sized up after the placement repair.
-     - ``signoff`` slack, recovery at the slow corner. Met, +5.39 ns (signoff-engine-22).
+     - ``signoff`` slack, recovery at the slow corner. Met, +5.17 ns (signoff-engine-26).
    * - P7
      - high
      - Setup repair after the tree strung up to 40 single-load buffers in
@@ -234,7 +234,7 @@ the fix, and says plainly where the figure still misses.
        left with 644 nets over the ratio.
      - The repair allows congestion, and the ECO stage repairs and reroutes
        the nets that detailed routing leaves, up to twice, at both levels.
-     - ``signoff`` antenna check at both levels. Engine 0 nets (signoff-engine-22). At the top 0 nets in the release run of 1.0 (signoff-top-23), and 1 net in that of 1.0.1, a link register's input from an engine output, which stays open (signoff-top-25).
+     - ``signoff`` antenna check at both levels. Engine 0 nets (signoff-engine-26). At the top 0 nets in the release run of 1.0 (signoff-top-23), 1 net in the first release run of 1.0.1, a link register's input from an engine output (signoff-top-25), and 0 in the second (signoff-top-31, P27).
    * - P9
      - medium
      - The engine's timing views came from the tree with placement
@@ -242,14 +242,14 @@ the fix, and says plainly where the figure still misses.
        scan inputs that flat timing did not see.
      - The views are written from the routed, extracted engine, each corner in
        a session of its own.
-     - ``signoff`` slack at the top against flat timing. On engine-route-7's views the top's hold is +0.034 ns at the fast corner (signoff-top-8), and flat +0.031 ns (flat-timing-3); the link registers needed the margin of P13. In the release run of 1.0.1 flat hold is +0.043 ns at fast (flat-timing-13).
+     - ``signoff`` slack at the top against flat timing. On engine-route-7's views the top's hold is +0.034 ns at the fast corner (signoff-top-8), and flat +0.031 ns (flat-timing-3); the link registers needed the margin of P13. In the release run of 1.0.1 flat hold is +0.050 ns at fast (flat-timing-14).
    * - P10
      - medium
      - A scan chain ended on a detection output register, so one net carried
        ``det_data[53]`` and ``scan_out[3]`` and flat timing annotated it only
        in part.
      - No chain ends on a port register.
-     - Flat timing over both levels, every driver annotated (flat-timing-3 and later, flat-timing-13).
+     - Flat timing over both levels, every driver annotated (flat-timing-3 and later, flat-timing-14).
    * - P11
      - high
      - On the new top, hold repair after the tree put 2,874 buffers into the
@@ -275,7 +275,7 @@ the fix, and says plainly where the figure still misses.
        repair after its last repair of slew and load.
      - ``signoff`` slack: engine +0.026 ns (signoff-engine-11), top met at
        every corner (signoff-top-8 and later); in the release run of 1.0.1
-       engine +0.103 ns (signoff-engine-22).
+       engine +0.271 ns (signoff-engine-26).
    * - P13
      - medium
      - The engines' timing views read hold on the paths from the engines'
@@ -284,8 +284,8 @@ the fix, and says plainly where the figure still misses.
      - The top's flow constraints give the link registers' clock pins
        0.12 ns of hold uncertainty, 0.07 ns over sign-off's.
      - Flat timing over both levels: hold +0.031 ns at fast, +0.076 ns at
-       slow (flat-timing-3); +0.043 ns and +0.134 ns in the release run of
-       1.0.1 (flat-timing-13).
+       slow (flat-timing-3); +0.050 ns and +0.147 ns in the release run of
+       1.0.1 (flat-timing-14).
    * - P14
      - medium
      - At the top, the second round's new buffers left sounding registers
@@ -298,8 +298,8 @@ the fix, and says plainly where the figure still misses.
        farthest loads.
      - ``signoff`` electrical rules at the top: loads and fanout met, two
        SRAM input slews 3% over (top-route-7); the slews were met by P16's
-       third round (signoff-top-12), and all are met in the release run of
-       1.0.1 (signoff-top-25).
+       third round (signoff-top-12), and all are met in the release runs of
+       1.0.1 (signoff-top-25, signoff-top-31).
    * - P15
      - medium
      - The top's antenna repair leaves one net over the ratio after its
@@ -325,7 +325,8 @@ the fix, and says plainly where the figure still misses.
        area brings the ratio under the limit.
      - ``signoff`` electrical rules and antenna check at the top: met
        (signoff-top-12, top-route-8); in the release run of 1.0.1 the
-       electrical rules are met and one antenna net is left (signoff-top-25).
+       electrical rules are met and one antenna net is left (signoff-top-25);
+       in the second both are met (signoff-top-31).
    * - P17
      - medium
      - A level's sign-off report names its GDS by SHA-256, and KLayout wrote
@@ -335,8 +336,8 @@ the fix, and says plainly where the figure still misses.
      - Every date in a streamed GDS is set to one fixed date.
      - Two streams of engine-route-7 equal byte for byte; ``signoff`` LVS and
        DRC at the top with the engines as signed-off blocks
-       (signoff-engine-12, signoff-top-12, and with the fill signoff-engine-22
-       and signoff-top-25).
+       (signoff-engine-12, signoff-top-12, and with the fill signoff-engine-26
+       and signoff-top-31).
    * - P18
      - high
      - The top's tree was balanced on the platform's clock wire estimate,
@@ -348,8 +349,9 @@ the fix, and says plainly where the figure still misses.
        before it builds and balances the tree.
      - Flat over both levels: skew 0.518 ns, sinks from 3.815 to 4.332 ns at
        slow (flat-timing-9); 0.385 ns, 3.975 to 4.359 ns in the release run
-       of 1.0.1 (flat-timing-13); ``signoff`` clocks at the top (signoff-top-15,
-       signoff-top-25).
+       of 1.0.1 (flat-timing-13), 0.420 ns, 3.973 to 4.393 ns in its second
+       (flat-timing-14); ``signoff`` clocks at the top (signoff-top-15,
+       signoff-top-31).
    * - P19
      - high
      - The release run from an empty build gave the top other layouts than
@@ -424,7 +426,8 @@ the fix, and says plainly where the figure still misses.
        top-density-2). The top missed Activ at 33.22% against 35%, since its
        rows are mostly fill cells. Since 42536ac the ECO rounds fill the rows
        with decaps where they fit, and the released layouts refilled that way
-       read 41.32% and 41.77% (decap-1); no whole build has shown it yet.
+       read 41.32% and 41.77% (decap-1). In the second release run of 1.0.1
+       the rules report found every minimum met at both levels but TopMetal2's, which is the chip's: Activ 41.33% and 41.79%, Metal5 35.37% and 37.86% (flat-timing-14).
    * - P23
      - high
      - The release figures of 1.0 passed by thin margins (engine setup
@@ -442,8 +445,12 @@ the fix, and says plainly where the figure still misses.
        42536ac the ECO rounds read the slow corner with 15% more wire
        capacitance. On the release engine of 1.0.1 that gave +0.332 ns
        without fill and -0.168 ns with floating fill (estimate), every load
-       and slew within its limit (engine-eco-8, fill-timing-6). The lane
-       multipliers' low words still miss, which stays open.
+       and slew within its limit (engine-eco-8, fill-timing-6). With the
+       fill also kept off the nets under 0.8 ns of setup slack (acd5e3b),
+       the second release run's engine reads +0.271 ns without fill,
+       +0.152 ns with grounded fill and +0.158 ns with floating fill
+       (estimate), largest load 88.1% of its limit (fill-timing-7,
+       fill-timing-8). The top's timing with its fill was not measured.
    * - P24
      - medium
      - Mutants survived without better tests. The reset synchronizer's
@@ -469,8 +476,9 @@ the fix, and says plainly where the figure still misses.
        tree stages now mirror in a session that reads their database.
      - *Repeat builds*: the twin builds of bf863b3 differ from the engine's
        placement on; the engine's placement and clock tree of f527a93 repeat
-       in two folders (repeat-stages-1). Two whole builds at the fix are left
-       for the next release run.
+       in two folders (repeat-stages-1). The release run of 8d2ffd1 and its
+       twin gave equal files at every stage of both levels, both GDS
+       included (engine-route-17 and -18, top-route-23 and -24).
    * - P26
      - low
      - With ``decks.density`` on, ``signoff``'s drc check fails on TM2.c,
@@ -479,8 +487,9 @@ the fix, and says plainly where the figure still misses.
      - The deck stays off in the sign-off configurations, a ``tool:`` row in
        ``signoff/pending`` says why, and the rules report runs the kit's deck
        on both levels with TopMetal2's minimum left to the chip.
-     - signoff-engine-20 (every density rule of the engine met but TM2.c);
-       the rules report of the release run of 1.0.1.
+     - signoff-engine-20 (every density rule of the engine met but TM2.c),
+       and again with signoff 1.6d (signoff-engine-25); the rules report of
+       the release run of 1.0.1 (flat-timing-14).
    * - P27
      - high
      - The third ECO round takes up and draws again every wire with extended
@@ -496,4 +505,36 @@ the fix, and says plainly where the figure still misses.
        that it needs. The antenna rounds use the same margin.
      - *Fixes after the first release run of 1.0.1*: on top-route-20's
        second-round database the round ended with no net over the ratio
-       after two routes (eco3-test-10). No whole build has shown it yet.
+       after two routes (eco3-test-10). In the second release run of 1.0.1
+       the round ended with no net over the ratio after two antenna rounds
+       and its load round, and ``signoff``'s antenna check passed at both
+       levels (signoff-engine-26, signoff-top-31).
+   * - P28
+     - medium
+     - In the second release run of 1.0.1 the kernel stopped the top's
+       ``--release`` run during its DRC and LVS for want of memory (the
+       ``signoff`` process at 23.5 GB, two DRC processes at 10 GB each),
+       with the kit's density deck of the rules report beside it
+       (signoff-top-28). The decaps add a cell to most rows, and the top's
+       sign-off grew with them.
+     - The top's sign-off runs with nothing beside it, as ``make signoff``
+       runs its parts one after another unless given ``-j``; the README says
+       so, and that it takes at most eight cores (``-j 8``) on a machine of
+       48 GB. The run was repeated with 28 GB of swap added to the machine.
+     - signoff-top-31 on the same build, with swap, eight cores and nothing
+       beside it: every check passed but the record, DRC and LVS included, with 24.5 GB in swap at its peak. A repeat on 14 cores with 16 GB of swap was
+       stopped by the kernel again (signoff-top-30).
+   * - P29
+     - medium
+     - ``make handoff`` published the top's rules report of the killed run,
+       which had no density section, since the rules report wrote no
+       verdict into its report and the hand-off copied whatever was there
+       (handoff-9).
+     - The rules report ends each level's report with its verdict, and
+       ``make handoff`` stops unless the report ends in
+       ``rules report LEVEL: PASS`` (c267cac).
+     - The hand-off rule stopped on handoff-9's cut report and on a report
+       ending in a FAIL verdict, and took a report ending in PASS; the rules
+       report wrote ``FAIL could not run`` when its tool could not start.
+       The whole rules report with the verdict line has not run on a
+       release layout yet.

@@ -21,6 +21,12 @@ run (signoff-engine-18) and the top's (signoff-top-23) ended in SIGNOFF
 PASS. The project's own open items are listed
 under Known limits.
 
+Release 1.0.1 has the same floorplan, pins and RTL, and its GDS carry the
+fill. The sections *Metal fill and density*, *Antennas* and *Known limits*
+give the figures of its release run at commit 8d2ffd1 (engine-route-17 and
+top-route-23, views of handoff-10); the other sections keep the figures of
+1.0's layouts, which were not measured again on 1.0.1's.
+
 Views
 -----
 
@@ -509,16 +515,23 @@ Metal fill and density
 
 From release 1.0.1 both levels' GDS carry the fill that the block owns; the
 GDS of release 1.0, which the rest of this guide describes, holds none.
-``flow/fill.py`` adds it after the stream, as plain boxes on the kit's fill datatype (22) in the
-level's top cell: Activ and GatPoly outside every instance outline, and
-Metal1 to Metal5 and TopMetal1 outside the macros and their halos. Metal5
-fill keeps 0.42 um from every reserved track, so your routing on those tracks
-needs no fill removed. Nothing is drawn on TopMetal2. At the top each engine
-brings its own fill in the engine cell. The rules report checks the Metal5
-fill against the reserved tracks and TopMetal2, and runs the kit's density
-deck on both levels.
+``flow/fill.py`` adds it after the stream, as plain boxes on the kit's fill
+datatype (22) in the level's top cell: Activ and GatPoly outside every
+instance outline, and Metal1 to Metal5 and TopMetal1 outside the macros and
+their halos. Metal5 fill keeps 0.42 um from every reserved track, so your
+routing on those tracks needs no fill removed. Nothing is drawn on
+TopMetal2. At the top each engine brings its own fill in the engine cell.
 
-.. list-table:: Global density with the fill, release run of 1.0.1 (flat-timing-13)
+The fill keeps 1.5 um from every signal wire of a net with under 0.8 ns of
+setup slack at slow, and 0.5 um beyond that on the layers above and below
+(``flow/tcl/fill_keepout.tcl``); Metal5 gets no wider margin, since its
+density has the least headroom. The rows hold decaps wherever they fit
+after each ECO route, which brings Activ over its minimum at the top, whose
+rows were mostly filler in the first release run of 1.0.1 (33.23%). The
+rules report checks the Metal5 fill against the reserved tracks and
+TopMetal2, and runs the kit's density deck on both levels.
+
+.. list-table:: Global density with the fill, release run of 1.0.1 at 8d2ffd1 (flat-timing-14)
    :header-rows: 1
 
    * - Layer
@@ -527,54 +540,61 @@ deck on both levels.
      - Top
    * - Activ
      - 35%
-     - 35.20%
-     - 33.23%
+     - 41.33%
+     - 41.79%
    * - GatPoly
      - 15%
-     - 24.93%
-     - 28.54%
+     - 26.79%
+     - 31.10%
    * - Metal1
      - 35%
-     - 45.56%
-     - 48.44%
+     - 41.66%
+     - 42.83%
    * - Metal2
      - 35%
-     - 39.42%
-     - 46.01%
+     - 36.60%
+     - 44.16%
    * - Metal3
      - 35%
-     - 41.56%
-     - 48.12%
+     - 38.13%
+     - 46.04%
    * - Metal4
      - 35%
-     - 51.15%
-     - 54.36%
+     - 46.06%
+     - 51.56%
    * - Metal5
      - 35%
-     - 36.21%
-     - 38.29%
+     - 35.37%
+     - 37.86%
    * - TopMetal1
      - 25%
-     - 40.02%
-     - 40.89%
+     - 37.02%
+     - 39.15%
    * - TopMetal2
      - the chip's
      - 0%
      - 0%
 
-Activ fill fits in no row, since every filler cell holds GatPoly and
-contacts on its rails. The engine reaches the minimum through its die margin
-and SRAM halos, but the top's rows are mostly filler, so its Activ stays
-under 35%. Your chip's fill or a wider margin around the block must make up
-the difference if the chip's own Activ is to meet the global minimum.
 TopMetal2's minimum is yours.
 
-The timing views, the SPEF files and every timing figure in this guide come
-from the routed database, which holds no fill, so none of them counts the
-fill's capacitance. The fill's effect was measured on the engine of 1.0
-(engine-route-12) with the fill added to the extraction:
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: The engine's timing at slow with its fill (runs fill-timing-1 and fill-timing-2)
+The timing views, the SPEF files and every timing figure of ``signoff``
+come from the routed database, which holds no fill, so none of them counts
+the fill's capacitance. The flow accounts for it in two ways instead:
+
+* Its three ECO rounds repair setup, loads and slews at slow on their own
+  extraction with 15% more wire capacitance than the extractor gives
+  (``flow/tcl/repair.tcl``). With the fill extracted as grounded metal,
+  the engine's signal nets of 1.0 gained 15.3% (fill-timing-1); those of
+  1.0.1, with the keep-out, gain 11.5%.
+* The fill keeps off the nets with little setup slack, as above.
+
+The effect was measured on the release engine with its fill added to the
+extraction (runs fill-timing-7 and fill-timing-8):
+
+.. list-table:: The engine's timing at slow with its fill, release run of 1.0.1 at 8d2ffd1
    :header-rows: 1
 
    * - Figure
@@ -582,37 +602,36 @@ fill's capacitance. The fill's effect was measured on the engine of 1.0
      - Fill as grounded metal
      - Fill floating (estimate)
    * - Setup WNS
-     - +0.040 ns
-     - -0.542 ns
-     - -0.433 ns
+     - +0.271 ns
+     - +0.152 ns
+     - +0.158 ns
    * - Setup TNS
      - 0
-     - -41.14 ns
-     - -24.94 ns
+     - 0
+     - 0
    * - Hold WNS at fast
-     - +0.037 ns
+     - +0.050 ns
      - +0.042 ns
-     - +0.043 ns
+     - +0.044 ns
    * - Largest load
-     - 88.7% of its limit
-     - 103.9%
-     - 101.0%
+     - 79.9% of its limit
+     - 88.1%
+     - 85.8%
 
 Grounded fill is the upper bound. The floating figures rest on a plate model
-of the fill, scaled against the extractor's grounded figures, and two
-sensitivity runs put the setup WNS between -0.38 and -0.43 ns. The loss falls
-on weak cells that drive long wires. On the release engine of 1.0.1, repaired to +0.103 ns without fill, the
-same measurements give -0.547 ns grounded and -0.438 ns floating (runs
-fill-timing-3 and fill-timing-4). The flow's setup band of
-0.10 ns does not cover it, so the engine's setup at the slow corner with its
-fill is an open limit of this release. Time the engine with the fill in your
-extraction before you sign the chip off at the slow corner.
+of the fill, scaled against the extractor's grounded figures. No pin is over
+its load or slew limit with the fill. The top's timing with its fill was not
+measured; its setup slack without fill is +0.481 ns (signoff-top-31) at slow, and its nets
+carry the same band and keep-out. Before the band and the keep-out, the
+first release run's engine read -0.547 ns grounded and -0.438 ns floating
+(fill-timing-3, fill-timing-4). If your sign-off extracts the fill, expect
+about 0.12 ns less setup slack on the engine's worst paths at slow.
 
 Antennas
 --------
 
 Neither level has a net over the antenna ratio (signoff-engine-18,
-signoff-top-23). The abstracts carry no antenna figures, so
+signoff-top-23; in release 1.0.1 signoff-engine-26 and signoff-top-31). The abstracts carry no antenna figures, so
 your router cannot count the block's gate area on a net that enters a pin.
 For the same reason, the antenna check of the top's sign-off skipped the
 engines' inputs.
@@ -648,12 +667,14 @@ names its run.
      - ``make precision``, echo-onset section
    * - Metal fill
      - none in the GDS of release 1.0. From release 1.0.1 both GDS carry the
-       fill; the top's Activ density is then 33.23% against 35%.
-     - handoff-7, flat-timing-13
+       fill, and every density minimum but TopMetal2's, which is the chip's,
+       is met at both levels: Activ 41.33% at the engine and 41.79% at the top, Metal5 35.37% and 37.86%
+     - handoff-7, flat-timing-14
    * - Setup with the fill
-     - no timing figure counts the fill; with it the engine reads about
-       -0.44 ns at slow (floating, estimate) and -0.55 ns (grounded)
-     - fill-timing-2 to fill-timing-4
+     - no timing view counts the fill; with it the release engine of 1.0.1
+       reads +0.152 ns at slow (grounded) and +0.158 ns (floating,
+       estimate). The top's timing with its fill was not measured.
+     - fill-timing-7, fill-timing-8
 
 The engine's clock skew, the trunk layers and the rebuild from an empty
 build are no longer limits on these layouts. The engine's own skew at slow is

@@ -2,13 +2,13 @@ vela-ABF release note, version 1.0.1
 ====================================
 
 Release 1.0.1 brings the fill that the block owns into both GDS, guard
-bands into the flow's repairs, a bench run that asserts every reset between
-clock edges, unit proofs of surviving mutants and a record of whether a build
-repeats. The RTL is that of 1.0. The release run of 1.0.1, made from a clean
-clone of commit bf863b3 with an empty build (``runs/release_1_0_1.rst``),
-signed off the engine but not the top, whose ``--release`` run failed on one
-antenna net. Release 1.0, on its layouts without fill, stays signed off at
-both levels.
+bands into the flow's repairs, decaps into the rows, a bench run that
+asserts every reset between clock edges, unit proofs of surviving mutants
+and a record that a build repeats. The RTL is that of 1.0. Its release run, from a clean clone of
+commit 8d2ffd1 with an empty build (``runs/release_1_0_1.rst``), signed off
+the engine; the top's ``--release`` run passed every check but the record,
+which still held the top's figures of 1.0. Release 1.0, on its layouts
+without fill, stays signed off at both levels.
 
 Release 1.0.1
 -------------
@@ -21,29 +21,33 @@ Release 1.0.1
    * - Version
      - 1.0.1
    * - Release commit
-     - bf863b3, the commit of the release run's clone; later commits change
-       the mirroring of the placement and clock tree stages (f527a93), which
-       no layout of 1.0.1 was built with, and documents, proofs and records
+     - 8d2ffd1, the commit of the second release run's clone; later commits
+       change no RTL, constraint or flow stage (see the README)
    * - Engine layout
-     - engine-route-13, with its fill
+     - engine-route-17, with its fill and decaps
    * - Top layout
-     - top-route-20, with its fill and the engines'
+     - top-route-23, with its fill, decaps and the engines'
    * - Engine ``--release`` run
-     - signoff-engine-22: **SIGNOFF PASS**, 30 checks passed, the record's
+     - signoff-engine-26: **SIGNOFF PASS**, 30 checks passed, the record's
        17 figures matched
    * - Top ``--release`` run
-     - signoff-top-25: **SIGNOFF FAIL** on the antenna check alone, one net
-       over the ratio; every other check passed but the record, where ``excepted_endpoints`` read 3,710 against the 3,730 recorded
+     - signoff-top-31: **SIGNOFF FAIL** on the record alone, 30 checks passed:
+       ``setup_slack_ns`` 0.481 against 0.079 recorded and
+       ``excepted_endpoints`` 3,772 against 3,710; the record was renewed on
+       this layout afterwards (signoff-top-32)
    * - Project's own checks
-     - flat-timing-13: flat timing, clock tree, clock slew, outlines, scan
-       flush, four-state and covariance loop pass; the rules report passes
-       its three rules and the fill's checks at both levels and the density
-       deck at the engine, and fails the top's Activ density (33.23%)
+     - flat-timing-14: flat timing, clock tree, clock slew, outlines, scan
+       flush, four-state and covariance loop pass; the rules report passes its three rules, the fill's checks and the kit's density deck at both levels (Activ 41.33% and 41.79%, Metal5 35.37% and 37.86%; TopMetal2's minimum is the chip's)
+   * - Timing with the fill
+     - the engine keeps +0.152 ns of setup at slow with its fill grounded
+       and +0.158 ns floating (estimate), hold +0.042 ns grounded (fill-timing-7,
+       fill-timing-8); the top's was not measured
    * - Hand-off views
-     - handoff-8 at commit bf863b3, listed in ``handoff/manifest.csv``
+     - handoff-10 at commit 8d2ffd1; ``handoff/`` keeps release 1.0's small
+       views until the top is signed off
    * - Repeat
-     - the twin build of bf863b3 differs from the engine's placement on
-       (*Repeat builds*)
+     - the twin build of 8d2ffd1 gave equal files at every stage of both
+       levels, both GDS included (*Repeat builds*)
 
 Changes since 1.0
 -----------------
@@ -53,10 +57,20 @@ Changes since 1.0
   (Activ, GatPoly, Metal1 to Metal5 and TopMetal1, Metal5 off the reserved
   tracks, nothing on TopMetal2) into ``final.gds``, which ``signoff`` and
   ``make handoff`` read. At the top the engines bring their own fill.
-* Guard bands in the repairs (commit 98cc83e): setup +0.10 ns, hold
-  +0.05 ns, loads and slews at 90% of their limits, set once in
+  The fill keeps 1.5 um off the nets under 0.8 ns of setup slack
+  (commit acd5e3b).
+* Guard bands in the repairs (commits 98cc83e and 42536ac): setup
+  +0.10 ns, hold +0.05 ns, loads and slews at 90% of their limits, and 15%
+  more wire capacitance at slow in the ECO rounds for the fill, set once in
   ``flow/tcl/repair.tcl``.
+* Antenna margins in the third ECO round: a ``sg13g2_buf_16`` beside every
+  small gate that an engine drives, and every gate within 15% of a limit
+  sized or buffered to 1.6 times the gate area that it needs (42536ac); its
+  load round's new buffers are ``sg13g2_buf_4`` (29dcc58).
+* Decaps in the rows after each ECO route (42536ac).
 * A check of the trunk's cuts before the stream (commit b19fe42).
+* The placement and clock tree stages mirror cells in a session of their
+  own, so that they repeat (f527a93).
 * The rules report checks the fill against the reserved tracks and
   TopMetal2 and runs the kit's density deck on both levels (commits 981f442
   and bf863b3).
@@ -66,25 +80,39 @@ Changes since 1.0
 How the release run was made
 ----------------------------
 
-The release run (``runs/release_1_0_1.rst``) started on 2026-12-27 at
-00:12 UTC from a clean clone of bf863b3 with ``build/`` an empty folder, on
-six flow threads, and nothing was pulled during it:
+The second release run (``runs/release_1_0_1.rst``) started on 2026-12-27
+at 11:12 UTC from a clean clone of 8d2ffd1 with ``build/`` an empty folder,
+on six flow threads, and nothing was pulled during it:
 
-* ``make engine-final engine-views`` built the engine in 1 h 30 min.
-* ``make all`` built the top beside the engine's ``signoff run
-  signoff/abf_engine.toml --release`` (signoff-engine-22).
-* The top's ``signoff run signoff/abf.toml --release`` (signoff-top-25) ran
-  beside the rules report and the project's other scripts (flat-timing-13),
-  and ``make handoff`` (handoff-8) followed.
+* ``make engine-final engine-views`` built the engine in 1 h 51 min.
+* ``make all`` built the top in 2 h 15 min beside the engine's ``signoff
+  run signoff/abf_engine.toml --release`` (signoff-engine-26, SIGNOFF
+  PASS).
+* The top's ``signoff run signoff/abf.toml --release`` ran beside the rules
+  report and the project's other scripts (flat-timing-14). The kernel
+  stopped the top's run (signoff-top-28) and the rules report for want of
+  memory during the top's DRC. A first repeat on the same build with 16 GB
+  of swap (signoff-top-29) was stopped with the rules report beside it when
+  the shell that had started them was restarted, since a second swap file
+  had filled the disk. A second repeat on 14 cores (signoff-top-30) was
+  stopped by the kernel again, since it ran its DRC, LVS, IR and routing
+  checks at once. The third repeat had 28 GB of swap, eight cores and
+  nothing beside it (signoff-top-31): it passed 30 checks and failed
+  the record, in 4,426 s.
+* ``make handoff`` (handoff-10) followed the second rules report.
 
 A twin clone of the same commit was built beside it in another folder for
 the repeat record (*Repeat builds*).
 
+The first release run of 1.0.1, at commit bf863b3, signed off the engine
+and failed at the top on one antenna net and the record; its faults were
+fixed in 42536ac, 29dcc58 and acd5e3b (*Fixes after the first release run
+of 1.0.1*).
+
 Open at release 1.0.1
 ---------------------
 
-Release 1.0.1 is not signed off at the top on its first build: the top's
-``--release`` run failed on one antenna net. Open are:
+The top's record is the one open ``signoff`` check. Open are:
 
 .. list-table::
    :header-rows: 1
@@ -92,28 +120,25 @@ Release 1.0.1 is not signed off at the top on its first build: the top's
    * - Item
      - Figure
      - Run
-   * - Top antenna
-     - ``u_link0.engine_det_data[30]`` at 247.71 against 200 on Metal2, after
-       the third ECO round's five rounds
-     - signoff-top-25
-   * - Fill and setup
-     - the engine's setup at slow with its fill: -0.547 ns grounded, about
-       -0.44 ns floating (estimate), against +0.103 ns without; the 0.10 ns
-       band does not cover it
-     - fill-timing-3, fill-timing-4
-   * - Top Activ density
-     - 33.23% against 35%; every metal and the engine meet the
-       minimums
-     - flat-timing-13
+   * - Top record
+     - ``setup_slack_ns`` 0.481 against 0.079 and ``excepted_endpoints``
+       3,772 against 3,710 in the release run; renewed afterwards, and no
+       release run has been made at the renewed record's commit
+     - signoff-top-31, signoff-top-32
+   * - Top timing with its fill
+     - not measured; the engine's was (+0.152 ns grounded at slow)
+     - fill-timing-7
+   * - Memory of the top's sign-off
+     - over 38 GB at its peak; two runs were stopped by the kernel, and the
+       verdict comes from the fourth run on the release build
+     - signoff-top-28, signoff-top-30, signoff-top-31
    * - Surviving mutants
      - at a release the engine's reset synchronizer mutant survives; six
        survivors have unit proofs, four have reasons only
-     - signoff-engine-22, signoff-top-25, proofs-1
-   * - Repeatability
-     - the release layouts do not repeat; fixed for the placement and clock
-       tree stages after the release (f527a93), not yet shown on two whole
-       builds
-     - *Repeat builds*, repeat-stages-1
+     - signoff-engine-26, signoff-top-31, proofs-1
+   * - Integration notes
+     - clock, port budget and pin figures are those of 1.0's layouts
+     - ``doc/integration.rst``
    * - Design review M1 (stale denominators)
      - a new echo suppressed by up to 38.3 dB for up to eight snapshots; the
        refresh every eight snapshots is the requirements'

@@ -10,7 +10,7 @@ IHP SG13G2 at 115.2 MHz.
 
 ![Routed top](runs/top_layout.png)
 
-The routed top of release 1.0.1 (run top-route-20): the four engines (slate)
+The routed top of release 1.0.1 (run top-route-23): the four engines (slate)
 two by two around the spine, the merge unit (orange) beside the soundings
 SRAM at the south of the spine and its detection buffers beside the engines'
 pins, the snapshot store (yellow) between its two SRAMs west of the bus lane,
@@ -18,67 +18,68 @@ the bus's flop stages (green) at the south and north edges, the ring
 interface (sky blue) and the engine links (pink, lavender, light green,
 salmon). Light grey is logic that neither kept a name nor sits among one
 unit's cells. The engine's own picture is `runs/engine_route.png`
-(engine-route-13).
+(engine-route-17).
 
 ## Status
 
-**Release 1.0.1 is signed off at the engine, and its top failed its
-`--release` run on one antenna net and one record figure**
-(`doc/release.rst`, `runs/release_1_0_1.rst`). The release run started from
-a clean clone of commit bf863b3 with an empty build. Both GDS now carry the
-fill that the block owns, and the flow repairs to guard bands beyond the
-sign-off bars. The engine's `--release` run ended in SIGNOFF PASS
-(signoff-engine-22). The top's ended in SIGNOFF FAIL (signoff-top-25): one
-net from an engine output to a link register is over the antenna ratio, and
-`excepted_endpoints` read 3,710 against the 3,730 recorded; its other 29
-checks passed, DRC and LVS on the filled GDS included. On the same layouts
-the project's own scripts pass but for the top's Activ density, 33.23%
-against 35% (flat-timing-13). The views of this run are handoff-8.
+**Release 1.0.1 is signed off at the engine, and the top's `--release`
+run passed every check but the record** (`doc/release.rst`,
+`runs/release_1_0_1.rst`). Its release run built both levels from a clean
+clone of commit 8d2ffd1 with an empty build. The engine's `--release` run
+ended in SIGNOFF PASS beside the top's flow (signoff-engine-26), and the
+top's ended in SIGNOFF FAIL on the record alone (signoff-top-31): its 30
+other checks passed, antenna, DRC and LVS on the filled GDS included, and
+the record still held 1.0's setup slack, +0.079 ns, against +0.481 ns, and
+3,710 excepted endpoints against 3,772. The record was renewed on this
+layout afterwards (signoff-top-32); the release is not signed off at the
+top on its first build. Both GDS carry the fill that the block owns and meet
+every density minimum that the block owns, and the project's own scripts
+pass on the same layouts (flat-timing-14). With its fill extracted, the
+engine keeps +0.152 ns of setup at slow (fill-timing-7). A twin build of
+the same commit gave equal files at every stage of both levels. The views
+of this run are handoff-10; `handoff/` keeps release 1.0's small views until
+the top is signed off.
 
-Release 1.0 (commit bbd2553, the third release run, layouts without fill)
-stays signed off at both levels, and `handoff/` keeps its views
-(handoff-7).
+Release 1.0 (commit bbd2553, layouts without fill) stays signed off at both
+levels.
 
 The RTL was frozen at commit 642696f; later RTL changes quote the report
 path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
-da74e96, 3d2ffe7). The table's figures come from the release run of 1.0.1
-at commit bf863b3; each names its run in [runs/index.rst](runs/index.rst),
-where each run gives its commit. Later commits change the mirroring of the
-placement and clock tree stages (f527a93) and the flow fixes of 42536ac,
-29dcc58 and acd5e3b (a capacitance band for the fill in the ECO rounds,
-buffers and sizing against the antenna ratio in the third round, decaps in
-the rows, and fill kept off the nets with little setup slack), which no
-released layout was built with, and add measurements, proofs, documents and
-records. The fixes' trials on the release run's databases are in
-[runs/release_fixes_1_0_1.rst](runs/release_fixes_1_0_1.rst).
+da74e96, 3d2ffe7). The table's figures come from the second release run of
+1.0.1 at commit 8d2ffd1; each names its run in
+[runs/index.rst](runs/index.rst), where each run gives its commit. Later
+commits change no RTL, constraint or flow stage: they correct the summaries
+of `scripts/compare_builds.py` (1a44805) and `flow/fill_float.py` (a5032fb),
+end the rules report with a verdict line, which `make handoff` now requires
+(c267cac), and add records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-22, signoff-top-25 |
-| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-22, signoff-top-25 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | signoff-engine-22, signoff-top-25 |
-| Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-22 |
-| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-22, flat-timing-13 (outline) |
-| Engine setup and hold, routed | no negative slack | setup +0.103 ns (slow), hold +0.051 ns (fast), without the fill; recovery and output hold met | signoff-engine-22 |
-| Engine setup with its fill | no negative slack | -0.547 ns grounded, about -0.44 ns floating (estimate) | fill-timing-3, fill-timing-4 |
-| Engine electrical rules | slew, load and fanout within the limits | met | signoff-engine-22 |
-| Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.06 ns, skew 0.29 ns, slew 76 ps | signoff-engine-22 |
-| Engine IR drop and power | as the limits | 0.95 mV (0.08%), 74.95 mW | signoff-engine-22 |
-| Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS (extra rules left out, as at a release) | signoff-engine-22 |
-| Engine density | the kit's minimums | every one met, Activ 35.20% | flat-timing-13 |
-| Top cells | about 37,000 of its own (size check: at most 111,000) | 30,408 after synthesis | signoff-top-25 |
-| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2 | flat-timing-13 (outline) |
-| Top setup and hold, routed | no negative slack | setup +0.147 ns (slow), hold +0.043 ns (fast), without the fill; met at every corner in both modes | signoff-top-25 |
-| Top electrical rules | slew, load and fanout within the limits | met | signoff-top-25 |
-| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 70 ps, all clock checks pass | signoff-top-25 |
-| Top IR drop and power | as the limits | 9.53 mV (0.79%), 367.2 mW with each engine at its own run's power (estimates) | signoff-top-25 |
-| Top routing, DRC, LVS | clean | all pass on the filled GDS (extra rules left out; engines as signed-off blocks) | signoff-top-25 |
-| Top antennas | clean | **1 net over the ratio** (247.71 against 200) | signoff-top-25 |
-| Top density | the kit's minimums | **Activ 33.23%** against 35%; every metal met | flat-timing-13 |
-| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.975 to 4.359 ns, skew 0.385 ns (slow) | flat-timing-13 |
-| Flat timing over both levels | no negative slack | setup +0.103 ns (slow, inside the engine), hold +0.043 ns (fast) and +0.134 ns (slow); every driver annotated | flat-timing-13 |
-| Three rules (trunk layers, padding, reserved tracks) and the fill's checks | met at both levels | met | flat-timing-13 |
-| Release run from an empty build | both levels pass their `--release` runs | engine SIGNOFF PASS, **top SIGNOFF FAIL** (antenna, record) | signoff-engine-22, signoff-top-25 |
+| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-26, signoff-top-31 |
+| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-26, signoff-top-31 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 of 30 and 15 of 20, top 27 of 30 and 20 of 20 | signoff-engine-26, signoff-top-31 |
+| Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-26 |
+| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-26, flat-timing-14 (outline) |
+| Engine setup and hold, routed | no negative slack | setup +0.271 ns (slow), hold +0.050 ns (fast), without the fill; recovery and output hold met | signoff-engine-26 |
+| Engine setup with its fill | no negative slack | +0.152 ns grounded, +0.158 ns floating (estimate); hold +0.042 ns grounded | fill-timing-7, fill-timing-8 |
+| Engine electrical rules | slew, load and fanout within the limits | met; largest load 51.2 fF against 64 (SRAM output) | signoff-engine-26 |
+| Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.07 ns, skew 0.30 ns, slew 72 ps | signoff-engine-26 |
+| Engine IR drop and power | as the limits | 1.24 mV (0.10%), 75.16 mW | signoff-engine-26 |
+| Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out, as at a release) | signoff-engine-26 |
+| Engine density | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 41.33%, Metal5 35.37% | flat-timing-14 |
+| Top cells | about 37,000 of its own (size check: at most 111,000) | 30,408 after synthesis | signoff-top-31 |
+| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2 | flat-timing-14 (outline) |
+| Top setup and hold, routed | no negative slack | setup +0.481 ns (slow), hold +0.051 ns (fast), without the fill; met at every corner in both modes | signoff-top-31 |
+| Top electrical rules | slew, load and fanout within the limits | met; largest load 285.8 fF against 300 | signoff-top-31 |
+| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 62 ps, port skew 0.172 ns, all clock checks pass | signoff-top-31 |
+| Top IR drop and power | as the limits | 9.56 mV (0.80%), 368.8 mW with each engine at its own run's power (estimates) | signoff-top-31 |
+| Top routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out; engines as signed-off blocks) | signoff-top-31 |
+| Top density | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 41.79%, Metal5 37.86% | flat-timing-14 |
+| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.973 to 4.393 ns, skew 0.420 ns (slow) | flat-timing-14 |
+| Flat timing over both levels | no negative slack | setup +0.271 ns (slow, inside the engine), hold +0.050 ns (fast) and +0.147 ns (slow); every driver annotated | flat-timing-14 |
+| Three rules (trunk layers, padding, reserved tracks) and the fill's checks | met at both levels | met | flat-timing-14 |
+| Two empty builds at one commit | equal layouts | every stage and both GDS equal | engine-route-17 and -18, top-route-23 and -24 |
+| Release run from an empty build | both levels pass their `--release` runs | engine SIGNOFF PASS, **top SIGNOFF FAIL on the record alone** | signoff-engine-26, signoff-top-31 |
 
 ## Closed and open
 
@@ -101,28 +102,35 @@ Closed:
   from run to run.
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
-- **The engine is signed off from an empty build with its fill**: every
-  `signoff` check passes with the release bars (signoff-engine-22, the
-  record's 17 figures matched). Release 1.0's layouts, without fill, passed
-  at both levels (signoff-engine-18, signoff-top-23).
+- **The engine of release 1.0.1 is signed off from an empty build at
+  8d2ffd1** (signoff-engine-26, every record figure matched), and every
+  check of the top but its record passed (signoff-top-31); the project's
+  scripts pass on both layouts (flat-timing-14). Release 1.0's layouts,
+  without fill, passed at both levels (signoff-engine-18, signoff-top-23).
 - Both GDS carry the fill that the block owns (`flow/fill.py`, added by
-  `flow/gds.sh` after the stream), and `signoff`'s DRC and LVS read the
-  filled GDS. The rules report checks that Metal5 fill keeps clear of the
-  reserved tracks and that nothing is drawn on TopMetal2, and runs the kit's
-  density deck on both levels.
+  `flow/gds.sh` after the stream), kept 1.5 um off the nets under 0.8 ns of
+  setup slack (`flow/tcl/fill_keepout.tcl`), and `signoff`'s DRC and LVS
+  read the filled GDS. The rules report checks that Metal5 fill keeps clear
+  of the reserved tracks and that nothing is drawn on TopMetal2, and runs
+  the kit's density deck on both levels; it ends each level's report with
+  its verdict, and `make handoff` takes only a report that passed.
 - The flow repairs to guard bands beyond the sign-off bars (setup +0.10 ns,
-  hold +0.05 ns, loads and slews at 90%, `flow/tcl/repair.tcl`), and checks
-  the trunk's cuts before the stream.
+  hold +0.05 ns, loads and slews at 90%, and 15% more wire capacitance at
+  slow in the ECO rounds for the fill, `flow/tcl/repair.tcl`), and checks
+  the trunk's cuts before the stream. With its fill extracted, the release
+  engine keeps +0.152 ns of setup at slow (fill-timing-7).
+- The third ECO round buffers every small gate that an engine drives with a
+  `sg13g2_buf_16`, and sizes or buffers every gate within 15% of an antenna
+  limit; neither level has a net over the ratio.
+- The ECO rounds put decaps in the rows, which bring the top's Activ over
+  the kit's minimum.
 - The clock trunk is drawn on Metal4 and Metal5 by script
   (`flow/trunk_route.py`), and the ECO rounds keep it. The clock trees of
   both levels are built by script.
-- Three ECO rounds repair the routed layouts on their own extraction with
-  sign-off's capacitance scaling (`flow/tcl/eco.tcl`, `eco2.tcl`,
-  `eco3.tcl`).
-- Each level's GDS is streamed with fixed dates, so one database gives one
-  file. The placement and clock tree stages mirror cells in a session of
-  their own (commit f527a93), so that those stages repeat
-  (`runs/repeat_builds.rst`).
+- Each level's GDS is streamed with fixed dates, and the placement and
+  clock tree stages mirror cells in a session of their own, so two empty
+  builds at one commit and thread count give equal files at every stage of
+  both levels (`runs/repeat_builds.rst`).
 - The project's own scripts: scan flush, four-state, covariance loop, flat
   timing, clock insertion and skew, clock slew, outline, the rules report,
   the fill's timing (`make fill-timing`, `make fill-float`) and the
@@ -132,50 +140,26 @@ Closed:
 
 Open:
 
-- **The top's `--release` run failed on one antenna net**
-  (signoff-top-25): `u_link0.engine_det_data[30]`, from an engine's output
-  pin to a link register, reaches 247.71 against 200 on Metal2. The third
-  ECO round used all five of its rounds; each reroute of the wires that it
-  takes up brought another engine output's net over the ratio
-  (`runs/release_1_0_1.rst`). The same run's record check failed on
-  `excepted_endpoints`, 3,710 against the 3,730 recorded for the layout of
-  1.0; the record was renewed on the new layout afterwards (signoff-top-26).
-  Release 1.0.1 is therefore not signed off at the top on its first build.
-  Since 42536ac the third round buffers every small gate that an engine
-  drives with a `sg13g2_buf_16` and sizes or buffers every gate within 15% of
-  an antenna limit before it routes. On the release top's second-round
-  database the round then ended with no net over the ratio after two routes
-  (eco3-test-10), and `signoff`'s antenna check passed on that layout
-  (signoff-top-27); no whole build has shown it yet.
-- **The fill costs the engine setup at the slow corner.** No timing figure
-  of the flow or of `signoff` counts the fill, since both extract the routed
-  database. With its fill extracted, the release engine (engine-route-13,
-  +0.103 ns without fill) reads -0.547 ns with the fill as grounded metal,
-  the upper bound (fill-timing-3), and about -0.44 ns with it floating, an
-  estimate from a plate model of the fill (fill-timing-4). The loss falls on
-  weak cells driving long wires, and a flat setup band would need over
-  0.69 ns. One load, 88.2% of its limit without fill, reaches 101% to 103%
-  with it. Since 42536ac the ECO rounds read the slow corner with 15% more
-  wire capacitance. On the release engine's routed database that raised the
-  setup WNS to +0.332 ns without fill, -0.168 ns with floating fill
-  (estimate) and -0.264 ns with grounded fill, with every load and slew
-  within its limit (engine-eco-8, fill-timing-5, fill-timing-6). The
-  remaining misses were on the lane multipliers' low words, which the
-  repairs could not bring to the band's target. Since acd5e3b the GDS step
-  keeps the fill 1.5 um off every net under 0.8 ns of setup slack. On the
-  same engine setup then reads +0.088 ns with grounded fill and +0.197 ns
-  with floating fill (estimate), and every density minimum holds, Metal5
-  at 35.26% against 35% (fill-keepout-1). No whole build has shown it yet,
-  and the top's timing with its fill was never measured.
-- **The top's Activ density is under the kit's minimum** (33.23%
-  against 35%, flat-timing-13): its rows are mostly filler, which takes no
-  Activ fill. Every metal layer and the engine's Activ meet their minimums.
-  Since 42536ac the ECO rounds fill the rows with decaps where they fit.
-  With them the released layouts read Activ 41.32% (engine) and 41.77%
-  (top) and every other minimum met (decap-1), for about 1.08 mW more
-  leakage at typical (estimate). The kit's FEOL, Metal1 and Via1 tables
-  found no marker on either level with decaps (decap-1, decap-2); no whole
-  build has shown them yet.
+- **The top's `--release` run failed on its record** (signoff-top-31):
+  `setup_slack_ns` read +0.481 ns against the +0.079 ns of 1.0's layout,
+  and `excepted_endpoints` 3,772 against 3,710. The bands moved the
+  figures, and the top's record had not been renewed since, because no
+  layout of the bands had reached the top's sign-off before this run. The
+  record was renewed on the release layout (signoff-top-32). Since two
+  empty builds of 8d2ffd1 gave equal files, a release run at the renewed
+  record's commit should give this layout again; that run was not made.
+- **The top's timing with its fill was not measured.** The engine's was
+  (fill-timing-7, fill-timing-8); the top's nets carry the same band and
+  keep-out.
+- **Memory.** `signoff`'s run on the top takes over 38 GB at its peak on
+  this machine, and the first try of the top's `--release` run in the
+  release run (signoff-top-28) and the rules report beside it were killed
+  by the kernel for want of memory, and so was a repeat on 14 cores with
+  16 GB of swap (signoff-top-30), which ran its DRC, LVS, IR and routing
+  checks at once. The sign-off was run again on the same build with 28 GB
+  of swap, eight cores (`-j 8`) and nothing beside it (signoff-top-31,
+  `runs/release_1_0_1.rst`). Run nothing beside the top's sign-off, and
+  give it at most eight cores on a machine of 48 GB.
 - Surviving mutants: at a release the engine's own reset synchronizer mutant
   survives, since only the engine's reset bench sees it and a release counts
   the design's own bench alone; the top's new run catches the top's
@@ -183,32 +167,23 @@ Open:
   (`proofs/`, proofs-1); four others (the sequencer's `beams_finished`, the
   update's `q_round` load, the detection's busy flag and the steering ring
   grant) have reasons only, in `runs/coverage.rst`.
-- Repeatability: the release layouts do not repeat. The twin build of
-  bf863b3 first differed at the engine's placement (`runs/repeat_builds.rst`).
-  The mirroring now runs in a session of its own (f527a93). Two empty builds
-  of 42536ac gave equal engines at every stage, the filled GDS and the views
-  included (engine-route-15, engine-route-16); their tops were stopped
-  before their GDS, so the top's repeat is not shown.
-- **No release run has used the fixes yet.** The trial build of 42536ac
-  (the band, the third round's antenna changes and the decaps) gave an
-  engine whose `--release` run passed every check but the record, whose
-  setup slack and excepted endpoints were still those of 1.0: setup
-  +0.271 ns, hold +0.050 ns, 75.16 mW, DRC and LVS with decaps
-  (signoff-engine-23). The engine's record was renewed on that layout
-  (signoff-engine-24). Its top was stopped in its ECO rounds. The release
-  of 1.0.1 needs one more empty build at the current commit, with its twin.
 - The third ECO round's load repair, after a detailed route in the same
   session, can stop on a stale global route (RSZ-0074); the round logs it
-  and goes on, and the cause is not known.
+  and goes on, and the cause is not known. It was not seen in the second
+  release run.
 - Design review finding M1: stale denominators suppress a new echo by up to
   38 dB for up to eight snapshots. The refresh rate is the requirements'.
+- `doc/integration.rst` gives the fill, density, antenna and timing-with-fill
+  figures of 1.0.1; its other figures (clock latencies, port budgets, pins)
+  are still those of 1.0's layouts, which have the same floorplan and pins.
 
 `signoff/pending` holds one row, the project's own, with a `tool:` reason:
 with `decks.density` on, `signoff`'s drc check fails on TM2.c, the global
 minimum of TopMetal2, which the requirements give to the chip
-(signoff-engine-20). The density deck therefore stays off in the sign-off
-configurations, and the rules report stands in for it: it runs the same
-deck on both levels and leaves TopMetal2's minimum to the chip.
+(signoff-engine-20, and again with signoff 1.6d in signoff-engine-25). The
+density deck therefore stays off in the sign-off configurations, and the
+rules report stands in for it: it runs the same deck on both levels and
+leaves TopMetal2's minimum to the chip.
 
 ## Building
 
@@ -235,18 +210,17 @@ part of this repository.
 
 A stage is redone only when the content of its inputs changes. `FLOW_THREADS`
 (6 unless given) pins each flow stage to that many cores; the released layouts
-were built with 6, and another count gives other layouts. At commit bf863b3,
-which built release 1.0.1, two empty builds at one count first differed at
-the engine's placement, whose mirroring settled one tie the other way; later
-commits mirror in a session of their own, and that stage then repeats
-(`runs/repeat_builds.rst`).
+were built with 6, and another count gives other layouts. At commit 8d2ffd1,
+which built release 1.0.1, two empty builds at one count gave equal files at
+every stage of both levels, both GDS included (`runs/repeat_builds.rst`).
 Long runs are best started in the background, for example
 `nohup make signoff SIGNOFF_FLAGS=--release > build/signoff.log 2>&1 &`; from
-an empty build `make all` takes about 3.5 hours and the sign-off runs about
-1.5 hours more. Run `make handoff` after `make signoff`, whose rules report it
-reads, and never run two makes on one build folder at once: they race on the
-stage stamps. Run no other DRC beside a sign-off run: each of the kit deck's
-KLayout processes takes up to 15 GB.
+an empty build `make all` took 4 hours beside a twin build, and the sign-off
+runs about 1.5 hours more. Run `make handoff` after `make signoff`, whose
+rules report it reads, and never run two makes on one build folder at once:
+they race on the stage stamps. Run nothing beside the top's sign-off run:
+it took over 38 GB at its peak, and each of the kit deck's KLayout processes
+up to 15 GB.
 
 ## Documents
 
