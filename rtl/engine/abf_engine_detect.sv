@@ -157,13 +157,15 @@ module abf_engine_detect (
   end
 
   // Register the empty flag that starts the tracker's clear
-  // A waiting beam counts as not empty, so that the flag, one cycle old,
-  // never calls the unit empty while a beam is being taken.
+  // A beam being taken counts as not empty, so that the flag, one cycle old,
+  // never calls the unit empty while a beam enters. A beam that waits at the
+  // input while the clear holds the cross-product stage belongs to the next
+  // ping and does not count, since the clear must run before it is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upstream_empty <= 1'b1;
     end else begin
-      upstream_empty <= !cross_busy && !cordic_busy && !beam_valid;
+      upstream_empty <= !cross_busy && !cordic_busy && !(beam_valid && beam_ready);
     end
   end
 

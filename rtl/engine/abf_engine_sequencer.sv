@@ -110,7 +110,7 @@ module abf_engine_sequencer (
       end
       case (state)
         IDLE: begin
-          if (norm_pending) begin
+          if (start_norms) begin
             state <= NORMS;
             norm_pending <= 1'b0;
             norms_walked <= 1'b0;
@@ -143,7 +143,7 @@ module abf_engine_sequencer (
           end
         end
         BEAMS: begin
-          if (beams_finished && update_finished) begin
+          if (start_denominators) begin
             state <= DENOMINATORS;
           end
         end
@@ -176,8 +176,11 @@ module abf_engine_sequencer (
   assign start_pass1 = (begin_snapshot && !pending_ping_first) || (state == INIT && walk_done);
   assign start_update = state == PASS1 && gain_count == 4'd12;
   assign run_beams = state == BEAMS;
-  assign start_denominators = state == BEAMS && beams_finished && update_finished;
-  assign start_norms = state == IDLE && norm_pending;
+  // The results unit takes a new job only once the last one's sums have all
+  // arrived and been written: a denominator sum of the last snapshot still
+  // in flight when the norm pass starts would be taken as a norm sum.
+  assign start_denominators = state == BEAMS && beams_finished && update_finished && !results_busy;
+  assign start_norms = state == IDLE && norm_pending && !results_busy;
   assign start_results = start_denominators || start_norms;
   assign group = snapshot[2:0];
 
