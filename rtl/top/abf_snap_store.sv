@@ -47,7 +47,10 @@ module abf_snap_store (
   logic        beat_start;
   logic        opens;
   logic        take_beat;
-  logic        error;
+  logic        cut;
+  logic        outside;
+  logic        overrun;
+  logic [16:0] error_sum;
   logic [4:0]  beat_number;
   logic        take_word;
   logic        completing;
@@ -108,13 +111,19 @@ module abf_snap_store (
   assign beat_start = in_valid && in_index == 2'd0;
   assign opens = in_ping_first || ping_open;
 
+  // A snap_first can both cut a partial snapshot and start one outside a
+  // ping, and each counts once. A beat without snap_first counts once after
+  // the 24th beat of a complete or discarded snapshot.
   always_comb begin
     take_beat = beat_taken;
-    error = 1'b0;
+    cut = 1'b0;
+    outside = 1'b0;
+    overrun = 1'b0;
     mode_next = mode;
     if (beat_start && in_first) begin
       take_beat = opens;
-      error = mode == MODE_FILLING || (!opens && mode != MODE_UNSYNCED);
+      cut = mode == MODE_FILLING;
+      outside = !opens && mode != MODE_UNSYNCED;
       if (opens) begin
         mode_next = MODE_FILLING;
       end else if (mode != MODE_UNSYNCED) begin
@@ -122,7 +131,7 @@ module abf_snap_store (
       end
     end else if (beat_start) begin
       take_beat = mode == MODE_FILLING;
-      error = mode == MODE_COMPLETE;
+      overrun = mode == MODE_COMPLETE || (mode == MODE_DISCARDING && beat_count == 5'd24);
     end
   end
 
@@ -130,7 +139,8 @@ module abf_snap_store (
   assign take_word = in_valid && take_beat;
   assign completing = take_word && in_index == 2'd3 && beat_number == LAST_BEAT;
 
-  // Framing state
+  // Framing state. A ping opens and closes only when a snapshot completes.
+  // While a snapshot is discarded, beat_count counts its beats up to 24.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_UNSYNCED;
@@ -146,7 +156,10 @@ module abf_snap_store (
         beat_count <= '0;
         fill_ping_first <= in_ping_first;
         fill_ping_last <= in_ping_last;
-        ping_open <= 1'b1;
+      end else if (in_first) begin
+        beat_count <= 5'd1;
+      end else if (mode == MODE_DISCARDING && beat_count != 5'd24) begin
+        beat_count <= beat_count + 5'd1;
       end
     end else if (completing) begin
       mode <= MODE_COMPLETE;
@@ -157,11 +170,15 @@ module abf_snap_store (
   end
 
   // Count framing errors, saturating
+  assign error_sum = 17'(snap_errors) + 17'(cut) + 17'(outside) + 17'(overrun);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_errors <= '0;
-    end else if (error && snap_errors != 16'hFFFF) begin
-      snap_errors <= snap_errors + 16'd1;
+    end else if (error_sum[16]) begin
+      snap_errors <= 16'hFFFF;
+    end else begin
+      snap_errors <= error_sum[15:0];
     end
   end
 
