@@ -34,7 +34,8 @@ function: function-engine function-top
 # open); SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # Every level is built to GDS first. Each part runs even when another fails,
-# and make's exit status tells whether all of them passed.
+# and make's exit status tells whether all of them passed. The top's
+# floorplan and scan check reads its placed database.
 signoff-engine: build/abf_engine/final.gds
 	$(SIGNOFF) run signoff/abf_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/abf_engine
 
@@ -42,7 +43,7 @@ signoff-top: build/abf/final.gds
 	$(SIGNOFF) run signoff/abf.toml $(SIGNOFF_FLAGS) --out build/signoff/abf
 
 signoff: build/abf_engine/final.gds build/abf/final.gds
-	$(MAKE) -k signoff-engine signoff-top sim-checks sta-checks
+	$(MAKE) -k signoff-engine signoff-top top-check sim-checks sta-checks
 
 # Unit proofs of mutants that no port can observe
 proofs:

@@ -156,8 +156,9 @@ Outline
      - south-west channel 40.90 um and ``u_engine1`` at y 40.900 um, FAIL
 
 The limits are those of the floorplan check (aspect within 0.1, 45 to 55%
-utilization, channels at most 40 um). The top's width is not held to the
-planned 4,340 um, because the top floorplan derives it from the engine.
+utilization, channels at most 40 um). The top's outline item holds its aspect
+within 0.1 of 2:1 and its die area to the specification's 25.0 to 29.5 mm2,
+since the top floorplan derives the width from the engine.
 
 Rules report
 ------------

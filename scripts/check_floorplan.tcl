@@ -99,8 +99,9 @@ if {$level eq "abf_engine"} {
   set chains {{scan_in[0] scan_out[0] clk_core} {scan_in[1] scan_out[1] clk_core} {scan_in[2] scan_out[2] clk_core} {scan_in[3] scan_out[3] clk_core}}
 } else {
   # Outline
-  result outline [expr {abs($aspect - 2.0) <= 0.1 && abs($die_width - 4340.0) <= 220.0}] \
-    [format "%.1f x %.1f um, %.2f:1 (about 4340 x 2170, 2:1)" $die_width $die_height $aspect]
+  set die_area [expr {$die_width * $die_height / 1.0e6}]
+  result outline [expr {abs($aspect - 2.0) <= 0.1 && $die_area >= 25.0 && $die_area <= 29.5}] \
+    [format "%.1f x %.1f um, %.2f:1, %.2f mm2 (about 2:1, 25.0 to 29.5 mm2)" $die_width $die_height $aspect $die_area]
 
   # Engines two by two, facing the spine
   set engines {}
