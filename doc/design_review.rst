@@ -24,7 +24,7 @@ that covers it, and says plainly where that test has not passed yet.
      - Each engine has its own detection port with its own buffer in the
        merge, which takes words in rotation and files each record at its
        beam's address at once. Division and rotation run in a second pass.
-     - Bench runs ``workload`` and ``short_pings`` print
+     - Bench runs ``workload`` and ``pings`` print
        ``FIGURE snapshot_cycles``, held to 2,400 by the specification's limits.
    * - R2
      - high
@@ -54,7 +54,7 @@ that covers it, and says plainly where that test has not passed yet.
        other stayed, so stale bytes were sent and later frames misparsed.
      - Both halves of each ring FIFO stop and clear together through
        synchronized resets, and every ring byte carries a frame-start bit.
-     - Bench run ``reset_min``: each reset at 500 ns, at every cycle of a ring
+     - Bench run ``reset_sweep``: each reset at 500 ns, at every cycle of a ring
        transfer.
    * - R6
      - medium
@@ -78,7 +78,7 @@ that covers it, and says plainly where that test has not passed yet.
        a valid-looking sounding at full range.
      - Below ``S0_MIN`` the beam is not divided and is sent with its valid flag
        clear and only its beam number set.
-     - Bench run ``zero_beams``.
+     - Bench run ``pings``, case ``zero_beams``.
    * - R9
      - medium
      - Top and engine registers were clocked up to 1.2 ns apart on the port
@@ -111,8 +111,8 @@ that covers it, and says plainly where that test has not passed yet.
      - Ready on both engine interfaces is a permission to send. The receiver
        takes every valid word and lowers ready while it still has room for the
        round trip.
-     - Bench run ``backpressure``: long backpressure on soundings across ping
-       ends, every record compared.
+     - Bench run ``pings``, at its end: long backpressure on soundings across
+       ping ends, every record compared.
    * - C3
      - high
      - After a core reset in mid-ping the remaining snapshots ran on half-old
@@ -120,7 +120,7 @@ that covers it, and says plainly where that test has not passed yet.
      - After a core reset the store discards beats until one with
        ``snap_first`` and ``snap_ping_first``, so the interrupted ping sends
        nothing.
-     - Bench run ``reset_alone``: core reset in mid-ping, then every later
+     - Bench run ``reset_core``: core reset in mid-ping, then every later
        sounding compared.
    * - C4
      - high
@@ -128,7 +128,7 @@ that covers it, and says plainly where that test has not passed yet.
        asynchronously while the core's ring node was sampling it.
      - A pointer is cleared only in its own clock and only after the other half
        has stopped. The handshake time is part of the 500 ns minimum reset.
-     - Bench run ``reset_min``.
+     - Bench run ``reset_sweep``.
    * - M1
      - medium
      - The reference model showed that a beam's denominator can be up to eight

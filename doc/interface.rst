@@ -251,7 +251,8 @@ Engine registers (ring node 1 + ``sector_id``)
      - ``LAMBDA``
      - RW, bits 15:0
      - 64881 (0.99)
-     - forgetting factor times 2^16; a value below 0x8000 is stored as 0x8000
+     - forgetting factor times 2^16, from bits 15:0 of the written value.
+       Below 0x8000 they are stored as 0x8000.
    * - 0x08
      - ``MU``
      - RW, bits 16:0
@@ -266,7 +267,8 @@ Engine registers (ring node 1 + ``sector_id``)
      - ``INIT_SHIFT``
      - RW, bits 4:0
      - 16
-     - log2 of the initial diagonal; a value above 22 is stored as 22
+     - log2 of the initial diagonal, from bits 4:0 of the written value.
+       Above 22 they are stored as 22.
    * - 0x14
      - ``CONTROL``
      - WO, bit 0
@@ -306,20 +308,25 @@ Where requests meet
      - The frame returns the value from before the update. The four data bytes
        always come from one sample, taken when byte 2 arrives.
    * - A ring register write while an engine processes a snapshot
-     - ``LAMBDA``, ``MU`` and ``DELTA`` take effect at the next snapshot, and
-       ``INIT_SHIFT`` at the next ping.
+     - A write of ``LAMBDA``, ``MU`` or ``DELTA`` that lands before a
+       snapshot's broadcast starts is used for that snapshot, and one that
+       lands later is used for it or for the next. The same holds for
+       ``INIT_SHIFT`` at a ping's first snapshot.
    * - A ring write of ``THETA_START``, ``THETA_STEP``, ``S0_MIN`` or ``WINDOW``
        while the merge works on a ping
      - The angles are sampled when the quotient pass starts, and ``S0_MIN`` and
        ``WINDOW`` as each record is filed, so you should change them only
-       between pings.
+       while ``STATUS.MERGE_BUSY`` is clear.
    * - A ring write to steering words during a ping
      - The write completes. Which snapshot first uses the new coefficient is
        not specified, so you should write steering vectors between pings and
        then start the norm pass.
    * - Snapshot beats while both store buffers are full
-     - ``snap_ready`` is low and no beat is taken. Beats are never dropped
-       while ``snap_ready`` is low.
+     - The port holds at most one beat in its register, ``snap_ready`` is low
+       and no further beat is taken. Beats are never dropped while
+       ``snap_ready`` is low.
+   * - ``NORM_START`` while an engine processes a snapshot
+     - The pass starts once the engine has finished the snapshot.
    * - Detection records from four engines at once
      - Each engine's words go into its own buffer. The merge takes one word a
        cycle in rotation (0, 1, 2, 3). The order between engines is free; the

@@ -100,7 +100,8 @@ and far more than the engines' deepest pipeline (16 cycles) needs.
        byte of its frame arrives, so a partial frame changes nothing.
    * - ``rst_wc_n``
      - Clears both bus flop stages, so ``wc_out_valid`` is low two ``clk_wc``
-       cycles after the release at the latest.
+       cycles after the release at the latest. The bus passes words again from
+       the third ``clk_wc`` edge after ``rst_wc_n`` rises.
 
 While a domain is in reset its ports accept nothing: ``snap_ready`` and
 ``snd_valid`` are low while the core domain is in reset, and ring bytes are
@@ -136,6 +137,9 @@ chain.
 
 So the running domain never sees a pointer change while it is reading or
 writing, and no byte is taken from a cleared location.
+
+After ``rst_core_n`` falls, ``ring_out`` can still send bytes that were in the
+output FIFO until the fifth ``clk_ring`` edge.
 
 Snapshot input
 --------------
@@ -187,12 +191,17 @@ The following rules fix the framing:
   discarded and counted once. Beats discarded while the store waits after a
   reset are not counted. A ping opens and closes only with a complete
   snapshot.
+* A snapshot outside a ping is counted once, also when the next
+  ``snap_first`` cuts it short.
+* A snapshot with ``snap_ping_first`` while a ping is open starts a new ping.
+  The open ping sends no soundings and is not counted.
 
 The store swaps buffers when the incoming snapshot is complete and the
-broadcast of the previous one has ended. ``snap_ready`` is low while a beat is
-being split into words, and while both buffers hold a complete snapshot that is
-not yet broadcast. In steady state ``snap_ready`` is low for three cycles after
-each accepted beat, so the port takes a snapshot in 96 cycles.
+broadcast of the previous one has ended. ``snap_ready`` is low for three cycles
+after each accepted beat, and for five after the beat that follows a snapshot's
+24th, so back-to-back snapshots take 98 cycles. When a 24th beat fills the
+second buffer, the port takes one more beat into its register and then holds
+``snap_ready`` low until a buffer is free.
 
 Broadcast
 ~~~~~~~~~
@@ -329,8 +338,10 @@ Let s be the snapshot's index within its ping (0 for the first snapshot,
 saturating at 16,383). ``x_A(i)`` and ``x_B(i)``, i = 0 to 11, are the engine's
 channels. The configuration values are the registers ``LAMBDA`` (``lambda``, u16,
 at least 2^15), ``MU`` (``mu``, u17), ``DELTA`` (``delta``, u8) and ``INIT_SHIFT``
-(``c_shift``, 0 to 22). The engine samples ``LAMBDA``, ``MU`` and ``DELTA`` at the
-start of each snapshot and ``INIT_SHIFT`` at the start of each ping.
+(``c_shift``, 0 to 22). A write of ``LAMBDA``, ``MU`` or ``DELTA`` that lands
+before a snapshot's broadcast starts is used for that snapshot, and one that
+lands later is used for it or for the next. The same holds for ``INIT_SHIFT``
+at a ping's first snapshot.
 
 The steps run in this order. Integer addition is exact, so the order in which
 the lanes accumulate a sum does not change the result.
@@ -471,6 +482,8 @@ number (0, 1, 2). ``det_last`` is set on word 2 of beam 63.
      - 15:0, 31:16
      - ``phi_before``, ``phi_after``
 
+Apart from the word number, bits that the table does not list are zero.
+
 The detection port uses permission flow control, as described under
 Engine ports.
 
@@ -480,8 +493,9 @@ Norm pass
 Writing 1 to ``CONTROL.NORM_START`` starts the norm pass. For each beam it forms
 ``N(b) = sum_i rnd(|a(b, i)|^2, 15)`` and writes ``recip(max(N(b), 1))`` to
 ``448 + b``. The pass must be started between pings, after the steering vectors
-are written. ``sample_ready`` is low while it runs, and ``STATUS.NORM_BUSY`` is
-set.
+are written. Between pings means from the last beat of a ping's last snapshot
+to the first beat of the next ping. ``sample_ready`` is low while it runs, and
+``STATUS.NORM_BUSY`` is set.
 
 Schedule and lanes
 ~~~~~~~~~~~~~~~~~~
@@ -629,8 +643,9 @@ The ring is 8 bits wide with a frame-start bit. On the ring side, bytes cross
 into ``clk_core`` through an eight-entry asynchronous FIFO, pass the top's node
 and then the engine nodes in the order 0, 1, 2, 3, and cross back through a
 second eight-entry FIFO to ``ring_out_data``. Each node forwards every byte one
-cycle later. A node that is addressed by a read replaces the data bytes as they
-pass.
+cycle later. An engine forwards each byte from ``cfg_in`` to ``cfg_out`` two
+cycles later, counting its port registers. A node that is addressed by a read
+replaces the data bytes as they pass.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -675,8 +690,9 @@ pass.
 Node 0 is the top and node ``1 + sector_id`` is an engine. A node drops bytes
 until it sees ``first``, and a byte with ``first`` always starts a new frame, so
 a lost byte never shifts a later frame. A frame shorter than its command's
-length changes nothing. A frame for another node, or with an unknown address,
-passes unchanged.
+length changes nothing. Bytes after a command's length pass unchanged and
+change nothing. A frame for another node, or with an unknown address, passes
+unchanged, and node 0 passes SRAM commands unchanged.
 
 The engine's sequencer leaves the steering port free for at least one cycle in
 every eight, so a ring write waits at most eight cycles. Frames arrive at the
