@@ -61,7 +61,8 @@
       "+test=reset_random",
       "+test=reset_random +seed=7",
       "+test=bus",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=framing_norm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,7 +40,8 @@
       "+test=reset_random",
       "+test=reset_random +seed=7",
       "+test=bus",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=norm_start"
     ]
   },
   "spec": "doc/spec.rst",

@@ -99,8 +99,22 @@ top = "abf_engine_reset_tb"
 files = ["tb/abf_engine_reset_tb.sv"]
 plusargs = ["+test=reset"]
 
-# Detection records of one engine, word for word against the model's
+# Detection records of one engine, word for word against the model's, also
+# with NORM_START landing early, midway and late in a snapshot, and with the
+# receiver stalled at beams 55 to 59 of a ping or draining slowly
 [[extra_bench]]
 top = "abf_engine_records_tb"
 files = ["tb/abf_engine_records_tb.sv"]
-plusargs = ["+case=workload +engine=0", "+case=short_pings +engine=1", "+case=zero_beams +engine=3", "+case=long_ping +engine=3"]
+plusargs = [
+  "+case=workload +engine=0",
+  "+case=short_pings +engine=1",
+  "+case=zero_beams +engine=3",
+  "+case=long_ping +engine=3",
+  "+test=norm_start +case=short_pings +engine=2 +landing=100",
+  "+test=norm_start +case=short_pings +engine=2 +landing=900",
+  "+test=norm_start +case=short_pings +engine=2 +landing=1500",
+  "+test=det_stall +case=short_pings +engine=0 +stall_word=165",
+  "+test=det_stall +case=short_pings +engine=1 +stall_word=172",
+  "+test=det_stall +case=short_pings +engine=3 +stall_word=179",
+  "+test=det_slow +case=short_pings +engine=2",
+]

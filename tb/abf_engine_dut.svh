@@ -14,6 +14,7 @@
   wire [63:0] det_data;
   wire det_valid;
   wire det_last;
+  logic det_ready = 1'b1;
   logic [7:0] cfg_in_data = '0;
   logic cfg_in_first = 1'b0;
   logic cfg_in_valid = 1'b0;
@@ -35,7 +36,7 @@
     .det_data(det_data),
     .det_valid(det_valid),
     .det_last(det_last),
-    .det_ready(1'b1),
+    .det_ready(det_ready),
     .cfg_in_data(cfg_in_data),
     .cfg_in_first(cfg_in_first),
     .cfg_in_valid(cfg_in_valid),

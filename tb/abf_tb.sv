@@ -1841,6 +1841,155 @@ module abf_tb;
     repeat (300) @(negedge clk_wc);
   endtask
 
+  // Queue a snapshot's beats, or its first few, with its ping flags on the first beat and noise on the flags that are not read
+  task automatic queue_snapshot(int beats, bit first, bit ping_first, bit ping_last);
+    for (int index = 0; index < beats; index++) begin
+      logic [131:0] beat;
+      beat = random_beat();
+      beat[128] = first && index == 0;
+      if (index == 0) begin
+        beat[129] = ping_first;
+        beat[130] = ping_last;
+      end
+      beat_queue.push_back(beat);
+    end
+  endtask
+
+  // See that no engine processes the beats just offered and no sounding comes out, then read SNAP_ERRORS
+  task automatic check_discarded(string what, int snap_errors);
+    logic [31:0] status;
+    longint start;
+    longint records_before;
+    int reads;
+    int busy_reads;
+    wait_beats(what, 20000);
+    start = core_cycle;
+    records_before = records_taken;
+    reads = 0;
+    busy_reads = 0;
+    sounding_check = 1'b0;
+
+    // Read every engine's STATUS for longer than a broadcast snapshot would keep it busy
+    while (core_cycle < start + 2500) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        ring_read(engine + 1, 16'h0018, status);
+        reads++;
+        if (status[2] === 1'b1) busy_reads++;
+      end
+    end
+
+    // Leave time for the soundings of a snapshot that was processed
+    while (core_cycle < start + 6000) @(negedge clk_core);
+    sounding_check = 1'b1;
+    if (busy_reads > 0 || records_taken != records_before) begin
+      fail($sformatf("%s: a discarded snapshot was processed (engine STATUS.BUSY in %0d of %0d reads, %0d soundings)",
+                     what, busy_reads, reads, records_taken - records_before));
+    end
+    check_top_status(snap_errors);
+  endtask
+
+  // Cut a ping's first snapshot short, then send a whole snapshot that no open ping takes
+  task automatic test_cut_ping_start();
+    // Send the cut snapshot after a core reset, then a snapshot with snap_ping_last alone
+    reset_core_between_cases();
+    note("snapshot with snap_ping_first cut after 5 beats, then a whole snapshot with snap_ping_last alone");
+    queue_snapshot(5, 1'b1, 1'b1, 1'b0);
+    queue_snapshot(24, 1'b1, 1'b0, 1'b1);
+    check_discarded("ping end after a cut ping start", 2);
+    check_ping_count(0);
+
+    // Send them after a ping whose soundings have all gone out, the second with neither ping flag
+    reset_core_between_cases();
+    queue_zero_ping(1);
+    expect_invalid_ping();
+    wait_soundings("zero ping", 60000);
+    note("snapshot with snap_ping_first cut after 5 beats, then a whole snapshot with neither ping flag");
+    queue_snapshot(5, 1'b1, 1'b1, 1'b0);
+    queue_snapshot(24, 1'b1, 1'b0, 1'b0);
+    check_discarded("snapshot outside a ping after a cut ping start", 2);
+    check_ping_count(1);
+  endtask
+
+  // Send a whole snapshot outside a ping after a one-snapshot ping, then beats without snap_first
+  task automatic test_discarded_beats();
+    reset_core_between_cases();
+    queue_zero_ping(1);
+    expect_invalid_ping();
+    wait_soundings("zero ping", 60000);
+    note("whole snapshot outside a ping, then 3 beats without snap_first");
+    queue_snapshot(24, 1'b1, 1'b0, 1'b0);
+    queue_snapshot(3, 1'b0, 1'b0, 1'b0);
+    check_discarded("beats after a snapshot outside a ping", 4);
+    check_ping_count(1);
+  endtask
+
+  // Start the norm pass as soon as a ping's last beat is taken, while the engines process that snapshot
+  task automatic test_norm_start();
+    logic [31:0] status;
+    logic [63:0] word;
+    int beams [6];
+    string busy;
+    int wrong;
+    string first_wrong;
+    beams = '{0, 1, 2, 3, 62, 63};
+    reset_core_between_cases();
+    load_case("short_pings");
+    if (ping_start.size() < 4 || ping_start[1] - ping_start[0] != 24 || ping_start[3] - ping_start[2] != 24 || record_count < 768) begin
+      fail($sformatf("case short_pings does not have the pings this test needs (%0d pings, %0d soundings)", ping_start.size(), record_count));
+      return;
+    end
+    send_config(0);
+
+    // Run ping 0 of one snapshot, and write NORM_START to every engine once its last beat is taken
+    expect_case_records(0, 256);
+    queue_case_beats(ping_start[0], 24);
+    wait_beats("ping 0", 20000);
+    note("NORM_START to every engine just after the last beat of ping 0");
+    for (int node = 1; node < 5; node++) ring_write(node, 16'h0014, 32'h00000001);
+    ring_read(4, 16'h0018, status);
+    if (status[2] !== 1'b1 || status[0] !== 1'b1) begin
+      fail($sformatf("engine 3 STATUS is %h after NORM_START, so the write did not land while ping 0 was processed", status));
+    end
+    wait_soundings("ping 0", 40000);
+
+    // See the norm pass end and every engine go idle
+    wait_norm_done();
+    busy = "";
+    for (int engine = 0; engine < 4; engine++) begin
+      int attempts;
+      attempts = 0;
+      do begin
+        ring_read(engine + 1, 16'h0018, status);
+        attempts++;
+      end while (status[2] !== 1'b0 && attempts < 20);
+      if (status[2] !== 1'b0) busy = {busy, $sformatf(" %0d (STATUS %h)", engine, status)};
+    end
+    if (busy != "") fail($sformatf("STATUS.BUSY still set after the norm pass in engines%s", busy));
+
+    // Compare norm words of the first and last beams with those of the unchanged steering vectors
+    wrong = 0;
+    for (int engine = 0; engine < 4; engine++) begin
+      foreach (beams[i]) begin
+        logic [63:0] expected;
+        expected = norm_word(engine, beams[i]);
+        sram_read(engine, 448 + beams[i], word);
+        if (word !== expected) begin
+          if (wrong == 0) first_wrong = $sformatf("engine %0d beam %0d is %h, expected %h", engine, beams[i], word, expected);
+          wrong++;
+        end
+      end
+    end
+    if (wrong > 0) fail($sformatf("%0d of %0d norm words wrong after the norm pass: %s", wrong, 4 * $size(beams), first_wrong));
+
+    // Run ping 2 of one snapshot, processed with the norm words of the pass
+    note("ping 2 after the norm pass");
+    expect_case_records(512, 256);
+    queue_case_beats(ping_start[2], 24);
+    wait_soundings("ping 2 after the norm pass", 40000);
+    check_ping_count(2);
+    check_top_status(0);
+  endtask
+
   // Pick the test
   initial begin
     int seed;
@@ -1879,6 +2028,9 @@ module abf_tb;
       "reset_ring", "reset_sweep", "reset_random": watchdog_ns = 3.0e6;
       "bus": watchdog_ns = 1.0e6;
       "reset_edge": watchdog_ns = 1.0e6;
+      "cut_ping_start", "discarded_beats": watchdog_ns = 1.0e6;
+      "norm_start": watchdog_ns = 2.0e6;
+      "framing_norm": watchdog_ns = 3.0e6;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (count > 0) test_cases(names, count, measured);
@@ -1893,6 +2045,14 @@ module abf_tb;
     else if (test_name == "reset_random") test_reset_random();
     else if (test_name == "bus") test_bus();
     else if (test_name == "reset_edge") test_reset_edge();
+    else if (test_name == "cut_ping_start") test_cut_ping_start();
+    else if (test_name == "discarded_beats") test_discarded_beats();
+    else if (test_name == "norm_start") test_norm_start();
+    else if (test_name == "framing_norm") begin
+      test_cut_ping_start();
+      test_discarded_beats();
+      test_norm_start();
+    end
     finish_run();
   end
 
