@@ -85,6 +85,18 @@ set covariance_x [snap [expr {$sram_east - $covariance_width}] $core_left $site_
 set covariance_y [expr {$core_bottom + ceil(($tracking_y + $tracking_height + $tracker_band - $core_bottom) / $row_height) * $row_height}]
 place_macro -macro_name [$covariance getName] -location [list $covariance_x $covariance_y] -orientation MX
 
+# Keep cells off a strip under the covariance SRAM
+# A cell against the SRAM's south edge is 119 um from the data pins on its
+# north edge to the placer, but about 500 um away by route, since no signal
+# crosses the SRAM and the 40 um channel at the east edge is the only way
+# round. The update's multiplier spread across the SRAM in this way, and
+# missed setup by 4.25 ns at global route. The strip makes the south side
+# look as far as it is, so the multiplier stays with the pins.
+set covariance_keep_out 150.0
+odb::dbBlockage_create $block \
+  [expr {round($covariance_x * $dbu)}] [expr {round(($covariance_y - $covariance_keep_out) * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($covariance_y * $dbu)}]
+
 set steering_width [expr {[[$steering getMaster] getWidth] / double($dbu)}]
 set steering_height [expr {[[$steering getMaster] getHeight] / double($dbu)}]
 set steering_x [snap [expr {$sram_east - $steering_width}] $core_left $site_width]

@@ -10,7 +10,11 @@ source $rules_platform/setRC.tcl
 
 # Global placement
 rules_padding
-global_placement -density 0.60
+if {$level eq "abf_engine"} {
+  global_placement -density 0.60 -timing_driven
+} else {
+  global_placement -density 0.60
+}
 puts "place: global placement after [expr {[clock seconds] - $start}] s"
 
 # Stitch the chains
