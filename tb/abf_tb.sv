@@ -1888,6 +1888,14 @@ module abf_tb;
     check_top_status(snap_errors);
   endtask
 
+  // Reset the core and send a one-snapshot ping of zeros, so that no ping is open
+  task automatic send_zero_ping_after_reset();
+    reset_core_between_cases();
+    queue_zero_ping(1);
+    expect_invalid_ping();
+    wait_soundings("zero ping", 60000);
+  endtask
+
   // Cut a ping's first snapshot short, then send a whole snapshot that no open ping takes
   task automatic test_cut_ping_start();
     // Send the cut snapshot after a core reset, then a snapshot with snap_ping_last alone
@@ -1899,10 +1907,7 @@ module abf_tb;
     check_ping_count(0);
 
     // Send them after a ping whose soundings have all gone out, the second with neither ping flag
-    reset_core_between_cases();
-    queue_zero_ping(1);
-    expect_invalid_ping();
-    wait_soundings("zero ping", 60000);
+    send_zero_ping_after_reset();
     note("snapshot with snap_ping_first cut after 5 beats, then a whole snapshot with neither ping flag");
     queue_snapshot(5, 1'b1, 1'b1, 1'b0);
     queue_snapshot(24, 1'b1, 1'b0, 1'b0);
@@ -1912,10 +1917,7 @@ module abf_tb;
 
   // Send a whole snapshot outside a ping after a one-snapshot ping, then beats without snap_first
   task automatic test_discarded_beats();
-    reset_core_between_cases();
-    queue_zero_ping(1);
-    expect_invalid_ping();
-    wait_soundings("zero ping", 60000);
+    send_zero_ping_after_reset();
     note("whole snapshot outside a ping, then 3 beats without snap_first");
     queue_snapshot(24, 1'b1, 1'b0, 1'b0);
     queue_snapshot(3, 1'b0, 1'b0, 1'b0);
