@@ -659,6 +659,17 @@ names its run.
      - both levels pass. The top reads the engines as black boxes, which
        pass at their own level.
      - signoff-engine-18, signoff-top-23
+   * - RTL faults of releases 1.0 and 1.0.1
+     - a ping-first snapshot cut short opens the ping, so the next complete
+       snapshot is processed on the last ping's state. ``SNAP_ERRORS``
+       misses a second error at one ``snap_first`` and the beats after a
+       discarded snapshot's 24th. ``NORM_START`` written while an engine
+       processes a snapshot can leave it busy until a core reset. An engine
+       driven alone can deadlock when ``det_ready`` stays low near the end of
+       a ping's records (inside ``abf`` the merge never stalls it so).
+       Later commits mend all four, in no release yet.
+     - bench runs ``framing_norm`` and ``norm_start``, records bench runs
+       ``norm_start``, ``det_stall`` and ``det_slow``
    * - Stale denominators (design review M1)
      - a beam's denominator can be up to eight snapshots old, which
        suppresses a new echo by up to 38.3 dB at its peak (9.4 dB over a

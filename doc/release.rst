@@ -10,6 +10,13 @@ the engine; the top's ``--release`` run passed every check but the record,
 which still held the top's figures of 1.0. Release 1.0, on its layouts
 without fill, stays signed off at both levels.
 
+Both releases carry four RTL faults that later commits mend: a ping-first
+snapshot cut short opens the ping, ``STATUS.SNAP_ERRORS`` misses some framing
+errors, ``NORM_START`` written while an engine processes a snapshot can leave
+the engine busy until a core reset, and ``det_ready`` held low near the end of
+a ping's records can deadlock an engine that is driven alone
+(``runs/rtl_repairs.rst``). No release holds the mended RTL yet.
+
 Release 1.0.1
 -------------
 

@@ -759,9 +759,11 @@ An engine in R0 has every signal pin on its west edge, with the clock pin at
 its middle. At its east end, from north to south: the steering SRAM with its
 pins facing south, a band of about 750 um for the lanes, the inverse covariance
 SRAM with its pins facing north, a band of about 500 um for the CORDIC and the
-tracker, and the tracking SRAM with its pins facing north. The sequencer,
-sample buffer, reciprocal unit and ring node sit in a west strip about 400 um
-wide.
+tracker, and the tracking SRAM with its pins facing north. The top 150 um of
+the CORDIC band, under the covariance SRAM, holds no cells, because no signal
+crosses an SRAM and a cell there is far from the SRAM's pins by route. The
+sequencer, sample buffer, reciprocal unit and ring node sit in a west strip
+about 400 um wide.
 
 Clocking
 --------

@@ -17,16 +17,16 @@ abf,timed_endpoints,39902
 abf,wire_length_um,5.15802e+06
 abf_engine,bench_lanes,2
 abf_engine,bench_snapshot_cycles,1647
-abf_engine,cell_area_um2,1.56093e+06
+abf_engine,cell_area_um2,1.5512e+06
 abf_engine,core_area_um2,3.77653e+06
-abf_engine,die_area_um2,3.81512e+06
-abf_engine,excepted_endpoints,1672
+abf_engine,die_area_um2,3.81063e+06
+abf_engine,excepted_endpoints,1664
 abf_engine,exceptions,6
-abf_engine,hold_slack_ns,0.049635
+abf_engine,hold_slack_ns,0.047323
 abf_engine,max_delays_ns,8.68
 abf_engine,period_ns,8.68
-abf_engine,power_mw,74.9493
-abf_engine,setup_slack_ns,0.270926
-abf_engine,synth_cells,84517
+abf_engine,power_mw,74.9808
+abf_engine,setup_slack_ns,0.37946
+abf_engine,synth_cells,84527
 abf_engine,timed_endpoints,40735
-abf_engine,wire_length_um,4.11428e+06
+abf_engine,wire_length_um,3.84879e+06

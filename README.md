@@ -18,68 +18,66 @@ the bus's flop stages (green) at the south and north edges, the ring
 interface (sky blue) and the engine links (pink, lavender, light green,
 salmon). Light grey is logic that neither kept a name nor sits among one
 unit's cells. The engine's own picture is `runs/engine_route.png`
-(engine-route-17).
+(engine-route-20, the repaired RTL).
 
 ## Status
 
-**Release 1.0.1 is signed off at the engine, and the top's `--release`
-run passed every check but the record** (`doc/release.rst`,
-`runs/release_1_0_1.rst`). Its release run built both levels from a clean
-clone of commit 8d2ffd1 with an empty build. The engine's `--release` run
-ended in SIGNOFF PASS beside the top's flow (signoff-engine-26), and the
-top's ended in SIGNOFF FAIL on the record alone (signoff-top-31): its 30
-other checks passed, antenna, DRC and LVS on the filled GDS included, and
-the record still held 1.0's setup slack, +0.079 ns, against +0.481 ns, and
-3,710 excepted endpoints against 3,772. The record was renewed on this
-layout afterwards (signoff-top-32); the release is not signed off at the
-top on its first build. Both GDS carry the fill that the block owns and meet
-every density minimum that the block owns, and the project's own scripts
-pass on the same layouts (flat-timing-14). With its fill extracted, the
-engine keeps +0.152 ns of setup at slow (fill-timing-7). A twin build of
-the same commit gave equal files at every stage of both levels. The views
-of this run are handoff-10; `handoff/` keeps release 1.0's small views until
-the top is signed off.
+**The RTL was repaired after release 1.0.1, the engine was laid out again
+and signed off (SIGNOFF PASS), and the top's new layout is not finished**
+(`runs/rtl_repairs.rst`). Four faults were mended: a ping-first snapshot
+cut short no longer opens a ping, `STATUS.SNAP_ERRORS` counts both errors
+of one `snap_first` and every beat after a discarded snapshot's 24th,
+`NORM_START` written while an engine processes a snapshot waits for it, and
+`det_ready` held low near the end of a ping's records no longer deadlocks
+an engine (commits 1fc822a and 2ad337b). Each fault has a bench run that
+fails on the RTL before the mend and passes after it (4215d04). The first
+build of the mended RTL split the update's multiplier across the
+covariance SRAM and missed setup by 4.25 ns at global route, so the
+engine's placement now keeps cells off a strip under that SRAM and is
+timing-driven (e4ef1b5).
 
-Release 1.0 (commit bbd2553, layouts without fill) stays signed off at both
-levels.
+The engine was built from an empty build in a clean clone at e4ef1b5
+(engine-route-20). Its sign-off ended in SIGNOFF PASS
+with 29 checks (signoff-engine-27), run with `--record` since every layout
+figure moved, so its record was written rather than compared: setup
++0.379 ns at slow, hold +0.047 ns at fast, 74.98 mW. The top's flow on that engine
+(top-route-25) was still running when this commit was made; its placed
+database passes the top's floorplan and scan check (check-top-1). The top of
+the repaired RTL has no sign-off yet.
+
+Release 1.0.1 (commit 8d2ffd1) holds the RTL before these repairs: its
+engine passed its `--release` run and its top failed on the record alone
+(`doc/release.rst`, `runs/release_1_0_1.rst`). Release 1.0 (commit bbd2553,
+layouts without fill) stays signed off at both levels. `handoff/` keeps
+release 1.0's small views.
 
 The RTL was frozen at commit 642696f; later RTL changes quote the report
 path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
-da74e96, 3d2ffe7). The table's figures come from the second release run of
-1.0.1 at commit 8d2ffd1; each names its run in
+da74e96, 3d2ffe7, 1fc822a, 2ad337b). The table gives the engine's figures of
+the repaired RTL, from commit e4ef1b5, and the top's layout figures of
+release 1.0.1 (commit 8d2ffd1), marked as such. Each figure names its run in
 [runs/index.rst](runs/index.rst), where each run gives its commit. Later
-commits change no RTL, constraint or flow stage: they correct the summaries
-of `scripts/compare_builds.py` (1a44805) and `flow/fill_float.py` (a5032fb),
-end the rules report with a verdict line, which `make handoff` now requires
-(c267cac), and add records.
+commits change no RTL, constraint or flow stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-26, signoff-top-31 |
-| Coverage, lines and branches | at least 90% | engine 98.2% and 96.8%, top 98.8% and 97.6% | signoff-engine-26, signoff-top-31 |
-| Mutants caught | 26 of 30, 14 of 20 in control | engine 27 of 30 and 15 of 20, top 27 of 30 and 20 of 20 | signoff-engine-26, signoff-top-31 |
-| Engine cells | about 85,000 (size check: at most 255,000) | 84,517 after synthesis | signoff-engine-26 |
-| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1782.9 um, 1.20:1, 49.7%, 3.82 mm2 | signoff-engine-26, flat-timing-14 (outline) |
-| Engine setup and hold, routed | no negative slack | setup +0.271 ns (slow), hold +0.050 ns (fast), without the fill; recovery and output hold met | signoff-engine-26 |
-| Engine setup with its fill | no negative slack | +0.152 ns grounded, +0.158 ns floating (estimate); hold +0.042 ns grounded | fill-timing-7, fill-timing-8 |
-| Engine electrical rules | slew, load and fanout within the limits | met; largest load 51.2 fF against 64 (SRAM output) | signoff-engine-26 |
-| Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.07 ns, skew 0.30 ns, slew 72 ps | signoff-engine-26 |
-| Engine IR drop and power | as the limits | 1.24 mV (0.10%), 75.16 mW | signoff-engine-26 |
-| Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out, as at a release) | signoff-engine-26 |
-| Engine density | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 41.33%, Metal5 35.37% | flat-timing-14 |
-| Top cells | about 37,000 of its own (size check: at most 111,000) | 30,408 after synthesis | signoff-top-31 |
-| Top outline | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3685.5 um, 2.02:1, 27.4 mm2 | flat-timing-14 (outline) |
-| Top setup and hold, routed | no negative slack | setup +0.481 ns (slow), hold +0.051 ns (fast), without the fill; met at every corner in both modes | signoff-top-31 |
-| Top electrical rules | slew, load and fanout within the limits | met; largest load 285.8 fF against 300 | signoff-top-31 |
-| Top clocks | clock-pin slew at most 150 ps (typical), port skew | slew 62 ps, port skew 0.172 ns, all clock checks pass | signoff-top-31 |
-| Top IR drop and power | as the limits | 9.56 mV (0.80%), 368.8 mW with each engine at its own run's power (estimates) | signoff-top-31 |
-| Top routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out; engines as signed-off blocks) | signoff-top-31 |
-| Top density | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 41.79%, Metal5 37.86% | flat-timing-14 |
-| Core clock insertion and skew, flat over both levels | at most 5.1 ns and 0.8 ns, window about 3.6 to 4.4 ns (slow) | 3.973 to 4.393 ns, skew 0.420 ns (slow) | flat-timing-14 |
-| Flat timing over both levels | no negative slack | setup +0.271 ns (slow, inside the engine), hold +0.050 ns (fast) and +0.147 ns (slow); every driver annotated | flat-timing-14 |
-| Three rules (trunk layers, padding, reserved tracks) and the fill's checks | met at both levels | met | flat-timing-14 |
-| Two empty builds at one commit | equal layouts | every stage and both GDS equal | engine-route-17 and -18, top-route-23 and -24 |
-| Release run from an empty build | both levels pass their `--release` runs | engine SIGNOFF PASS, **top SIGNOFF FAIL on the record alone** | signoff-engine-26, signoff-top-31 |
+| Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-27, mutants-top-5 |
+| Coverage, lines and branches | at least 90% | engine 98.1% and 96.3%, top 98.7% and 97.3% | signoff-engine-27, mutants-top-5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | engine 28 of 30 and 15 of 20, top 29 of 30 and 20 of 20 | signoff-engine-27, mutants-top-5 |
+| Engine cells | about 85,000 (size check: at most 255,000) | 84,527 after synthesis | signoff-engine-27 |
+| Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1780.8 um, 1.20:1, 49.4%, 3.81 mm2 | signoff-engine-27 |
+| Engine setup and hold, routed | no negative slack | setup +0.379 ns (slow), hold +0.047 ns (fast), without the fill | signoff-engine-27 |
+| Engine electrical rules | slew, load and fanout within the limits | met; largest load 35.0 fF against 64 (SRAM output) | signoff-engine-27 |
+| Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.04 ns, skew 0.33 ns, slew 91 ps | signoff-engine-27 |
+| Engine IR drop and power | as the limits | 1.44 mV (0.12%), 74.98 mW | signoff-engine-27 |
+| Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out, as at a release) | signoff-engine-27 |
+| Engine density and setup with its fill | the kit's minimums, no negative slack | not measured on this layout; release 1.0.1's engine: Activ 41.33%, Metal5 35.37%, setup +0.152 ns grounded | flat-timing-14, fill-timing-7 |
+| Top outline, engines, channels, scan chains, pin edges | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3681.3 um, 2.02:1, 27.37 mm2; every item of the top's floorplan check passes on the placed top | check-top-1 |
+| Top cells, timing, rules, clocks, power, decks (release 1.0.1's top) | as the limits | 30,408 cells; setup +0.481 ns, hold +0.051 ns; largest load 285.8 fF against 300; 9.56 mV, 368.8 mW (estimates); routing, antennas, DRC and LVS pass | signoff-top-31 |
+| Top density (release 1.0.1's top) | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 41.79%, Metal5 37.86% | flat-timing-14 |
+| Flat clock and timing over both levels (release 1.0.1) | insertion at most 5.1 ns, skew 0.8 ns; no negative slack | 3.973 to 4.393 ns, skew 0.420 ns; setup +0.271 ns, hold +0.050 ns | flat-timing-14 |
+| Two empty builds at one commit (release 1.0.1) | equal layouts | every stage and both GDS equal | engine-route-17 and -18, top-route-23 and -24 |
+| Sign-off of the repaired RTL | both levels pass | engine SIGNOFF PASS (record written, not compared); **top not run** | signoff-engine-27 |
 
 ## Closed and open
 
@@ -90,11 +88,20 @@ Closed:
 - Reference model with its cases and the precision checks (`make model`,
   `make precision`).
 - Full RTL of both levels, bit-exact with the model on every case. The
-  bench's eleven runs, the engine's reset and records benches, the mutant
+  bench's twelve runs, the engine's reset and records benches, the mutant
   draws and coverage pass `signoff` at both levels and run in CI, with the
   covariance loop check (`make loop-check`). Every bench run checks the
   ports that a reset clears 0.5 ns after it is asserted, and run
   `reset_edge` asserts each reset between two clock edges.
+- The four RTL faults found after release 1.0.1 are mended (snapshot
+  framing and its error count, `NORM_START` during a snapshot, `det_ready`
+  held low at a ping's end), each with a run that fails on the RTL before
+  the mend: the top's run `framing_norm`, the engine's run `norm_start`, and
+  the engine-alone runs `norm_start`, `det_stall` and `det_slow` of the
+  records bench (`runs/rtl_repairs.rst`).
+- The top's floorplan and scan check (`make top-check`) holds the top to
+  about 2:1 and the die-area goal, and `make signoff` runs it on the placed
+  top.
 - Unit proofs of six mutants that no port sees in the two-lane build
   (`make proofs`, `proofs/`), each seen to reject a bad input
   (`make proofs-bad`, proofs-2), which CI runs. The proofs themselves are
@@ -140,6 +147,16 @@ Closed:
 
 Open:
 
+- **The top of the repaired RTL is not signed off.** Its flow
+  (top-route-25) was in its first ECO round when this commit was made.
+  Next: finish it from the same commit, run `signoff run signoff/abf.toml
+  --record -j 8` with nothing beside it, and then the project's scripts on
+  both new layouts (flat timing, the rules report with the density deck,
+  the engine's timing with its fill, the scan flush). No `--release` run or
+  twin build of the repaired RTL has been made.
+- No bench run tests the sequencer's new wait for `results_busy` before
+  the denominator pass: with two lanes the last snapshot's denominators are
+  always written before the next snapshot's beams end.
 - **The top's `--release` run failed on its record** (signoff-top-31):
   `setup_slack_ns` read +0.481 ns against the +0.079 ns of 1.0's layout,
   and `excepted_endpoints` 3,772 against 3,710. The bands moved the
@@ -200,7 +217,7 @@ part of this repository.
 | `make precision` | compares the model with a double-precision beamformer (about 2 minutes) |
 | `make function` | runs `signoff` on the bench, mutants and coverage of both levels |
 | `make flow-ci` | the engine through placement and its floorplan check |
-| `make signoff` | builds both levels and runs `signoff` on each, then the project's own scripts; `SIGNOFF_FLAGS=--release` makes the two runs release verdicts |
+| `make signoff` | builds both levels and runs `signoff` on each, the top's floorplan and scan check (`make top-check`), then the project's own scripts; `SIGNOFF_FLAGS=--release` makes the two runs release verdicts |
 | `make sim-checks`, `make -k sta-checks` | the project's own scripts alone |
 | `make handoff` | every hand-off view of both levels, with a manifest, into `build/handoff/` |
 | `make proofs` | unit proofs of the mutants that no port sees (2 to 12 minutes) |
