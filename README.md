@@ -53,9 +53,10 @@ release 1.0's small views.
 
 The RTL was frozen at commit 642696f; later RTL changes quote the report
 path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
-da74e96, 3d2ffe7, 1fc822a, 2ad337b). The table gives the engine's figures of
-the repaired RTL, from commit e4ef1b5, and the top's layout figures of
-release 1.0.1 (commit 8d2ffd1), marked as such. Each figure names its run in
+da74e96, 3d2ffe7, 1fc822a, 2ad337b). The table gives the repaired RTL's figures
+(the engine's layout at commit e4ef1b5, the top's function checks at
+4215d04) and the top's layout figures of release 1.0.1 (commit 8d2ffd1),
+marked as such. Each figure names its run in
 [runs/index.rst](runs/index.rst), where each run gives its commit. Later
 commits change no RTL, constraint or flow stage.
 
