@@ -275,37 +275,113 @@ The engine's picture, ``runs/engine_route.png``, is drawn from this layout:
 the update (blue) lies wholly north of the covariance SRAM, and the strip
 under that SRAM is empty.
 
+Engine checks on the new layout
+-------------------------------
+
+The project's own checks were run on engine-route-20 at commit 094d7a3,
+whose flow files equal e4ef1b5's, on cores 6 to 14 beside the top's ECO
+rounds. The scan flush passed on all four chains (9,620 flops, the longest
+2,405), and the outline check passed (1.20:1, 49.4%, height a multiple of
+2.1 um). The engine's part of the rules report passed (``scripts/rules_report.py
+abf_engine --density abf_engine``): its three rules, the fill's checks and
+every density minimum but TopMetal2's, which is the chip's (Activ 42.14%,
+Metal1 41.86%, Metal5 36.59%, TopMetal1 38.51%).
+
+With the fill extracted, the engine keeps its margins
+(``make fill-timing`` and ``make fill-float``, fill-timing-9 and
+fill-timing-10):
+
+.. list-table:: Engine timing with its fill, slow and fast corners
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - Fill grounded
+     - Fill floating (estimate)
+   * - signal wire capacitance
+     - 573.06 pF
+     - +13.92%
+     - +11.60%
+   * - setup, slow
+     - +0.380 ns
+     - +0.303 ns
+     - +0.306 ns
+   * - hold, fast
+     - +0.047 ns
+     - +0.046 ns
+     - +0.046 ns
+   * - largest load, slow
+     - 75.9% of its limit
+     - 82.0%
+     - 81.3%
+   * - largest slew, slow
+     - 73.5% of its limit
+     - 79.9%
+     - 79.6%
+
+Release 1.0.1's engine lost 0.119 ns of setup to its grounded fill and this
+one loses 0.076 ns. No pin is over a load or slew limit with either fill.
+
+The ``tool:`` row of ``signoff/pending`` was tried again on this layout
+(signoff-engine-28): with ``decks.density = true`` in a copy of the
+engine's configuration outside the repository, ``signoff --only drc``
+failed on TM2.c alone, as before::
+
+   FAIL  drc          3 of 4 items passed, 3597 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1069.92, 890.40) in abf_engine
+
+Engine release run
+------------------
+
+The engine's ``--release`` run on engine-route-20 at commit 094d7a3
+(signoff-engine-29, ``-j 6`` on cores 9 to 14, beside the top's ECO
+rounds) ended in SIGNOFF PASS with 30 checks, and the record's 17 figures
+matched those that signoff-engine-27 wrote. It took 6,430 s, the mutants
+last.
+
 Top layout
 ----------
 
-The top's flow on this engine (top-route-25, in the same clone and folder,
-cores 0 to 5) started at 05:36 and was in its first ECO round when these
-records were written. Setup at slow on the flow's extraction read +0.01 ns
-after placement, +0.11 ns after the clock tree, -0.89 ns at global route and
--0.06 ns routed, and the first round's repair reached +0.088 ns against the
-band, with hold at +0.05 ns. Placement took 939 s and detailed routing
-1,921 s. Its placed database passes the top's floorplan and scan check
-(check-top-1, above).
+The top's flow on this engine (top-route-25, cores 0 to 5) was ended by a
+stop in its first ECO round. It went on as top-route-26 in the same clone
+and folder at commit 094d7a3, whose flow files equal e4ef1b5's: the first
+ECO round ran again from the routed database, then the second and third
+rounds, the final stage and the stream with fill. Setup at slow on the
+flow's extraction read -0.69 ns after the first round (the reset tree from
+``rst_core_n`` to the merge unit's buffers, under its 8.68 ns
+``set_max_delay``), -1.47 ns after the second round, whose load repair
+gave that tree ``sg13g2_buf_1`` stages driving up to 0.32 pF once routed,
+and +0.11 ns after the third round, which sizes on the routed extraction.
+The final stage read +0.50 ns, with no antenna net and no router
+violation left. The ECO rounds took 74, 59 and 98 minutes, against 41, 27
+and 24 for release 1.0.1's top.
 
 What failed or was not checked
 ------------------------------
 
-* The top of the repaired RTL has no sign-off. Its flow was still running
-  when these records were written, and its sign-off takes about 75 minutes
-  on eight cores with nothing beside it.
-* No ``--release`` run was made of the repaired RTL, and no twin build was
-  made, so the repeat record covers release 1.0.1 only.
-* Not run on the new engine: the rules report with the kit's density deck,
-  the engine's timing with its fill (``make fill-timing``), flat timing over
-  both levels and the scan flush, all of which need the top or take the
-  cores that the top's flow used.
+* The top of the repaired RTL has no sign-off. Its layout (top-route-26)
+  was finished too late in the working session for its sign-off, which
+  takes about 75 minutes on eight cores with nothing beside it.
+* Not run on the new top: the top's floorplan check on its final database,
+  flat timing over both levels, the top's part of the rules report, the
+  top's scan flush and the hand-off views. No twin build was made, so the
+  repeat record covers release 1.0.1 only.
 * The engine-alone runs sample three landings and four stalls. The rest of
   each failing window was covered only by a sweep outside ``signoff``. The
   landing at 1,500 cycles is 210 cycles inside the old RTL's failing window
   on engine 2.
-* No run tests ``start_denominators``' new wait for ``results_busy``: with
-  two lanes the last snapshot's denominators have always been written by the
-  time the next snapshot's beams finish.
+* No run can test ``start_denominators``' new wait for ``results_busy``,
+  because the wait never binds. The beams unit starts a round only with
+  ``words_ready``, which needs the denominators unit idle, and nothing but
+  ``start_denominators`` can start that unit while the sequencer is in
+  ``BEAMS``. A sweep outside ``signoff`` of 748 records-bench runs at two
+  and at three lanes (every case on every engine, ``det_stall`` and
+  ``det_slow``, ``NORM_START`` landings every 24 cycles) found no cycle in
+  which it bound, and the same runs passed with the term removed. A mutant
+  that removes it would survive.
+* Nothing rejects a ``LANES`` value other than 2 or 3 at elaboration. With
+  four lanes the engine compiles and every record word of that sweep was
+  wrong, since the beams unit counts a round's beams in two bits.
 * On the RTL before the mends, ``STATUS`` read idle after the norm pass for
   some landings (900, and 1,660 to 1,700 cycles) while the next ping was
   never processed, so only the records wait catches a hang there.

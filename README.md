@@ -23,7 +23,8 @@ unit's cells. The engine's own picture is `runs/engine_route.png`
 ## Status
 
 **The RTL was repaired after release 1.0.1, the engine was laid out again
-and signed off (SIGNOFF PASS), and the top's new layout is not finished**
+and signed off (SIGNOFF PASS, also as a release run), and the top was laid
+out again but has no sign-off yet**
 (`runs/rtl_repairs.rst`). Four faults were mended: a ping-first snapshot
 cut short no longer opens a ping, `STATUS.SNAP_ERRORS` counts both errors
 of one `snap_first` and every beat after a discarded snapshot's 24th,
@@ -40,10 +41,13 @@ The engine was built from an empty build in a clean clone at e4ef1b5
 (engine-route-20). Its sign-off ended in SIGNOFF PASS
 with 29 checks (signoff-engine-27), run with `--record` since every layout
 figure moved, so its record was written rather than compared: setup
-+0.379 ns at slow, hold +0.047 ns at fast, 74.98 mW. The top's flow on that engine
-(top-route-25) was still running when this commit was made; its placed
-database passes the top's floorplan and scan check (check-top-1). The top of
-the repaired RTL has no sign-off yet.
++0.379 ns at slow, hold +0.047 ns at fast, 74.98 mW. A `--release` run of
+the same layout at 094d7a3 then passed with every record figure matched
+(signoff-engine-29), and the project's engine scripts pass on it
+(flat-timing-15, fill-timing-9). The top on that engine was laid out to its
+filled GDS (top-route-26, +0.50 ns at the final stage), and its placed
+database passes the top's floorplan and scan check (check-top-1). The top
+of the repaired RTL has no sign-off yet.
 
 Release 1.0.1 (commit 8d2ffd1) holds the RTL before these repairs: its
 engine passed its `--release` run and its top failed on the record alone
@@ -54,8 +58,8 @@ release 1.0's small views.
 The RTL was frozen at commit 642696f; later RTL changes quote the report
 path that they answer in their commit messages (4f1b869, a8759b8, 01365af,
 da74e96, 3d2ffe7, 1fc822a, 2ad337b). The table gives the repaired RTL's figures
-(the engine's layout at commit e4ef1b5, the top's function checks at
-4215d04) and the top's layout figures of release 1.0.1 (commit 8d2ffd1),
+(the engine's layout at commit e4ef1b5 and its later checks at 094d7a3,
+whose flow files are the same, the top's function checks at 4215d04) and the top's layout figures of release 1.0.1 (commit 8d2ffd1),
 marked as such. Each figure names its run in
 [runs/index.rst](runs/index.rst), where each run gives its commit. Later
 commits change no RTL, constraint or flow stage.
@@ -72,13 +76,13 @@ commits change no RTL, constraint or flow stage.
 | Engine clocks | skew within the limits (plan: 0.4 ns), clock-pin slew at most 150 ps (typical) | insertion 2.04 ns, skew 0.33 ns, slew 91 ps | signoff-engine-27 |
 | Engine IR drop and power | as the limits | 1.44 mV (0.12%), 74.98 mW | signoff-engine-27 |
 | Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out, as at a release) | signoff-engine-27 |
-| Engine density and setup with its fill | the kit's minimums, no negative slack | not measured on this layout; release 1.0.1's engine: Activ 41.33%, Metal5 35.37%, setup +0.152 ns grounded | flat-timing-14, fill-timing-7 |
+| Engine density and setup with its fill | the kit's minimums, no negative slack | every one met but TopMetal2's, the chip's; Activ 42.14%, Metal5 36.59%; setup +0.303 ns grounded, +0.306 ns floating (estimate) | flat-timing-15, fill-timing-9, fill-timing-10 |
 | Top outline, engines, channels, scan chains, pin edges | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3681.3 um, 2.02:1, 27.37 mm2; every item of the top's floorplan check passes on the placed top | check-top-1 |
 | Top cells, timing, rules, clocks, power, decks (release 1.0.1's top) | as the limits | 30,408 cells; setup +0.481 ns, hold +0.051 ns; largest load 285.8 fF against 300; 9.56 mV, 368.8 mW (estimates); routing, antennas, DRC and LVS pass | signoff-top-31 |
 | Top density (release 1.0.1's top) | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 41.79%, Metal5 37.86% | flat-timing-14 |
 | Flat clock and timing over both levels (release 1.0.1) | insertion at most 5.1 ns, skew 0.8 ns; no negative slack | 3.973 to 4.393 ns, skew 0.420 ns; setup +0.271 ns, hold +0.050 ns | flat-timing-14 |
 | Two empty builds at one commit (release 1.0.1) | equal layouts | every stage and both GDS equal | engine-route-17 and -18, top-route-23 and -24 |
-| Sign-off of the repaired RTL | both levels pass | engine SIGNOFF PASS (record written, not compared); **top not run** | signoff-engine-27 |
+| Sign-off of the repaired RTL | both levels pass | engine SIGNOFF PASS, record written, then `--release` with the record matched; **top not run** | signoff-engine-27, signoff-engine-29 |
 
 ## Closed and open
 
@@ -148,16 +152,22 @@ Closed:
 
 Open:
 
-- **The top of the repaired RTL is not signed off.** Its flow
-  (top-route-25) was in its first ECO round when this commit was made.
-  Next: finish it from the same commit, run `signoff run signoff/abf.toml
-  --record -j 8` with nothing beside it, and then the project's scripts on
-  both new layouts (flat timing, the rules report with the density deck,
-  the engine's timing with its fill, the scan flush). No `--release` run or
-  twin build of the repaired RTL has been made.
-- No bench run tests the sequencer's new wait for `results_busy` before
-  the denominator pass: with two lanes the last snapshot's denominators are
-  always written before the next snapshot's beams end.
+- **The top of the repaired RTL is not signed off.** Its layout
+  (top-route-26) is built, but was finished too late for its sign-off. Next:
+  `signoff run signoff/abf.toml --record -j 8` with nothing beside it, then
+  `make top-check`, flat timing, the top's rules report and scan flush, and
+  `make handoff`. No twin build of the repaired RTL has been made. The
+  top's second ECO round left the reset tree from `rst_core_n` to the
+  merge unit at -1.47 ns against its 8.68 ns bound once routed, which the
+  third round's sizing brought to +0.11 ns; the three rounds took 74, 59
+  and 98 minutes.
+- The sequencer's new wait for `results_busy` before the denominator pass
+  never binds, since the beams unit starts no round while the denominators
+  unit is busy, so no run tests it and a mutant that removes it would
+  survive. A sweep of 748 records-bench runs at two and three lanes found
+  no cycle in which it bound (`runs/rtl_repairs.rst`).
+- Nothing rejects a `LANES` value other than 2 or 3 at elaboration; with
+  four lanes the engine compiles and gives wrong records.
 - **The top's `--release` run failed on its record** (signoff-top-31):
   `setup_slack_ns` read +0.481 ns against the +0.079 ns of 1.0's layout,
   and `excepted_endpoints` 3,772 against 3,710. The bands moved the
@@ -198,7 +208,8 @@ Open:
 `signoff/pending` holds one row, the project's own, with a `tool:` reason:
 with `decks.density` on, `signoff`'s drc check fails on TM2.c, the global
 minimum of TopMetal2, which the requirements give to the chip
-(signoff-engine-20, and again with signoff 1.6d in signoff-engine-25). The
+(signoff-engine-20, and again with signoff 1.6d in signoff-engine-25 and
+on the repaired engine in signoff-engine-28). The
 density deck therefore stays off in the sign-off configurations, and the
 rules report stands in for it: it runs the same deck on both levels and
 leaves TopMetal2's minimum to the chip.
