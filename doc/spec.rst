@@ -198,8 +198,9 @@ The following rules fix the framing:
 
 The store swaps buffers when the incoming snapshot is complete and the
 broadcast of the previous one has ended. ``snap_ready`` is low for three cycles
-after each accepted beat, and for five after the beat that follows a snapshot's
-24th, so back-to-back snapshots take 98 cycles. When a 24th beat fills the
+after each accepted beat. After the beat that follows a snapshot's 24th, it
+also stays low until the tenth ``clk_core`` edge after the edge that took the
+24th beat, so back-to-back snapshots take 98 cycles. When a 24th beat fills the
 second buffer, the port takes one more beat into its register and then holds
 ``snap_ready`` low until a buffer is free.
 
