@@ -226,7 +226,7 @@ build/abf/eco.hash: build/abf/route.odb build/abf/route.spef FORCE
 	$(call stamp,$< build/abf/route.spef $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/eco.tcl flow/tcl/eco_steps.tcl flow/tcl/extract.tcl)
 build/abf/eco.odb: build/abf/eco.hash
 	$(call stage,abf,eco)
-top-eco: build/abf/eco3.odb
+top-eco: build/abf/clock_leaves.odb
 
 # A second round on the first round's output and extraction
 build/abf/eco2.hash: build/abf/eco.odb FORCE
@@ -241,7 +241,14 @@ build/abf/eco3.hash: build/abf/eco2.odb FORCE
 build/abf/eco3.odb: build/abf/eco3.hash
 	$(call stage,abf,eco3)
 
-build/abf/final.hash: build/abf/eco3.odb FORCE
+# A fourth round at the top on the third round's routed extraction: leaf
+# nets of the clock tree whose far registers see too slow a clock edge
+build/abf/clock_leaves.hash: build/abf/eco3.odb FORCE
+	$(call stamp,$< build/abf/eco3.spef $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/eco_steps.tcl flow/tcl/clock_leaves.tcl flow/tcl/extract.tcl)
+build/abf/clock_leaves.odb: build/abf/clock_leaves.hash
+	$(call stage,abf,clock_leaves)
+
+build/abf/final.hash: build/abf/clock_leaves.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) $(STAGE_SCRIPTS) $(TOP_SDC) flow/tcl/final.tcl flow/tcl/trunk.tcl flow/tcl/trunk_check.tcl flow/tcl/extract.tcl)
 build/abf/final.odb: build/abf/final.hash
 	$(call stage,abf,final)

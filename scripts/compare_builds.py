@@ -12,7 +12,8 @@ STAGES = ["synth/1_2_yosys.v", "floorplan.odb", "pdn.odb", "place.odb", "cts.odb
           "route.odb", "route.spef", "eco.odb", "eco2.odb", "eco3.odb", "final.odb", "final.def", "final_slow.spef",
           "final_unfilled.gds", "final.gds"]
 VIEWS = ["views/abf_engine.lef", "views/abf_engine_slow.lib", "views/abf_engine_typ.lib", "views/abf_engine_fast.lib"]
-LEVELS = {"abf_engine": STAGES + VIEWS, "abf": STAGES}
+TOP_STAGES = STAGES[:STAGES.index("final.odb")] + ["clock_leaves.odb"] + STAGES[STAGES.index("final.odb"):]
+LEVELS = {"abf_engine": STAGES + VIEWS, "abf": TOP_STAGES}
 
 
 # Yosys writes each cell's source path, the checkout's folder included, into

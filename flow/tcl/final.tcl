@@ -3,7 +3,8 @@
 source flow/tcl/setup.tcl
 set start [clock seconds]
 # Take the layout after its last round of repairs on the routed database
-read_db $build/eco3.odb
+# At the top that is the clock leaves' round.
+read_db $build/[expr {$level eq "abf" ? "clock_leaves" : "eco3"}].odb
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 
