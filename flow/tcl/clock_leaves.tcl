@@ -1,8 +1,8 @@
 # Clock leaves stage of the top
-# The tree stage gives each of a clock gate's leaf buffers eight sinks at
-# most, gathered by place. In the merge unit's first detection buffer each
-# entry's 56 registers lie spread over about 640 x 400 um, so a few leaf nets
-# of sg13g2_buf_16 span 420 um, and their far registers saw a clock slew of
+# The tree stage gathers the sinks of a clock gate's leaf buffers by place.
+# In the merge unit's first detection buffer each entry's 56 registers lie
+# spread over about 640 x 400 um, so a few leaf nets of sg13g2_buf_16 span
+# 420 um, and their far registers saw a clock slew of
 # up to 185 ps at the typical corner against the specification's 150 ps
 # (signoff-top-33, 24 pins over, all in that buffer), 95 ps of it in the
 # leaf wire. No other register of the top read over 100 ps.
