@@ -8,24 +8,27 @@ TopMetal1 supply straps from TopMetal2, and leave every reserved Metal5 track
 over it to the chip's own routing. This guide gives what you need for that,
 and the same facts for ``abf_engine`` where the top uses them.
 
-Figures are taken from the final layouts of release 1.0 (see *vela-ABF
-release note, version 1.0*):
-the engine of run engine-route-12 and the top of run top-route-19, built from
-a clean clone with an empty build by the flow of commit 19ec750, and from the
-checks run on them, and each names its run. The views were written from those
-layouts by ``make handoff`` in run handoff-7. A figure that names a run
+Figures are taken from the layouts of the current RTL and from the checks
+run on them: the engine of run engine-route-20, built from an empty build by
+the flow of commit e4ef1b5, and the top of run top-route-27 (commit
+fedcef8), whose clock leaves round went on from the routed database of
+top-route-26. Each figure names its run. The views were written from those
+layouts by ``make handoff`` in run handoff-11. A figure that names a run
 changes when its layout is rebuilt.
 
-Both levels are signed off from that empty build. The engine's ``--release``
-run (signoff-engine-18) and the top's (signoff-top-23) ended in SIGNOFF
-PASS. The project's own open items are listed
+The engine's ``--release`` run on its layout (signoff-engine-29) ended in
+SIGNOFF PASS. The top's figures of timing, clocks, IR drop, power,
+antennas, DRC and LVS come from its sign-off run on this layout
+(signoff-top-34, with ``--record``). The project's own open items are listed
 under Known limits.
 
-Release 1.0.1 has the same floorplan, pins and RTL, and its GDS carry the
-fill. The sections *Metal fill and density*, *Antennas* and *Known limits*
-give the figures of its release run at commit 8d2ffd1 (engine-route-17 and
-top-route-23, views of handoff-10); the other sections keep the figures of
-1.0's layouts, which were not measured again on 1.0.1's.
+A few figures were not measured again on these layouts, and the text names
+the earlier layout that each comes from, such as release 1.0 (engine-route-12
+and top-route-19, flow of commit 19ec750, views of handoff-7). The
+floorplan, the order of the pins and their layers are those of releases 1.0
+and 1.0.1. The outlines are shorter in y than theirs, by 2.1 um at the engine
+and 4.2 um at the top, and the pins on the west and east edges lie up to
+4.2 um lower.
 
 Views
 -----
@@ -89,9 +92,9 @@ the block's registers see it, not from the clock pin.
 
 ``scripts/check_lef_pins.py`` reads each abstract back against its GDS and
 fails when a pin, a pin shape or a label differs, or when an abstract shape
-lies within the kit's spacing of a reserved Metal5 track. In run handoff-7
+lies within the kit's spacing of a reserved Metal5 track. In run handoff-11
 the engine's 146 pins and the top's 788 pins matched, and no abstract shape
-lay on any of the engine's 850 or the top's 1,756 reserved tracks. The check
+lay on any of the engine's 849 or the top's 1,754 reserved tracks. The check
 was shown to fail on the engine abstract of a6ed556 (run handoff-1) with
 ``cfg_in_data[0]`` moved up by 1 um, with one ``VDD`` strap moved 5 um east,
 and with a Metal5 obstruction drawn over the reserved track at 2.31 um. It
@@ -107,19 +110,19 @@ Outline and pins
      - Outline (um)
      - Placement
    * - ``abf``
-     - 7435.92 x 3685.5
+     - 7435.92 x 3681.3
      - R0 or MY, origin at a multiple of 2.1 um in y
    * - ``abf_engine``
-     - 2139.84 x 1782.9
-     - in ``abf``: ``u_engine0`` at (39.84, 1862.7) and ``u_engine1`` at
-       (39.84, 39.9), both MY; ``u_engine2`` at (5256.24, 1862.7) and
+     - 2139.84 x 1780.8
+     - in ``abf``: ``u_engine0`` at (39.84, 1860.6) and ``u_engine1`` at
+       (39.84, 39.9), both MY; ``u_engine2`` at (5256.24, 1860.6) and
        ``u_engine3`` at (5256.24, 39.9), both R0
 
-The outlines and places are those of top-route-19 and engine-route-12. The top
+The outlines and places are those of top-route-27 and engine-route-20. The top
 is 2.02:1, with the engines two by two around a north-south spine 3076.56 um
 wide. The channels are 39.84 um wide at the west and east edges, and 39.9 um
 at the north and south edges and between the north and south engines
-(flat-timing-12). Every pin sits at the die edge. The sounding pins lie in the
+(flat-timing-16). Every pin sits at the die edge. The sounding pins lie in the
 mouth of the east channel between the engines. The top's pins by edge are:
 
 .. list-table::
@@ -134,18 +137,18 @@ mouth of the east channel between the engines. The top's pins by edge are:
      - snapshots
      - ``snap_data[127:0]``, each beside its port register
      - Metal3
-     - y 1101.88 to 2583.62
+     - y 1098.10 to 2580.26
    * - west
      - snapshot control
      - ``snap_valid``, ``snap_first``, ``snap_ping_first``,
        ``snap_ping_last``, ``snap_ready``
      - Metal3
-     - y 1833.20 to 1843.48
+     - y 1829.42 to 1841.38
    * - east
      - soundings
      - ``snd_data[63:0]``, ``snd_valid``, ``snd_last``, ``snd_ready``
      - Metal3
-     - y 1824.80 to 1855.24
+     - y 1822.70 to 1853.14
    * - south
      - bus in
      - ``wc_in_data[255:0]``, ``wc_in_valid``
@@ -173,10 +176,10 @@ mouth of the east channel between the engines. The top's pins by edge are:
      - Metal2
      - x 2199.74 to 3617.38
 
-The spans are read from ``abf.lef`` of run handoff-7.
+The spans are read from ``abf.lef`` of run handoff-11.
 
 In R0 every engine pin is on the west edge, so in the top every engine's pins
-face the spine. From south to north, as ``abf_engine.lef`` of run handoff-7
+face the spine. From south to north, as ``abf_engine.lef`` of run handoff-11
 gives them:
 
 .. list-table::
@@ -189,11 +192,11 @@ gives them:
    * - detections
      - ``det_data[63:0]``, ``det_valid``, ``det_last``, ``det_ready``
      - Metal3
-     - 69.62 to 521.74
+     - 69.62 to 520.90
    * - samples
      - ``sample_*``, ``sector_id[1:0]``
      - Metal3
-     - 797.90 to 835.06
+     - 796.22 to 833.38
    * - clock
      - ``clk_core``
      - Metal5
@@ -202,11 +205,11 @@ gives them:
      - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
        ``scan_out[3:0]``
      - Metal3
-     - 939.86 to 1078.66
+     - 939.02 to 1076.98
    * - ring hop
      - ``cfg_in_*``, ``cfg_out_*``
      - Metal3
-     - 1217.90 to 1234.06
+     - 1217.06 to 1233.22
 
 Clocks
 ------
@@ -248,7 +251,7 @@ tree path at an engine's clock pin and gave the top a longest path shorter
 than its shortest.
 
 .. list-table:: Insertion delay of ``clk_core`` from the level's clock pin
-   (run handoff-7)
+   (run handoff-11)
    :header-rows: 1
 
    * - Level
@@ -256,13 +259,13 @@ than its shortest.
      - Typical (ns)
      - Fast (ns)
    * - ``abf_engine``
-     - 1.801 to 2.097
-     - 1.160 to 1.362
-     - 0.815 to 0.955
+     - 1.764 to 2.095
+     - 1.133 to 1.345
+     - 0.794 to 0.942
    * - ``abf``
-     - 3.728 to 4.088
-     - 2.387 to 2.630
-     - 1.653 to 1.851
+     - 3.706 to 4.295
+     - 2.394 to 2.771
+     - 1.661 to 1.938
 
 The arrival window is the spread of ``clk_core`` over every register and
 SRAM clock pin, with the sign-off's 5% derating. At the slow corner it must
@@ -278,46 +281,47 @@ lie within 5.1 ns of insertion and 0.8 ns of skew.
      - Run
    * - ``abf_engine``
      - slow
-     - 1.711
-     - 2.202
-     - handoff-7
+     - 1.676
+     - 2.199
+     - handoff-11
    * - ``abf_engine``
      - typical
-     - 1.102
-     - 1.430
-     - handoff-7
+     - 1.076
+     - 1.412
+     - handoff-11
    * - ``abf_engine``
      - fast
-     - 0.775
-     - 1.003
-     - handoff-7
+     - 0.754
+     - 0.989
+     - handoff-11
    * - ``abf``, flat over both levels
      - slow
-     - 3.980
-     - 4.350
-     - flat-timing-12
+     - 3.964
+     - 4.566
+     - flat-timing-16
    * - ``abf``, flat over both levels
      - fast
-     - 1.756
-     - 1.969
-     - flat-timing-12
+     - 1.764
+     - 2.054
+     - flat-timing-16
    * - ``abf``, engines from their views
      - typical
-     - 2.268
-     - 2.715
-     - handoff-7
+     - 2.274
+     - 2.909
+     - handoff-11
 
 Flat timing over both levels is the figure to trust at the top, and the
-typical corner was not run flat. Flat at slow the earliest and the latest
-pins are both registers of the merge unit's detection buffers, a skew of
-0.370 ns. ``clk_ring`` reaches the top's registers at 1.371 to 1.569 ns and
-``clk_wc`` at 1.814 to 2.259 ns at the slow corner (handoff-7). Flat at the
-slow and fast corners, the slew at each of the 77,585 clock-tree pins is
+typical corner was not run flat. Flat at slow the earliest pin is a register
+of ``u_engine3`` and the latest a register of the merge unit's first
+detection buffer, a skew of 0.602 ns. ``clk_ring`` reaches the top's
+registers at 1.380 to 1.567 ns and ``clk_wc`` at 1.786 to 2.251 ns at the
+slow corner (handoff-11). Flat at the slow and fast corners,
+the slew at each of the 77,198 clock-tree pins is
 within its Liberty limit. The pin nearest its limit is a snapshot SRAM's
-clock pin, at 61 ps against 595 ps at the slow corner (flat-timing-12). At
+clock pin, at 55 ps against 595 ps at the slow corner (flat-timing-16). At
 the typical corner, every register and SRAM clock pin's slew is within
-150 ps: 76 ps at most in the engine (signoff-engine-18) and 55 ps at the top
-(signoff-top-23).
+150 ps: 91 ps at most in the engine (signoff-engine-29) and 122 ps at the top
+(signoff-top-34).
 
 Resets
 ------
@@ -366,16 +370,16 @@ grid with TopVia2.
      - Static IR drop, measured
      - Power
    * - ``abf_engine``
-     - 31 ``VDD``, 29 ``VSS`` pieces (handoff-7)
+     - 31 ``VDD``, 29 ``VSS`` pieces (handoff-11)
      - 2.0% of the supply
-     - 0.95 mV, 0.08% (``VSS``, signoff-engine-18)
-     - 74.9 mW (signoff-engine-18)
+     - 1.44 mV, 0.12% (``VDD``, signoff-engine-29)
+     - 75.0 mW (signoff-engine-29)
    * - ``abf``
-     - 324 ``VDD``, 334 ``VSS`` pieces (handoff-7)
+     - 324 ``VDD``, 334 ``VSS`` pieces (handoff-11)
      - 1.0% of the supply
-     - 9.53 mV, 0.79% (``VDD``, signoff-top-23)
-     - 367.2 mW (an estimate), each engine counted at the 74.9 mW of its own run
-       (signoff-top-23)
+     - 9.53 mV, 0.79% (``VDD``, signoff-top-34)
+     - 367.4 mW (an estimate), each engine counted at the 75.0 mW of its own run
+       (signoff-top-34)
 
 The static drop limit is 3% per rail over both levels, and the two levels'
 shares add, so the chip's own drop to the straps is outside these figures.
@@ -389,8 +393,9 @@ Metal5 runs horizontally on a 0.42 um pitch, with its first track 0.21 um
 above the block's origin. Every fifth track, at y = 0.21 + 2.1 k um, is
 reserved for the chip's own routing, for a wire of the minimum width
 (0.20 um). No block shape lies on it or within the kit's spacing of it
-(0.21 um). The rules report counted 56,604 Metal5 shapes in the engine and
-130,414 in the top, none within that spacing (handoff-7).
+(0.21 um). The rules report counted 53,364 Metal5 shapes in the engine
+(flat-timing-15) and 130,344 in the top (flat-timing-16), none within that
+spacing.
 
 The abstracts leave 0.31 um free on each side of every reserved track's
 centre, so that your router can use every one of these tracks across the
@@ -400,7 +405,7 @@ Place ``abf`` with its origin at a multiple of 2.1 um in y from your track
 origin, in R0 or MY. Both outlines are a whole number of 2.1 um steps high,
 so a flip about the horizontal axis would move every reserved track 0.42 um
 off your grid. An engine must sit on the same 2.1 um grid in y, as all four
-do in ``abf`` (39.9 um and 1862.7 um).
+do in ``abf`` (39.9 um and 1860.6 um).
 
 Port budgets
 ------------
@@ -488,7 +493,7 @@ between clocks. In shift, every clock input carries the scan clock at
 ``test_mode`` as its test enable, so gated clocks run in shift. Hold
 ``test_mode`` high and ``scan_en`` low to capture, and both low in function.
 
-.. list-table:: Scan chains (flat-timing-12, scan flush on the final netlists)
+.. list-table:: Scan chains (flat-timing-16, scan flush on the final netlists)
    :header-rows: 1
 
    * - Ports
@@ -499,7 +504,7 @@ between clocks. In shift, every clock input carries the scan clock at
      - 2,405 on each
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - ``clk_core``
-     - 2,021, 1,998, 2,017, 2,001
+     - 2,010, 2,009, 2,034, 1,984
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``clk_ring``
      - 175
@@ -513,9 +518,9 @@ The chains hold 47,208 flops, and the longest chain sets the shift length at
 Metal fill and density
 ----------------------
 
-From release 1.0.1 both levels' GDS carry the fill that the block owns; the
-GDS of release 1.0, which the rest of this guide describes, holds none.
-``flow/fill.py`` adds it after the stream, as plain boxes on the kit's fill
+Both levels' GDS carry the fill that the block owns, as they have since
+release 1.0.1. The GDS of release 1.0 holds none. ``flow/fill.py`` adds the
+fill after the stream, as plain boxes on the kit's fill
 datatype (22) in the level's top cell: Activ and GatPoly outside every
 instance outline, and Metal1 to Metal5 and TopMetal1 outside the macros and
 their halos. Metal5 fill keeps 0.42 um from every reserved track, so your
@@ -531,7 +536,7 @@ rows were mostly filler in the first release run of 1.0.1 (33.23%). The
 rules report checks the Metal5 fill against the reserved tracks and
 TopMetal2, and runs the kit's density deck on both levels.
 
-.. list-table:: Global density with the fill, release run of 1.0.1 at 8d2ffd1 (flat-timing-14)
+.. list-table:: Global density with the fill, engine-route-20 (flat-timing-15) and top-route-27 (flat-timing-16)
    :header-rows: 1
 
    * - Layer
@@ -540,36 +545,36 @@ TopMetal2, and runs the kit's density deck on both levels.
      - Top
    * - Activ
      - 35%
-     - 41.33%
-     - 41.79%
+     - 42.14%
+     - 42.25%
    * - GatPoly
      - 15%
-     - 26.79%
-     - 31.10%
+     - 25.89%
+     - 30.58%
    * - Metal1
      - 35%
-     - 41.66%
-     - 42.83%
+     - 41.86%
+     - 42.96%
    * - Metal2
      - 35%
-     - 36.60%
-     - 44.16%
+     - 38.63%
+     - 45.34%
    * - Metal3
      - 35%
-     - 38.13%
-     - 46.04%
+     - 40.53%
+     - 47.25%
    * - Metal4
      - 35%
-     - 46.06%
-     - 51.56%
+     - 50.32%
+     - 53.83%
    * - Metal5
      - 35%
-     - 35.37%
-     - 37.86%
+     - 36.59%
+     - 38.52%
    * - TopMetal1
      - 25%
-     - 37.02%
-     - 39.15%
+     - 38.51%
+     - 39.95%
    * - TopMetal2
      - the chip's
      - 0%
@@ -587,14 +592,14 @@ the fill's capacitance. The flow accounts for it in two ways instead:
 * Its three ECO rounds repair setup, loads and slews at slow on their own
   extraction with 15% more wire capacitance than the extractor gives
   (``flow/tcl/repair.tcl``). With the fill extracted as grounded metal,
-  the engine's signal nets of 1.0 gained 15.3% (fill-timing-1); those of
-  1.0.1, with the keep-out, gain 11.5%.
+  the engine's signal nets of release 1.0 gained 15.3% (fill-timing-1), and
+  those of engine-route-20, with the keep-out, gain 13.9% (fill-timing-9).
 * The fill keeps off the nets with little setup slack, as above.
 
-The effect was measured on the release engine with its fill added to the
-extraction (runs fill-timing-7 and fill-timing-8):
+The effect was measured on the engine of engine-route-20 with its fill added
+to the extraction (runs fill-timing-9 and fill-timing-10):
 
-.. list-table:: The engine's timing at slow with its fill, release run of 1.0.1 at 8d2ffd1
+.. list-table:: The engine's timing at slow with its fill, engine-route-20
    :header-rows: 1
 
    * - Figure
@@ -602,36 +607,37 @@ extraction (runs fill-timing-7 and fill-timing-8):
      - Fill as grounded metal
      - Fill floating (estimate)
    * - Setup WNS
-     - +0.271 ns
-     - +0.152 ns
-     - +0.158 ns
+     - +0.380 ns
+     - +0.303 ns
+     - +0.306 ns
    * - Setup TNS
      - 0
      - 0
      - 0
    * - Hold WNS at fast
-     - +0.050 ns
-     - +0.042 ns
-     - +0.044 ns
+     - +0.047 ns
+     - +0.046 ns
+     - +0.046 ns
    * - Largest load
-     - 79.9% of its limit
-     - 88.1%
-     - 85.8%
+     - 75.9% of its limit
+     - 82.0%
+     - 81.3%
 
 Grounded fill is the upper bound. The floating figures rest on a plate model
 of the fill, scaled against the extractor's grounded figures. No pin is over
 its load or slew limit with the fill. The top's timing with its fill was not
-measured; its setup slack without fill is +0.481 ns (signoff-top-31) at slow, and its nets
-carry the same band and keep-out. Before the band and the keep-out, the
-first release run's engine read -0.547 ns grounded and -0.438 ns floating
+measured. Its setup slack at slow without fill is +0.492 ns (signoff-top-34),
+and its nets carry the same band and keep-out. Before the band and the
+keep-out, the first release run's engine read -0.547 ns grounded and
+-0.438 ns floating
 (fill-timing-3, fill-timing-4). If your sign-off extracts the fill, expect
-about 0.12 ns less setup slack on the engine's worst paths at slow.
+about 0.08 ns less setup slack on the engine's worst paths at slow.
 
 Antennas
 --------
 
-Neither level has a net over the antenna ratio (signoff-engine-18,
-signoff-top-23; in release 1.0.1 signoff-engine-26 and signoff-top-31). The abstracts carry no antenna figures, so
+Neither level has a net over the antenna ratio (signoff-engine-29,
+signoff-top-34). The abstracts carry no antenna figures, so
 your router cannot count the block's gate area on a net that enters a pin.
 For the same reason, the antenna check of the top's sign-off skipped the
 engines' inputs.
@@ -641,7 +647,7 @@ Check antennas on the merged layout, or put a diode beside each of
 Known limits
 ------------
 
-The following misses and partial checks stand on the final layouts. Each row
+The following misses and partial checks stand on these layouts. Each row
 names its run.
 
 .. list-table::
@@ -654,11 +660,11 @@ names its run.
      - no marker from the kit's decks at either level, with the extra rules
        left out as for a release and density not checked. The top reads the
        engines and SRAMs as black boxes.
-     - signoff-engine-18, signoff-top-23
+     - signoff-engine-29, signoff-top-34
    * - LVS
      - both levels pass. The top reads the engines as black boxes, which
        pass at their own level.
-     - signoff-engine-18, signoff-top-23
+     - signoff-engine-29, signoff-top-34
    * - RTL faults of releases 1.0 and 1.0.1
      - a ping-first snapshot cut short opens the ping, so the next complete
        snapshot is processed on the last ping's state. ``SNAP_ERRORS``
@@ -667,7 +673,8 @@ names its run.
        processes a snapshot can leave it busy until a core reset. An engine
        driven alone can deadlock when ``det_ready`` stays low near the end of
        a ping's records (inside ``abf`` the merge never stalls it so).
-       Later commits mend all four, in no release yet.
+       The RTL of these layouts mends all four, which stand only in the GDS
+       of the two releases.
      - bench runs ``framing_norm`` and ``norm_start``, records bench runs
        ``norm_start``, ``det_stall`` and ``det_slow``
    * - Stale denominators (design review M1)
@@ -677,28 +684,37 @@ names its run.
        requirements'
      - ``make precision``, echo-onset section
    * - Metal fill
-     - none in the GDS of release 1.0. From release 1.0.1 both GDS carry the
-       fill, and every density minimum but TopMetal2's, which is the chip's,
-       is met at both levels: Activ 41.33% at the engine and 41.79% at the top, Metal5 35.37% and 37.86%
-     - handoff-7, flat-timing-14
+     - none in the GDS of release 1.0. The GDS of release 1.0.1 and of these
+       layouts carry the fill, and every density minimum but TopMetal2's,
+       which is the chip's, is met at both levels: Activ 42.14% at the
+       engine and 42.25% at the top, Metal5 36.59% and 38.52%
+     - handoff-7, flat-timing-15, flat-timing-16
+   * - Hold margin at the top
+     - +0.011 ns at the fast corner, flat over both levels, at registers
+       of the merge unit's first detection buffer whose clock the top's
+       clock leaves round delays, then +0.013 ns at the snapshot store
+       SRAM's ``A_DIN[2]``. Leave no hold pessimism out of your own
+       sign-off there.
+     - flat-timing-16
    * - Setup with the fill
-     - no timing view counts the fill; with it the release engine of 1.0.1
-       reads +0.152 ns at slow (grounded) and +0.158 ns (floating,
+     - no timing view counts the fill. With it the engine of engine-route-20
+       reads +0.303 ns at slow (grounded) and +0.306 ns (floating,
        estimate). The top's timing with its fill was not measured.
-     - fill-timing-7, fill-timing-8
+     - fill-timing-9, fill-timing-10
 
 The engine's clock skew, the trunk layers and the rebuild from an empty
 build are no longer limits on these layouts. The engine's own skew at slow is
-0.311 ns over its 9,623 register and 3 SRAM clock pins, within the 0.4 ns that
-*vela-ABF specification*, section Clocking, sets for an engine (skew-engine-3),
-and signoff-engine-18 reads 0.296 ns. Flat over both levels the skew is
-0.370 ns against 0.8 ns, and the sinks lie from 3.980 to 4.350 ns, within the
-window of about 3.6 to 4.4 ns (flat-timing-12). The rules report of
-flat-timing-12 finds no trunk wire off Metal4 and Metal5 in the engine's
-3 trunk nets or in the top's 30. Both layouts were built from an empty build.
-The ``--release`` runs on them ended in SIGNOFF PASS at both levels
-(signoff-engine-18, signoff-top-23).
+0.331 ns over its 9,620 register clock pins, within the 0.4 ns that
+*vela-ABF specification*, section Clocking, sets for an engine
+(signoff-engine-29). Flat over both levels the skew is 0.602 ns against
+0.8 ns, and the sinks lie from 3.964 to 4.566 ns, within the 5.1 ns of
+insertion (flat-timing-16). The latest sinks, registers of the merge unit's
+first detection buffer, lie up to 0.17 ns past the window of about 3.6 to
+4.4 ns that the same section plans. The rules reports of flat-timing-15 and
+flat-timing-16 find no trunk wire off Metal4 and Metal5 in the engine's
+3 trunk nets or in the top's 30. The engine's layout was built from an empty
+build, and its ``--release`` run ended in SIGNOFF PASS (signoff-engine-29).
 
 Setup and hold are met at both levels, at every corner and in both modes,
-and flat over both levels (signoff-engine-18, signoff-top-23,
-flat-timing-12).
+and flat over both levels (signoff-engine-29, signoff-top-34,
+flat-timing-16).

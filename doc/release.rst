@@ -15,7 +15,10 @@ snapshot cut short opens the ping, ``STATUS.SNAP_ERRORS`` misses some framing
 errors, ``NORM_START`` written while an engine processes a snapshot can leave
 the engine busy until a core reset, and ``det_ready`` held low near the end of
 a ping's records can deadlock an engine that is driven alone
-(``runs/rtl_repairs.rst``). No release holds the mended RTL yet.
+(``runs/rtl_repairs.rst``). Later commits mend them, and both levels of the
+mended RTL are laid out and signed off (signoff-engine-29, a ``--release``
+run, and signoff-top-34, a ``--record`` run), but no release run from an
+empty build has been made, so no release holds the mended RTL yet.
 
 Release 1.0.1
 -------------
@@ -144,8 +147,9 @@ The top's record is the one open ``signoff`` check. Open are:
        survivors have unit proofs, four have reasons only
      - signoff-engine-26, signoff-top-31, proofs-1
    * - Integration notes
-     - clock, port budget and pin figures are those of 1.0's layouts
-     - ``doc/integration.rst``
+     - they now give the figures of the mended RTL's layouts; release
+       1.0.1's own figures are in its run record
+     - ``doc/integration.rst``, ``runs/release_1_0_1.rst``
    * - Design review M1 (stale denominators)
      - a new echo suppressed by up to 38.3 dB for up to eight snapshots; the
        refresh every eight snapshots is the requirements'

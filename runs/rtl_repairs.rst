@@ -356,16 +356,111 @@ The final stage read +0.50 ns, with no antenna net and no router
 violation left. The ECO rounds took 74, 59 and 98 minutes, against 41, 27
 and 24 for release 1.0.1's top.
 
+Top clock leaves round
+----------------------
+
+The top's first sign-off of this layout (signoff-top-33, ``--record -j 8``
+on cores 0 to 7 at commit 5c36bc1) failed its clocks check on the typical
+corner's clock slew, in both modes::
+
+   FAIL  clocks       20 of 22 items passed, 1721 s
+           fail slew/func/typ_1p20V_25C: 185.18 ps (at most 150), u_merge.g_buffer[0].u_buffer.g_entry[10].stored[53]$_DFF_P_/CLK; 24 of 8728 pins over
+
+All 24 pins, and all 68 over 100 ps, are registers of the merge unit's
+first detection buffer. Each of its 16 entries has a clock gate and a
+tree of eight ``sg13g2_buf_16`` leaves, whose sinks the tree builder
+gathers by place, but an entry's 56 registers lie spread over about
+640 x 400 um, so some leaf nets spanned 420 um. The worst pin's leaf net carried
+0.198 pF, and 95 ps of its slew was in the wire (read on signoff-top-33's
+typical extraction). The project's clock slew script judges the Liberty
+limits at slow and fast only, and the flow judges no clock slew at the
+typical corner, so neither saw it.
+
+A fourth round at the top (``flow/tcl/clock_leaves.tcl``, commit fedcef8,
+top-route-27) works on the third round's routed database and extraction at
+the typical and fast corners. On each leaf net with a register over
+120 ps it moves the sinks beyond half the farthest one's distance to a new
+``sg13g2_buf_16`` at their centroid, routes only the changed nets, and
+stops if any register is still over 135 ps. It read the same 185.2 ps as
+sign-off on the worst pin, split 10 leaf nets (50 pins over 120 ps), and
+left the largest register clock slew at 122.1 ps on its own extraction.
+Two nets over the antenna ratio after its route, one new leaf net and one
+snapshot store net that the incremental route drew again (205 against
+200), got three diodes. No router violation was left, and the round took
+2,049 s on six threads. The final stage then read +0.49 ns of setup at slow
+(+0.50 before). Hold at fast on the final extraction with ``func.sdc`` is
++0.011 ns, at ``u_merge.g_buffer[0].u_buffer.g_entry[4].stored[51]``, a
+register that the round clocks later, then +0.013 ns at the snapshot
+store SRAM's ``A_DIN[2]``, which signoff-top-33 read at +0.020 ns.
+
+The final stage reads the round's database at the top and the third
+round's at the engine, as before. The engine's final stage, run again with
+the changed ``final.tcl`` in a scratch folder on engine-route-20's
+third-round database, wrote ``final.odb``, ``final.def``, both netlists
+and the three SPEFs equal to engine-route-20's, so the engine's layout and
+sign-off stand.
+
+signoff-top-33 was stopped after its lvs check, because top-route-27's
+final stage and stream rewrote ``final.odb`` (17:58) and ``final.gds``
+(18:16) under it; it wrote no record.
+
+Top sign-off
+------------
+
+The top's sign-off on top-route-27 (signoff-top-34, ``--record -j 8`` on
+cores 0 to 7 at commit fedcef8, with the project's scripts of
+flat-timing-16 on cores 8 to 14 beside it) passed each of its checks that
+had ended, 29 of them, DRC and LVS on the filled GDS included. Its routing
+check was still running when this record was written.
+
+.. list-table:: signoff-top-34 against release 1.0.1's top (signoff-top-31)
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-31
+     - signoff-top-34
+   * - setup, slow
+     - +0.481 ns
+     - +0.492 ns
+   * - hold, fast
+     - +0.051 ns
+     - +0.011 ns
+   * - largest register clock slew, typical
+     - not read
+     - 122 ps against 150
+   * - largest load, slow
+     - 285.8 fF against 300
+     - 296.7 fF against 300 (``wire15035``)
+   * - IR drop, ``VDD``
+     - 9.56 mV
+     - 9.53 mV (estimate)
+   * - mutants
+     - 27 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Flat over both levels (flat-timing-16) setup is +0.380 ns at slow and hold
++0.011 ns at fast, the clock reaches its sinks from 3.964 to 4.566 ns at
+slow (skew 0.602 ns), and the top's outline, scan flush (22 chains, 47,208
+flops, the longest 2,405) and rules report pass, with every density minimum
+but TopMetal2's met (Activ 42.25%, Metal5 38.52%). ``make handoff`` wrote
+the 34 views of both layouts (handoff-11).
+
 What failed or was not checked
 ------------------------------
 
-* The top of the repaired RTL has no sign-off. Its layout (top-route-26)
-  was finished too late in the working session for its sign-off, which
-  takes about 75 minutes on eight cores with nothing beside it.
-* Not run on the new top: the top's floorplan check on its final database,
-  flat timing over both levels, the top's part of the rules report, the
-  top's scan flush and the hand-off views. No twin build was made, so the
-  repeat record covers release 1.0.1 only.
+* The top's sign-off ran with ``--record``, so its record was written
+  rather than compared, and no release run from an empty build holds the
+  repaired RTL. No twin build was made, so the repeat record covers release
+  1.0.1 only. top-route-27 went on from top-route-26's database in the
+  flow's folder, from a checkout at fedcef8.
+* The top's floorplan and scan check ran on the placed database
+  (check-top-1), which the later rounds do not change; it was not run on
+  the final database.
+* The clock leaves round times hold only on its own estimate before it
+  routes and repairs none. Flat hold at fast is +0.011 ns at a register
+  that it clocks later (flat-timing-16), and the flat clock's skew rose to
+  0.602 ns (0.420 ns on release 1.0.1's top).
+* The top's timing with its fill was not measured.
 * The engine-alone runs sample three landings and four stalls. The rest of
   each failing window was covered only by a sweep outside ``signoff``. The
   landing at 1,500 cycles is 210 cycles inside the old RTL's failing window
