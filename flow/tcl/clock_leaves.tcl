@@ -81,6 +81,13 @@ foreach entry $over {
   puts "clock_leaves: [get_full_name $pin] at [format %.1f [expr {1000 * $slew}]] ps on [$net getName]"
 }
 
+# Pass the database on unchanged when no leaf net needs the round
+if {[dict size $leaf_nets] == 0} {
+  write_db $build/clock_leaves.odb
+  puts "clock_leaves: no leaf net to split, database passed on in [expr {[clock seconds] - $start}] s"
+  exit
+}
+
 remove_fillers
 note_instances
 keep_trunk
@@ -148,9 +155,6 @@ dict for {net_name net} $leaf_nets {
   incr inserted
 }
 puts "clock_leaves: $inserted leaf nets split"
-if {$inserted == 0} {
-  error "clock_leaves: no leaf net to split; the round is not needed"
-}
 
 legalize_changed
 global_route -end_incremental
