@@ -23,9 +23,10 @@ unit's cells. The engine's own picture is `runs/engine_route.png`
 
 ## Status
 
-**The RTL was repaired after release 1.0.1, and both levels were laid out
-again and signed off (SIGNOFF PASS). No release run holds the repaired RTL
-yet**
+**The RTL was repaired after release 1.0.1 and both levels were laid out
+again. The engine is signed off (SIGNOFF PASS); the top's sign-off passed
+every check that had ended, but its routing check had not ended. No release
+run holds the repaired RTL yet**
 (`runs/rtl_repairs.rst`). Four faults were mended: a ping-first snapshot
 cut short no longer opens a ping, `STATUS.SNAP_ERRORS` counts both errors
 of one `snap_first` and every beat after a discarded snapshot's 24th,
@@ -77,7 +78,9 @@ figures: the engine's layout at commit e4ef1b5 and its later checks at
 fedcef8. The repeat record is release 1.0.1's (commit 8d2ffd1), marked as
 such. Each figure names its run in [runs/index.rst](runs/index.rst), where
 each run gives its commit. Later commits change no RTL or constraint, and
-change the flow only in a comment of the clock leaves round (a7ba161).
+change the flow only in the clock leaves round: a comment (a7ba161), and a
+branch that passes the database on unchanged where no leaf net needs the
+round (79117be), which top-route-27's database does not take.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
