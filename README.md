@@ -132,11 +132,11 @@ Closed:
   from run to run.
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
-- **The repaired RTL is signed off at both levels**: the engine by a
-  `--release` run with its record matched (signoff-engine-29), the top by a
-  `--record` run on top-route-27 (signoff-top-34). The project's scripts
-  pass on both layouts (flat-timing-15, flat-timing-16), and `handoff/`
-  holds the small views of handoff-11.
+- **The repaired engine is signed off** by a `--release` run with its
+  record matched (signoff-engine-29). The top's `--record` run on
+  top-route-27 (signoff-top-34) passed every check that had ended. The
+  project's scripts pass on both layouts (flat-timing-15, flat-timing-16),
+  and `handoff/` holds the small views of handoff-11.
 - **The engine of release 1.0.1 is signed off from an empty build at
   8d2ffd1** (signoff-engine-26, every record figure matched), and every
   check of the top but its record passed (signoff-top-31); the project's
