@@ -178,6 +178,11 @@ Closed:
 
 Open:
 
+- **The top's sign-off has no verdict.** signoff-top-34 passed every
+  check that ended, but its routing check, which ran the router's DRC in
+  strips from 18:31, had not ended when the session stopped, so it wrote
+  no record. Run `signoff run signoff/abf.toml --record -j 8` on the same
+  layout again with nothing beside it.
 - **No release holds the repaired RTL.** The top's sign-off was a
   `--record` run, so its record was written and not compared, and neither
   level's layout of the repaired RTL was built twice or from an empty build
