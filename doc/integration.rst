@@ -16,10 +16,10 @@ top-route-26. Each figure names its run. The views were written from those
 layouts by ``make handoff`` in run handoff-11. A figure that names a run
 changes when its layout is rebuilt.
 
-The engine's ``--release`` run on its layout (signoff-engine-29) ended in
-SIGNOFF PASS. The top's figures of timing, clocks, IR drop, power,
-antennas, DRC and LVS come from its sign-off run on this layout
-(signoff-top-34, with ``--record``). The project's own open items are listed
+The engine's ``--release`` run on its layout (signoff-engine-29) and the
+top's sign-off run on its layout (signoff-top-34, with ``--record``) ended
+in SIGNOFF PASS, and the top's figures of timing, clocks, IR drop, power,
+antennas, DRC and LVS come from that run. The project's own open items are listed
 under Known limits.
 
 A few figures were not measured again on these layouts, and the text names

@@ -409,9 +409,12 @@ Top sign-off
 
 The top's sign-off on top-route-27 (signoff-top-34, ``--record -j 8`` on
 cores 0 to 7 at commit fedcef8, with the project's scripts of
-flat-timing-16 on cores 8 to 14 beside it) passed each of its checks that
-had ended, 29 of them, DRC and LVS on the filled GDS included. Its routing
-check was still running when this record was written.
+flat-timing-16 on cores 8 to 14 beside it) ended in SIGNOFF PASS with 30
+checks, DRC and LVS on the filled GDS included, and renewed the top's rows
+of ``runs/signoff.csv``. It took 13,286 s, which is
+the routing check's own time: its strips of router DRC ran three times
+longer than in release 1.0.1's run, with the project's scripts and the
+hand-off beside it.
 
 .. list-table:: signoff-top-34 against release 1.0.1's top (signoff-top-31)
    :header-rows: 1

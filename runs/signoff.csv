@@ -1,20 +1,20 @@
 name,figure,value
 abf,bench_lanes,2
 abf,bench_snapshot_cycles,1647
-abf,cell_area_um2,1.03726e+06
-abf,core_area_um2,2.73127e+07
-abf,die_area_um2,2.74051e+07
-abf,excepted_endpoints,3772
+abf,cell_area_um2,1.06013e+06
+abf,core_area_um2,2.72565e+07
+abf,die_area_um2,2.73739e+07
+abf,excepted_endpoints,3818
 abf,exceptions,12
-abf,hold_slack_ns,0.051033
+abf,hold_slack_ns,0.010713
 abf,max_delays_ns,58.68
 abf,period_ns,8.68
-abf,power_mw,367.165
-abf,setup_slack_ns,0.480663
+abf,power_mw,367.436
+abf,setup_slack_ns,0.491938
 abf,snapshot_budget,3047
-abf,synth_cells,30408
-abf,timed_endpoints,39902
-abf,wire_length_um,5.15802e+06
+abf,synth_cells,30410
+abf,timed_endpoints,39946
+abf,wire_length_um,5.26636e+06
 abf_engine,bench_lanes,2
 abf_engine,bench_snapshot_cycles,1647
 abf_engine,cell_area_um2,1.5512e+06

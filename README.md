@@ -23,10 +23,9 @@ unit's cells. The engine's own picture is `runs/engine_route.png`
 
 ## Status
 
-**The RTL was repaired after release 1.0.1 and both levels were laid out
-again. The engine is signed off (SIGNOFF PASS); the top's sign-off passed
-every check that had ended, but its routing check had not ended. No release
-run holds the repaired RTL yet**
+**The RTL was repaired after release 1.0.1, and both levels were laid out
+again and signed off (SIGNOFF PASS). No release run holds the repaired RTL
+yet**
 (`runs/rtl_repairs.rst`). Four faults were mended: a ping-first snapshot
 cut short no longer opens a ping, `STATUS.SNAP_ERRORS` counts both errors
 of one `snap_first` and every beat after a discarded snapshot's 24th,
@@ -56,10 +55,9 @@ read up to 185 ps against 150, on clock leaf nets that spanned up to
 420 um. A fourth routed round at the top, the clock leaves round
 (`flow/tcl/clock_leaves.tcl`, commit fedcef8), split 10 such nets with a
 new buffer each (top-route-27, largest register clock slew 122 ps). The
-top's sign-off on that layout (signoff-top-34, run with `--record`) passed
-each of its 29 checks that had ended, with setup +0.492 ns at slow and hold
-+0.011 ns at fast; its routing check was still running when this was
-written, so the top has no verdict yet.
+top's sign-off on that layout ended in SIGNOFF PASS with 30 checks
+(signoff-top-34), run with `--record`, so its record was written rather
+than compared: setup +0.492 ns at slow, hold +0.011 ns at fast.
 Flat timing over both levels, the top's rules report with the density
 deck, its scan flush and outline pass on it (flat-timing-16), and
 `make handoff` wrote every view of both layouts (handoff-11).
@@ -85,7 +83,7 @@ round (79117be), which top-route-27's database does not take.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Snapshot interval with two lanes | at most 2,400 cycles | 1,647 cycles | signoff-engine-27, signoff-top-34 |
-| Coverage, lines and branches | at least 90% | engine 98.1% and 96.3%, top 98.7% and 97.3% (coverage check passed; figures of mutants-top-5 at 4215d04) | signoff-engine-27, signoff-top-34 |
+| Coverage, lines and branches | at least 90% | engine 98.1% and 96.3%, top 98.7% and 97.3% | signoff-engine-27, signoff-top-34 |
 | Mutants caught | 26 of 30, 14 of 20 in control | engine 28 of 30 and 15 of 20, top 29 of 30 and 20 of 20 | signoff-engine-27, signoff-top-34 |
 | Engine cells | about 85,000 (size check: at most 255,000) | 84,527 after synthesis | signoff-engine-27 |
 | Engine outline and utilization | 1.15 to 1.25:1 at 47% to 53%, die 3.59 to 4.05 mm2 | 2139.8 x 1780.8 um, 1.20:1, 49.4%, 3.81 mm2 | signoff-engine-27 |
@@ -96,11 +94,11 @@ round (79117be), which top-route-27's database does not take.
 | Engine routing, antennas, DRC, LVS | clean | all pass on the filled GDS with decaps (extra rules left out, as at a release) | signoff-engine-27 |
 | Engine density and setup with its fill | the kit's minimums, no negative slack | every one met but TopMetal2's, the chip's; Activ 42.14%, Metal5 36.59%; setup +0.303 ns grounded, +0.306 ns floating (estimate) | flat-timing-15, fill-timing-9, fill-timing-10 |
 | Top outline, engines, channels, scan chains, pin edges | about 2:1, die 25.0 to 29.5 mm2 | 7435.9 x 3681.3 um, 2.02:1, 27.37 mm2; every item of the top's floorplan check passes on the placed top | check-top-1 |
-| Top cells, timing, rules, clocks, power, decks | as the limits | setup +0.492 ns, hold +0.011 ns; largest register clock slew 122 ps at typical against 150; largest load 296.7 fF against 300; 9.53 mV (estimate); antennas, DRC and LVS pass; routing check not ended | signoff-top-34 |
+| Top cells, timing, rules, clocks, power, decks | as the limits | 30,410 cells; setup +0.492 ns, hold +0.011 ns; largest register clock slew 122 ps at typical against 150; largest load 296.7 fF against 300; 9.53 mV, 367.4 mW (estimates); routing, antennas, DRC and LVS pass | signoff-top-34 |
 | Top density and scan chains | the kit's minimums | every one met but TopMetal2's, the chip's; Activ 42.25%, Metal5 38.52%; scan flush passes 22 chains of 47,208 flops, the longest 2,405 | flat-timing-16 |
 | Flat clock and timing over both levels | insertion at most 5.1 ns, skew 0.8 ns; no negative slack | 3.964 to 4.566 ns, skew 0.602 ns; setup +0.380 ns, hold +0.011 ns | flat-timing-16 |
 | Two empty builds at one commit (release 1.0.1) | equal layouts | every stage and both GDS equal | engine-route-17 and -18, top-route-23 and -24 |
-| Sign-off of the repaired RTL | both levels pass | engine SIGNOFF PASS, record written, then `--release` with the record matched; top: every check that ended passed, routing check not ended | signoff-engine-27, signoff-engine-29, signoff-top-34 |
+| Sign-off of the repaired RTL | both levels pass | engine SIGNOFF PASS, record written, then `--release` with the record matched; top SIGNOFF PASS, record written | signoff-engine-27, signoff-engine-29, signoff-top-34 |
 
 ## Closed and open
 
@@ -132,11 +130,11 @@ Closed:
   from run to run.
 - Constraints for `func` and `shift` at both levels, and the flow's own
   constraints (`flow.sdc`) for repair.
-- **The repaired engine is signed off** by a `--release` run with its
-  record matched (signoff-engine-29). The top's `--record` run on
-  top-route-27 (signoff-top-34) passed every check that had ended. The
-  project's scripts pass on both layouts (flat-timing-15, flat-timing-16),
-  and `handoff/` holds the small views of handoff-11.
+- **The repaired RTL is signed off at both levels**: the engine by a
+  `--release` run with its record matched (signoff-engine-29), the top by a
+  `--record` run on top-route-27 (signoff-top-34). The project's scripts
+  pass on both layouts (flat-timing-15, flat-timing-16), and `handoff/`
+  holds the small views of handoff-11.
 - **The engine of release 1.0.1 is signed off from an empty build at
   8d2ffd1** (signoff-engine-26, every record figure matched), and every
   check of the top but its record passed (signoff-top-31); the project's
@@ -178,11 +176,6 @@ Closed:
 
 Open:
 
-- **The top's sign-off has no verdict.** signoff-top-34 passed every
-  check that ended, but its routing check, which ran the router's DRC in
-  strips from 18:31, had not ended when the session stopped, so it wrote
-  no record. Run `signoff run signoff/abf.toml --record -j 8` on the same
-  layout again with nothing beside it.
 - **No release holds the repaired RTL.** The top's sign-off was a
   `--record` run, so its record was written and not compared, and neither
   level's layout of the repaired RTL was built twice or from an empty build
